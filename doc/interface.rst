@@ -1,0 +1,536 @@
+Scanout assembler interface
+===========================
+
+The scanout assembler (``scanout_assembler``) turns tiles fetched from four GPU
+dies into one display pipe's stream of 2-pixel words. This document gives what
+is seen at the ports and in the registers, fully enough to build a model of the
+block or a testbench from it. The plan (``doc/plan.rst``) explains how the
+block does it.
+
+A pixel is 30 bits, three 10-bit channels with channel 0 in bits 9:0, channel 1
+in bits 19:10 and channel 2 in bits 29:20. Pixel ``x`` of a line is even or odd
+by ``x mod 2``. All packet fields are little-endian bit fields of the beat or
+message, and every bit not named is sent as 0 and ignored on receipt.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.35 GHz (740.7 ps)
+   * - ``pix_clk``
+     - in
+     - 1
+     -
+     - pixel clock, 594 MHz (1683.5 ps), asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - async
+     - pixel domain reset, active low
+   * - ``die<p>_req_valid``
+     - out
+     - 1
+     - core
+     - request message valid, die ``p`` = 0 to 3
+   * - ``die<p>_req_data``
+     - out
+     - 64
+     - core
+     - request message
+   * - ``die<p>_req_ready``
+     - in
+     - 1
+     - core
+     - the die takes the message in this cycle if valid is high
+   * - ``die<p>_tile_valid``
+     - in
+     - 1
+     - core
+     - tile channel beat valid (credited, no ready)
+   * - ``die<p>_tile_data``
+     - in
+     - 256
+     - core
+     - tile channel beat
+   * - ``die<p>_tile_credit``
+     - out
+     - 1
+     - core
+     - one-cycle pulse, one beat of receive buffer space returned
+   * - ``disp_data``
+     - out
+     - 60
+     - pix
+     - 2-pixel word, even pixel in bits 29:0, odd pixel in bits 59:30
+   * - ``disp_valid``
+     - out
+     - 1
+     - pix
+     - ``disp_data`` holds a word
+   * - ``disp_first``
+     - out
+     - 1
+     - pix
+     - with ``disp_valid``: the word is the first of a frame (pixels 0 and 1 of line 0)
+   * - ``disp_ready``
+     - in
+     - 1
+     - pix
+     - the display pipe takes the word in this cycle if ``disp_valid`` is high
+   * - ``disp_vsync``
+     - in
+     - 1
+     - pix
+     - one-cycle pulse in the first cycle of vertical blank
+   * - ``disp_vblank``
+     - in
+     - 1
+     - pix
+     - high during the lines of vertical blank
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - shift
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - shift
+     - scan chain outputs
+
+Both handshakes are plain valid/ready: a transfer happens in each cycle in
+which valid and ready are both high. Valid never waits for ready, and a valid
+message stays unchanged until it is taken. The block may drop valid only after
+a transfer. Ready may change in any cycle, including single-cycle drops, and
+the block loses and repeats nothing.
+
+Screen, bands and tiles
+-----------------------
+
+A frame of ``W`` x ``H`` pixels is cut into bands of 4 lines and each band into
+tiles of 8 x 4 pixels. Band ``b`` holds lines ``4b`` to ``4b+3`` and column
+``c`` of a band holds pixels ``8c`` to ``8c+7``. At 3840 x 2160 a frame has 540
+bands of 480 columns. ``W`` and ``H`` come from the TIMING register as
+``h_words`` (words of 2 pixels per line, a multiple of 4) and ``v_bands``.
+
+The screen is also cut into an 8 x 8 grid of regions by seven column
+boundaries ``cb[0..6]`` (in tile columns) and seven band boundaries
+``bb[0..6]`` (in bands). Tile (band ``b``, column ``c``) lies in region
+``8 * |{k : b >= bb[k]}| + |{k : c >= cb[k]}|``, so boundaries that are not
+ascending still give a defined region. The region-to-die map names the die
+that renders each of the 64 regions.
+
+Tile channel (die to block)
+---------------------------
+
+A die sends packets of 1 to 5 beats on ``die<p>_tile_data``, one beat per
+cycle in which ``die<p>_tile_valid`` is high, with any number of idle cycles
+between beats, also inside a packet. Beat 0 of each packet starts with the
+common header.
+
+.. list-table:: Common header, beat 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - type: 1 tile, 2 fence, 3 configuration, 4 status read
+   * - 6:4
+     - beats in the packet minus 1
+
+Tile packet
+~~~~~~~~~~~
+
+.. list-table:: Tile header, beat 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - 1
+   * - 6:4
+     - beats minus 1
+   * - 15:8
+     - frame tag (frame number modulo 256)
+   * - 25:16
+     - band
+   * - 34:26
+     - column
+   * - 111:64
+     - twelve 4-bit width fields, field ``g`` in bits ``64+4g+3 : 64+4g``
+
+The payload is a bit stream that starts at packet bit 112, where packet bit
+``k`` is bit ``k mod 256`` of beat ``k / 256``. It holds twelve groups in the
+order ``g = 0 .. 11``, where ``g = 3 * subband + channel`` and the subbands are
+LL = 0, HL = 1, LH = 2, HH = 3. Group ``g`` is 8 coefficients of ``w[g]`` bits
+each, in two's complement, least significant bit first, coefficient ``j`` at
+bit ``8 * (w[0] + ... + w[g-1]) + j * w[g]`` of the payload. A width of 0
+means all eight coefficients are 0. The packet length must be exactly
+``ceil((112 + 8 * sum(w)) / 256)`` beats, at most 5, and every width at most 12.
+
+Coefficient ``j = 4m + n`` (``m`` = 0..1, ``n`` = 0..3) of a subband sits at
+this position of the transformed 4 x 8 tile (row, column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subband
+     - Position
+   * - LL
+     - (2m, 2n)
+   * - HL
+     - (2m, 2n+1)
+   * - LH
+     - (2m+1, 2n)
+   * - HH
+     - (2m+1, 2n+1)
+
+The transform is the reversible 5/3 lifting of JPEG 2000, one level, on each
+channel separately, with the tile edge as a symmetric boundary. For a forward
+step on samples ``x[0..N-1]`` (``N`` = 8 on a row, 4 on a column), with
+``x[N] = x[N-2]`` and ``d[-1] = d[0]``::
+
+    d[i] = x[2i+1] - floor((x[2i] + x[2i+2]) / 2)
+    s[i] = x[2i]   + floor((d[i-1] + d[i] + 2) / 4)
+
+``s[i]`` goes to position ``2i`` and ``d[i]`` to ``2i+1``. The encoder
+subtracts 512 from each 10-bit channel value, runs the step on each of the 4
+rows, then on each of the 8 columns. The decoder runs the inverse steps in the
+opposite order (columns, then rows)::
+
+    x[2i]   = s[i] - floor((d[i-1] + d[i] + 2) / 4)
+    x[2i+1] = d[i] + floor((x[2i] + x[2i+2]) / 2)
+
+and adds 512. For 10-bit channels every coefficient fits 12 bits signed; the
+reference model (``model/``) derives the exact range. Because the transform is
+lossless, every displayed pixel equals the source pixel.
+
+Fence, configuration and status read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each is one beat (beats minus 1 = 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Fields
+   * - fence (2)
+     - frame tag in 15:8, region in 21:16
+   * - configuration (3)
+     - register address in 15:8, data in 255:128
+   * - status read (4)
+     - status register index in 15:8
+
+Configuration and status reads are taken on port 0 only. On another port they
+are dropped and counted as protocol errors. A packet of an unknown type, or a
+tile whose length or widths break the rules above, is read out by its length
+field, dropped, and counted as a protocol error. The die must keep the length
+field right, or the block loses the packet framing of that port until the next
+core reset.
+
+Credits
+~~~~~~~
+
+Each port has a 64-beat receive buffer. The die may have at most 64 beats sent
+and not yet credited. The block pulses ``die<p>_tile_credit`` for one cycle for
+each beat that leaves the buffer. After a core reset both sides start with 64
+credits; the block sends no pulses for them. A beat sent without a credit is
+lost, and counted as a protocol error.
+
+Request channel (block to die)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - Bits 3:0
+     - Other fields
+   * - tile request
+     - 1
+     - frame tag 15:8, band 25:16, column 34:26
+   * - release
+     - 2
+     - frame tag 15:8
+   * - resync
+     - 3
+     - none
+   * - status answer (port 0 only)
+     - 4
+     - status index 15:8, value 63:32
+
+A die answers each tile request with one tile packet of the same frame, band
+and column, in any order and at any later time. A release tells the die that
+the frame is no longer displayed, so its memory may be reused; the die must
+still answer every request that reached it before the release. On each port the
+block sends, in this order of priority: resync, status answer, release, tile
+requests.
+
+Configuration registers
+-----------------------
+
+A configuration packet writes one register with the low bits of its 128-bit
+data. A write to an unknown address, or a refused write, changes nothing and
+increments ``config_refused``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Fields
+     - Reset value
+     - Goes live
+   * - 0x00
+     - TIMING
+     - ``h_words`` 10:0, ``v_bands`` 25:16, ``line_cycles`` 47:32,
+       ``vblank_lines`` 55:48, ``deadline_line`` 63:56
+     - 1920, 540, 5000, 90, latest legal
+     - at the next frame start
+   * - 0x01
+     - MAP
+     - die of region ``r`` in bits ``2r+1 : 2r``
+     - all regions die 0
+     - at the next flip
+   * - 0x02
+     - GRID_COLUMNS
+     - ``cb[k]`` in bits ``9k+8 : 9k``
+     - ``cb[k] = 60 (k+1)``
+     - at the next flip
+   * - 0x03
+     - GRID_BANDS
+     - ``bb[k]`` in bits ``10k+9 : 10k``
+     - ``bb[k] = 68 (k+1)``
+     - at the next flip
+   * - 0x04
+     - ECC_INJECT
+     - ``mask`` 77:0, ``address`` 90:80, ``line`` 97:96, ``band`` 98
+     - 0 (disarmed)
+     - at once
+
+TIMING is refused unless ``h_words`` is a multiple of 4 from 4 to 1920,
+``v_bands`` is from 2 to 540, ``deadline_line`` is below ``vblank_lines``, and
+``(vblank_lines - deadline_line) * line_cycles >= FILL_CYCLES``. ``FILL_CYCLES``
+is the time to fill two bands of 480 tiles from one die with 5-beat tiles,
+from the start of the fill, which depends on ``LANES``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - FILL_CYCLES
+     - Latest legal ``deadline_line`` at 90 blank lines of 5000 cycles
+   * - 2
+     - 28,880
+     - 84
+   * - 3
+     - 19,920
+     - 86
+   * - 4
+     - 15,440
+     - 86
+   * - 5
+     - 12,752
+     - 87
+
+``line_cycles`` is the length of one display line in core cycles (5000 for
+CTA-861 4K120, whose line of 4400 pixels at 1188 MHz lasts 3.704 us).
+
+ECC_INJECT arms a one-shot error. Writing a non-zero mask arms it; the mask is
+then XORed into the first line-buffer write of buffer band ``band``, line
+``line`` (0 to 3) and word address ``address`` (the pair index ``x/2``), bits
+38:0 into the even pixel's code word and 77:39 into the odd one's, and the
+register disarms. A mask of 0 disarms it.
+
+Status registers
+----------------
+
+A status read returns one register in a status answer on port 0. The answer
+waits in a one-entry register and is sent ahead of tile requests, so a status
+read never waits for the request channel. A die must keep at most one status
+read outstanding; a status read that arrives while the previous answer has
+not been sent is dropped and counted as a protocol error. Counters are 16 bits
+and saturate. They are cleared only by a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Register
+     - Counts
+   * - 0
+     - ``late_bands``
+     - bands displayed before their bitmap was full
+   * - 1
+     - ``repeated_frames``
+     - frame deadlines that repeated the displayed frame
+   * - 2
+     - ``dropped_tiles``
+     - tiles dropped as stale or duplicate, at dispatch or after a lane
+   * - 3
+     - ``ecc_corrected``
+     - code words read with a corrected single-bit error
+   * - 4
+     - ``ecc_uncorrectable``
+     - code words read with an uncorrectable error
+   * - 5
+     - ``config_refused``
+     - configuration writes refused
+   * - 6
+     - ``protocol_errors``
+     - malformed or misplaced packets, beats without credit, extra status reads
+   * - 7
+     - ``flips``
+     - frames flipped in
+   * - 8
+     - ``state``
+     - bit 0 no-frame, 15:8 displayed frame tag, 22:16 fences in for the
+       pending frame, 31:24 pending frame tag
+
+An unknown index returns 0.
+
+Line buffer code
+----------------
+
+Each pixel is stored as a 39-bit SEC-DED code word: bits 29:0 the pixel, bits
+31:30 spare (0), bits 38:32 the check bits. Data bit ``i`` (0 to 31) belongs
+to the ``i``-th of the 7-bit vectors of weight 3 in ascending numerical order
+(7, 11, 13, 14, 19, ...); check bit ``k`` is the XOR of the data bits whose
+vector has bit ``k`` set. On a read the syndrome is the stored check bits XOR
+the recomputed ones. A zero syndrome is a clean word. A syndrome equal to a
+data bit's vector flips that bit, and one of weight 1 is an error in a check
+bit; both count as corrected. Any other syndrome is uncorrectable, and the
+pixel bits are shown as read.
+
+Frame sequence
+--------------
+
+The block displays one frame at a time and fills a two-band line buffer ahead
+of the display.
+
+1. A *frame start* happens at a flip, at a repeat, or at the start of a blank
+   frame. At it, pending TIMING goes live, the request queues are emptied, and
+   both buffer bands are given bands 0 and 1 of the frame to display, whose
+   tiles are then requested from the dies that the displayed map names.
+2. The buffer band that holds band ``b`` is displayed when all its tiles are
+   written or at its deadline, whichever comes first. Band 0's deadline is the
+   end of vertical blank (``disp_vblank`` falling); band ``b`` > 0's is the
+   moment its predecessor has been read out completely. A band displayed
+   before it is complete counts in ``late_bands``, and its missing tiles show
+   the buffer's older contents. Once displayed, a band takes no more writes.
+3. When band ``b`` has been read out, its buffer band is given band ``b + 2``
+   (if the frame has one) and those tiles are requested.
+4. When the frame's last band has been read out, the frame is *ended*. The
+   next frame is decided as follows. If all 64 fences of the pending frame are
+   in, it is flipped in at once: its map and grid copies become the displayed
+   ones, the next frame becomes pending with no fences, and every die gets a
+   release for the frame that was displayed. Otherwise, at the frame deadline,
+   ``deadline_line`` whole lines (of ``line_cycles``) after ``disp_vblank``
+   rises, the displayed frame is repeated with its own map and counted in
+   ``repeated_frames``. A flip may still happen at any time before the deadline.
+
+The scanout side reads the line buffers at up to 2 pixels per core cycle into
+a 16-word pixel FIFO, from which the display pipe takes a word in each cycle
+in which ``disp_ready`` is high. ``disp_first`` is high with the word that
+holds pixels 0 and 1 of line 0.
+
+Fences
+~~~~~~
+
+The block keeps 64 fence bits for the pending frame, one per region. A fence
+sets its region's bit if its frame tag is the pending frame's, and is ignored
+otherwise. In the no-frame state (below) the pending tag follows the newest
+fence: a fence whose tag is 1 to 127 ahead of the pending tag (modulo 256)
+makes it pending and clears the other 63 bits, one with no tag yet pending
+sets the tag, and an older one is ignored.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two tiles for one column of a band being filled
+     - both are decoded and written, in either order; the data are the same.
+       A tile that arrives after its column's bit is set is dropped and counted.
+   * - a tile whose frame and band are not those of a band being filled
+     - dropped and counted in ``dropped_tiles``; its credits are returned
+   * - a late tile after its band is displayed
+     - dropped and counted, whether it was still at the port or already in a
+       lane; it writes nothing
+   * - a fence and a tile of the same frame
+     - independent; a fence says nothing about whether tiles were received
+   * - a fence for the displayed frame or an older one
+     - ignored
+   * - a configuration packet during a frame
+     - MAP and GRID change the pending copies only, so the displayed frame and
+       its repeats keep their map. TIMING applies from the next frame start.
+       ECC_INJECT applies at once.
+   * - a status read with requests queued
+     - the answer is sent ahead of the queued requests on port 0
+   * - a flip with tile requests still queued
+     - the queued requests are dropped before the release is sent, so a die
+       never receives a request for a frame it has been told to release
+   * - fences complete and deadline in the same cycle
+     - the flip wins
+   * - packets from different ports
+     - no order between ports; packets of one port are handled in arrival order
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously inside the block. No port accepts a transfer while the logic
+behind it is in reset: during a core reset every ``die<p>_req_valid`` and
+``die<p>_tile_credit`` is low and tile beats are ignored, and during a pixel
+reset ``disp_valid`` is low and ``disp_ready`` is ignored. The pixel FIFO is
+held empty while either domain is in reset.
+
+After a core reset the block is in the *no-frame* state: all counters, fences,
+configuration and buffer contents are lost, and configuration registers hold
+their reset values. Each port first sends a resync message, before anything
+else. A die must ignore the block until it takes that message, then assume 64
+credits, send its first beat no earlier than the next cycle, re-send the
+configuration (die 0) and re-post the fences of every frame it holds. Beats
+that reach a port before its resync message has been taken are ignored.
+
+In the no-frame state nothing is requested, and the block sends blank frames:
+words of 0 with ``disp_first`` on the first, one frame's worth per frame,
+without reading the line buffers, so no ECC error is counted. After the reset
+the block waits for the next rise of ``disp_vblank`` and then decides the next
+frame as in step 4, where a blank frame takes the place of a repeat: the first
+frame whose 64 fences are all in is flipped in (no release is sent for it),
+and otherwise a blank frame starts at the frame deadline.
+
+A pixel reset alone leaves the core side's fences, frames and configuration
+in place. The core side ends the frame it is sending at once, as if its last
+band had been read out, waits for the next rise of ``disp_vblank``, and then
+decides the next frame as in step 4.
+
+After a reset of either domain, the display side drops words until it has
+seen ``disp_vsync`` and then until the word at the head of the FIFO is a
+frame's first word, so the display always restarts at a frame start.
