@@ -1,0 +1,51 @@
+# Layout settings of the scanout assembler for OpenROAD-flow-scripts on asap7
+
+export DESIGN_NAME = scanout_assembler
+export PLATFORM = asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+export FLOORPLAN_DIR ?= $(PROJECT_DIR)/build/pnr/floorplan
+
+# Inputs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/scanout_assembler.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# Libraries
+# RVT comes first, so the flops, clock buffers, taps and fill are RVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+MACRO_NAMES = fakeram7_2048x39 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+include $(FLOORPLAN_DIR)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
+export PDN_TCL = $(FLOORPLAN_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+# The placer keeps cells off fixed macros by this halo too. The register column in front of the
+# receive buffers and the registers at each channel's mouth stand within 10 um of a macro, and the
+# rows already stop 2 um short of every macro edge.
+export MACRO_PLACE_HALO = 0 0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan swap
+# Synchronizer and reset synchronizer instances are named u_*_sync and u_*_peer_reset in the RTL.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_EXCLUDE = *_sync.* *_peer_reset.*
+
+# Placement
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_placed.tcl

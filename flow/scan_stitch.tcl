@@ -1,0 +1,186 @@
+# Scan chain stitching by location, run after the first global placement
+#
+# Each clock domain gets a share of the SCAN_CHAINS chains in proportion to its scan flops, at least
+# one. A domain's flops are ordered along a Hilbert curve over the die and cut into chains whose
+# lengths differ by one at most. A chain stays in one domain, so it needs no lock-up latch.
+# SDFH has QN only, so the data are inverted at every stage of a chain.
+# Chain k runs from scan_in[k] to scan_out[k], domains taking chains in the order of their clocks'
+# names, and the order is written to scan_chains.txt.
+
+set block [ord::get_db_block]
+
+proc clock_source {net} {
+    # Port at the root of a clock net, through clock gates, buffers and inverters
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set inputs [lmap pin [$inst getITerms] {
+                expr {[$pin isInputSignal] && [$pin getNet] ne "NULL" ? $pin : [continue]}
+            }]
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin ne "NULL"} {
+                set next [$clock_pin getNet]
+            } elseif {[llength $inputs] == 1} {
+                set next [[lindex $inputs 0] getNet]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            return ""
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc hilbert_index {size x y} {
+    set index 0
+    for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+        set right [expr {($x & $step) > 0}]
+        set up [expr {($y & $step) > 0}]
+        incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+        if {!$up} {
+            if {$right} {
+                set x [expr {$size - 1 - $x}]
+                set y [expr {$size - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan stitch: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_scan"]
+        $bterm connect $net
+    }
+    return [list $bterm $net]
+}
+
+# Scan flops by clock domain
+set die [$block getDieArea]
+set span [expr {max([$die dx], [$die dy])}]
+set size 1024
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [clock_source [[$inst findITerm CLK] getNet]]
+    if {$clock eq ""} {
+        error "scan stitch: no clock port found for [$inst getName]"
+    }
+    lassign [$inst getLocation] x y
+    set cell_x [expr {min($size - 1, int(double($x - [$die xMin]) / $span * $size))}]
+    set cell_y [expr {min($size - 1, int(double($y - [$die yMin]) / $span * $size))}]
+    dict lappend domains $clock [list [hilbert_index $size $cell_x $cell_y] $inst]
+}
+set total 0
+dict for {clock flops} $domains {
+    incr total [llength $flops]
+}
+if {$total == 0} {
+    error "scan stitch: no scan flops"
+}
+
+# Chains per domain, largest remainder
+set chains $::env(SCAN_CHAINS)
+set shares [dict create]
+set given 0
+dict for {clock flops} $domains {
+    set share [expr {max(1, int(floor($chains * [llength $flops] / double($total))))}]
+    dict set shares $clock $share
+    incr given $share
+}
+while {$given < $chains} {
+    set best ""
+    dict for {clock flops} $domains {
+        set load [expr {[llength $flops] / double([dict get $shares $clock])}]
+        if {$best eq "" || $load > $best_load} {
+            set best $clock
+            set best_load $load
+        }
+    }
+    dict incr shares $best
+    incr given
+}
+if {$given > $chains} {
+    error "scan stitch: [dict size $domains] clock domains need more than $chains chains"
+}
+
+# Stitch
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $report "# Written by flow/scan_stitch.tcl: chain, clock, length, then the flops from scan_in to scan_out"
+set chain 0
+set tie_nets [dict create]
+foreach clock [lsort [dict keys $domains]] {
+    set flops [dict get $domains $clock]
+    set ordered [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
+    set count [dict get $shares $clock]
+    set length [llength $ordered]
+    for {set part 0} {$part < $count} {incr part} {
+        set first [expr {$part * $length / $count}]
+        set last [expr {($part + 1) * $length / $count - 1}]
+        set members [lrange $ordered $first $last]
+        lassign [port_net $block "scan_in\[$chain\]"] in_port previous
+
+        foreach inst $members {
+            set scan_in [$inst findITerm SI]
+            set old [$scan_in getNet]
+            if {$old ne "NULL"} {
+                dict set tie_nets [$old getName] $old
+                $scan_in disconnect
+            }
+            $scan_in connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+
+        # The port's tie cell goes, and the chain's last QN drives the port
+        lassign [port_net $block "scan_out\[$chain\]"] out_port old
+        $out_port disconnect
+        if {[llength [$old getITerms]] + [llength [$old getBTerms]] <= 1} {
+            dict set tie_nets [$old getName] $old
+        }
+        $out_port connect $previous
+
+        puts $report "chain $chain $clock [llength $members]"
+        foreach inst $members {
+            puts $report "  [$inst getName]"
+        }
+        incr chain
+    }
+}
+close $report
+
+# Ties left without loads
+set removed 0
+dict for {name net} $tie_nets {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] || [llength [$net getBTerms]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+        incr removed
+    }
+    odb::dbNet_destroy $net
+}
+
+puts "Scan stitch: $total flops in $chain chains, $removed tie cells removed"
+dict for {clock flops} $domains {
+    puts "Scan stitch: $clock has [llength $flops] flops in [dict get $shares $clock] chains"
+}
