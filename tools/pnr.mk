@@ -1,0 +1,88 @@
+# Place and route with laypnr, through OpenROAD-flow-scripts
+
+PNR_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+PNR_ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(PNR_MAKEFILE)))))
+PNR_ENGINE ?= $(shell command -v laypnr)
+PNR_CORES ?= 4
+PNR_NETLIST ?= $(PNR_ROOT)/build/synth/scanout_assembler.v
+PNR_SDC ?= $(PNR_ROOT)/constraints/func.sdc
+PNR_WORK ?= $(PNR_ROOT)/build/pnr
+PNR_PYTHON ?= python3
+PNR_IMAGE_TOOL ?= $(shell command -v openroad)
+
+PNR_RESULTS = $(PNR_WORK)/results/asap7/scanout_assembler/base
+PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# The platform sets DONT_USE_CELLS with '=', so the flow only takes it from the command line.
+# DFFHQx4 has no scan twin, and SDF and ICG cells come only from the scan swap and the RTL.
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The flow reads a copy of the SDC from its results, where the SDC's own folder is lost, so it is
+# given a wrapper that sources the SDC by its full path.
+PNR_SDC_WRAPPER = $(PNR_WORK)/constraints.sdc
+
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk \
+	WORK_HOME=$(PNR_WORK) \
+	FLOORPLAN_DIR=$(PNR_WORK)/floorplan \
+	OPENROAD_EXE=$(PNR_ENGINE) \
+	NUM_CORES=$(PNR_CORES) \
+	SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
+	SDC_FILE=$(PNR_SDC_WRAPPER) \
+	DONT_USE_CELLS="$(PNR_DONT_USE)"
+
+define pnr_def
+	STAGE_ODB=$(PNR_RESULTS)/$(1).odb STAGE_DEF=$(PNR_RESULTS)/$(1).def \
+		$(PNR_ENGINE) -no_init -exit $(PNR_ROOT)/flow/write_def.tcl > $(PNR_WORK)/logs/def_$(1).log 2>&1
+endef
+
+.PHONY: floorplan place pnr-step pnr-image pnr-congestion check-floorplan check-scan
+
+floorplan:
+	@test -x "$(PNR_ENGINE)" || { echo "pnr.mk: laypnr not found"; exit 1; }
+	@test -f "$(PNR_NETLIST)" || { echo "pnr.mk: no netlist $(PNR_NETLIST)"; exit 1; }
+	mkdir -p $(PNR_WORK)/logs
+	$(PNR_PYTHON) $(PNR_ROOT)/flow/floorplan.py --netlist $(PNR_NETLIST) --out $(PNR_WORK)/floorplan \
+		> $(PNR_WORK)/logs/floorplan_plan.log
+	cat $(PNR_WORK)/logs/floorplan_plan.log
+	printf '# Written by tools/pnr.mk\nsource $(abspath $(PNR_SDC))\n' > $(PNR_SDC_WRAPPER)
+	rm -f $(PNR_RESULTS)/1_* $(PNR_RESULTS)/2_* $(PNR_RESULTS)/3_*
+	$(PNR_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	$(PNR_FLOW) do-floorplan
+	$(call pnr_def,2_floorplan)
+
+place:
+	@test -f $(PNR_RESULTS)/2_floorplan.odb || { echo "pnr.mk: run the floorplan first"; exit 1; }
+	rm -f $(PNR_RESULTS)/3_*
+	$(PNR_FLOW) do-place
+	$(call pnr_def,3_3_place_gp)
+	$(call pnr_def,3_4_place_resized)
+	$(call pnr_def,3_place)
+	$(MAKE) -f $(PNR_MAKEFILE) pnr-image pnr-congestion
+
+pnr-step:
+	$(PNR_FLOW) do-$(STEP) $(if $(filter 3_5_place_dp,$(STEP)),do-3_place do-3_place.sdc)
+	$(call pnr_def,$(STEP))
+
+pnr-congestion:
+	STAGE_ODB=$(PNR_RESULTS)/3_place.odb CONGESTION_REPORT=$(PNR_WORK)/reports/3_place_congestion.rpt \
+		$(PNR_ENGINE) -no_init -threads $(PNR_CORES) -exit $(PNR_ROOT)/flow/congestion.tcl \
+		> $(PNR_WORK)/logs/3_place_congestion.log 2>&1
+	grep -E 'GRT-0(096|101|103|115|211)|overflow' $(PNR_WORK)/logs/3_place_congestion.log | tail -20
+
+# The picture leaves out the power grid, which would hide the cells.
+pnr-image:
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(PNR_RESULTS)/3_place.def > $(PNR_WORK)/picture.def
+	mkdir -p $(PNR_ROOT)/runs
+	STAGE_DEF=$(PNR_WORK)/picture.def STAGE_IMAGE=$(PNR_ROOT)/runs/placement.png \
+	TECH_LEF=$(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	CELL_LEFS="$(wildcard $(PNR_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PNR_PLATFORM)/lef/fakeram7_2048x39.lef $(PNR_PLATFORM)/lef/fakeram7_64x256.lef" \
+	QT_QPA_PLATFORM=offscreen $(PNR_IMAGE_TOOL) -no_init -exit $(PNR_ROOT)/flow/save_image.tcl \
+		> $(PNR_WORK)/logs/placement_image.log 2>&1
+
+check-floorplan:
+	$(PNR_PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/config.mk \
+		--floorplan $(PNR_RESULTS)/2_floorplan.def --placed $(PNR_RESULTS)/3_place.def
+
+check-scan:
+	$(PNR_PYTHON) $(PNR_ROOT)/flow/check_chains.py $(PNR_RESULTS)/3_place.def
