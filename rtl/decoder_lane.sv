@@ -5,8 +5,9 @@
 // writes the tile to the line buffer one pixel pair per cycle. Each lifting
 // operation is chosen in one cycle, read into a stage register in the next and
 // written back in the third. The horizontal step is started by the slot
-// counter so that every row is finished just before the slot in which the
-// rotation gives the lane that row's line, and the 16 writes have no gap.
+// counter so that every row is finished two cycles before the slot in which
+// the rotation gives the lane that row's line, and the 16 writes have no gap.
+// A pair takes those two cycles to be read from the store and encoded.
 module decoder_lane #(
   parameter int LANE = 0,
   parameter int LANES = 4
@@ -103,7 +104,9 @@ module decoder_lane #(
   assign in_ready = phase == IDLE || (phase == UNPACK && unpack_ready);
   assign busy = phase != IDLE;
 
-  // Slot alignment, evaluated two cycles before the first horizontal read
+  // Slot alignment
+  // It is evaluated two cycles before the first horizontal choice. The first write comes ten
+  // cycles later, in cycle 0 of slot + 3, whose line is aligned_row.
   logic [1:0] aligned_row;
   logic       aligned;
   logic       start_horizontal;
@@ -113,6 +116,8 @@ module decoder_lane #(
   assign start_horizontal = aligned && (phase == ALIGN || (phase == VERTICAL && step == 5'd15));
 
   // Phase sequence
+  // The horizontal step counts from 1. Its first choice then comes two cycles after the last
+  // vertical one, the least gap at which a choice reads the result of another.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
@@ -135,18 +140,19 @@ module decoder_lane #(
         VERTICAL: begin
           step <= step + 5'd1;
           if (step == 5'd15) begin
-            step <= '0;
+            step <= start_horizontal ? 5'd1 : 5'd0;
             phase <= start_horizontal ? HORIZONTAL : ALIGN;
           end
         end
         ALIGN: begin
           if (start_horizontal) begin
+            step <= 5'd1;
             phase <= HORIZONTAL;
           end
         end
         HORIZONTAL: begin
           step <= step + 5'd1;
-          if (step == 5'd24) begin
+          if (step == 5'd25) begin
             phase <= IDLE;
             done <= 1'b1;
           end
@@ -370,7 +376,10 @@ module decoder_lane #(
     end
   end
 
-  // Write-out reads, one slot ahead of the line buffer writes
+  // Write-out reads
+  // Each pair is read two cycles before its write. The store read and the encode take one
+  // cycle each, because the read mux across the whole store and the encoders together did not
+  // fit one period after placement.
   logic       read_active;
   logic [1:0] read_row;
   logic [1:0] read_pair;
@@ -386,9 +395,33 @@ module decoder_lane #(
     end
   end
 
+  // Read select
+  // The pair is also held one-hot, so that the read mux starts at flops and not at a decoder
+  // whose outputs each drive 60 bits across the store.
+  logic [15:0] read_select;
+
   always_ff @(posedge clk) begin
     read_row <= first_row + next_read[3:2];
     read_pair <= next_read[1:0];
+    read_select <= 16'b1 << {first_row + next_read[3:2], next_read[1:0]};
+  end
+
+  // Store read
+  logic [1:0][2:0][9:0] read_samples;
+
+  always_comb begin
+    read_samples = '0;
+    for (int half = 0; half < 2; half++) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        for (int row = 0; row < 4; row++) begin
+          for (int pair = 0; pair < 4; pair++) begin
+            if (read_select[4 * row + pair]) begin
+              read_samples[half][channel] |= store[channel][row][2 * pair + half][9:0];
+            end
+          end
+        end
+      end
+    end
   end
 
   // Pixels of the pair, level shifted by 512
@@ -397,20 +430,41 @@ module decoder_lane #(
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       for (int channel = 0; channel < 3; channel++) begin
-        pixels[half][10 * channel +: 10] = store[channel][read_row][{read_pair, 1'(half)}][9:0] + 10'd512;
+        pixels[half][10 * channel +: 10] = read_samples[half][channel] + 10'd512;
       end
     end
   end
 
+  // Encode stage
+  logic             encode_active;
+  logic [1:0]       encode_row;
+  logic [1:0]       encode_pair;
+  logic [1:0][29:0] encode_pixels;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      encode_active <= 1'b0;
+    end else begin
+      encode_active <= read_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    encode_row <= read_row;
+    encode_pair <= read_pair;
+    encode_pixels <= pixels;
+  end
+
+  // Code words
   logic [77:0] code;
 
   ecc_encoder u_even_encoder (
-    .data({2'b00, pixels[0]}),
+    .data({2'b00, encode_pixels[0]}),
     .code(code[38:0])
   );
 
   ecc_encoder u_odd_encoder (
-    .data({2'b00, pixels[1]}),
+    .data({2'b00, encode_pixels[1]}),
     .code(code[77:39])
   );
 
@@ -418,10 +472,10 @@ module decoder_lane #(
   logic inject_match;
 
   assign inject_match = inject_armed
-                        && read_active
+                        && encode_active
                         && inject_buffer == tile_buffer
-                        && inject_line == read_row
-                        && inject_address == {tile_column, read_pair};
+                        && inject_line == encode_row
+                        && inject_address == {tile_column, encode_pair};
 
   // Write port registers
   always_ff @(posedge clk) begin
@@ -429,15 +483,15 @@ module decoder_lane #(
       wr_valid <= 1'b0;
       inject_hit <= 1'b0;
     end else begin
-      wr_valid <= read_active;
+      wr_valid <= encode_active;
       inject_hit <= inject_match;
     end
   end
 
   always_ff @(posedge clk) begin
     wr_buffer <= tile_buffer;
-    wr_line <= read_row;
-    wr_address <= {tile_column, read_pair};
+    wr_line <= encode_row;
+    wr_address <= {tile_column, encode_pair};
     wr_data <= code ^ (inject_match ? inject_mask : 78'd0);
   end
 
