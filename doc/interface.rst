@@ -4,7 +4,7 @@ Scanout assembler interface
 The scanout assembler (``scanout_assembler``) turns tiles fetched from four GPU
 dies into one display pipe's stream of 2-pixel words. This document gives what
 is seen at the ports and in the registers, fully enough to build a model of the
-block or a testbench from it. The plan (``doc/plan.rst``) explains how the
+block or a testbench from it. The scanout assembler plan explains how the
 block does it.
 
 A pixel is 30 bits, three 10-bit channels with channel 0 in bits 9:0, channel 1
@@ -223,7 +223,7 @@ opposite order (columns, then rows)::
     x[2i+1] = d[i] + floor((x[2i] + x[2i+2]) / 2)
 
 and adds 512. For 10-bit channels every coefficient fits 12 bits signed; the
-reference model (``model/``) derives the exact range. Because the transform is
+reference model bounds each subband's range (the plan, Coefficient bounds). Because the transform is
 lossless, every displayed pixel equals the source pixel.
 
 Fence, configuration and status read
@@ -282,11 +282,18 @@ Request channel (block to die)
      - status index 15:8, value 63:32
 
 A die answers each tile request with one tile packet of the same frame, band
-and column, in any order and at any later time. A release tells the die that
-the frame is no longer displayed, so its memory may be reused; the die must
-still answer every request that reached it before the release. On each port the
+and column, in any order and at any later time. A release names a frame that
+is no longer displayed: the die may reuse the memory of that frame and of
+every older frame it holds. The die must still answer every request that
+reached it before the release, and may hold ``die<p>_req_ready`` low while a
+release is offered until it has done so. A newer release may replace one that
+has not been taken yet, because it covers the older frame. On each port the
 block sends, in this order of priority: resync, status answer, release, tile
-requests.
+requests. A message already in the output register is sent first.
+
+A frame tag may be used again only when nothing of the frame that last had it
+is still in the block, on a link or open at a die, which holds while frame
+``f + 128`` is flipped in long after frame ``f`` was released.
 
 Configuration registers
 -----------------------
@@ -311,9 +318,9 @@ increments ``config_refused``.
      - at the next frame start
    * - 0x01
      - MAP
-     - die of region ``r`` in bits ``2r+1 : 2r``
-     - all regions die 0
-     - at the next flip
+     - none: writes are refused (see Region map)
+     -
+     -
    * - 0x02
      - GRID_COLUMNS
      - ``cb[k]`` in bits ``9k+8 : 9k``
@@ -334,7 +341,11 @@ TIMING is refused unless ``h_words`` is a multiple of 4 from 4 to 1920,
 ``v_bands`` is from 2 to 540, ``deadline_line`` is below ``vblank_lines``, and
 ``(vblank_lines - deadline_line) * line_cycles >= FILL_CYCLES``. ``FILL_CYCLES``
 is the time to fill two bands of 480 tiles from one die with 5-beat tiles,
-from the start of the fill, which depends on ``LANES``:
+from the start of the fill. It is ``2000 + max(9600, 960 * T / LANES)``
+cycles, where 9,600 is the port's time for 4,800 beats at half a beat per
+cycle, ``T`` is a lane's worst time per tile (56 cycles, and 64 with five
+lanes, whose rotation lets a lane start its writes in one slot of five), and
+2,000 cycles cover the die's round trip:
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +363,7 @@ from the start of the fill, which depends on ``LANES``:
      - 15,440
      - 86
    * - 5
-     - 12,752
+     - 14,288
      - 87
 
 ``line_cycles`` is the length of one display line in core cycles (5000 for
@@ -444,9 +455,10 @@ of the display.
    (if the frame has one) and those tiles are requested.
 4. When the frame's last band has been read out, the frame is *ended*. The
    next frame is decided as follows. If all 64 fences of the pending frame are
-   in, it is flipped in at once: its map and grid copies become the displayed
-   ones, the next frame becomes pending with no fences, and every die gets a
-   release for the frame that was displayed. Otherwise, at the frame deadline,
+   in, it is flipped in at once: its region map and grid copy become the
+   displayed ones, the next frame becomes pending with no fences, the request
+   queues are emptied, and every die gets a release for the frame that was
+   displayed. Otherwise, at the frame deadline,
    ``deadline_line`` whole lines (of ``line_cycles``) after ``disp_vblank``
    rises, the displayed frame is repeated with its own map and counted in
    ``repeated_frames``. A flip may still happen at any time before the deadline.
@@ -456,15 +468,34 @@ a 16-word pixel FIFO, from which the display pipe takes a word in each cycle
 in which ``disp_ready`` is high. ``disp_first`` is high with the word that
 holds pixels 0 and 1 of line 0.
 
-Fences
-~~~~~~
+Fences and the region map
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block keeps 64 fence bits for the pending frame, one per region. A fence
-sets its region's bit if its frame tag is the pending frame's, and is ignored
-otherwise. In the no-frame state (below) the pending tag follows the newest
-fence: a fence whose tag is 1 to 127 ahead of the pending tag (modulo 256)
-makes it pending and clears the other 63 bits, one with no tag yet pending
-sets the tag, and an older one is ignored.
+The block keeps 64 fence bits for the pending frame, one per region, and
+records with each bit the port on which that fence arrived. A fence sets its
+region's bit if its frame tag is the pending frame's, and is ignored otherwise.
+A second fence for a region that is already in replaces the recorded port.
+
+The recorded ports are the frame's region-to-die map: at the flip they become
+the displayed map, from which the frame's tiles are requested, and a repeated
+frame keeps it. A die must therefore fence exactly the regions it renders.
+We derive the map from the fences because a map written by die 0 cannot be
+tied to the frame it belongs to: after a core reset die 0 re-sends one
+configuration while the dies re-post fences of two frames, and the older frame
+could flip with the newer frame's map, so a die would be asked for a region it
+never rendered. The protocol models found this case. Writes to the MAP
+address are refused.
+
+In the no-frame state (below) the block keeps fence bits and ports for two
+candidate frames, the pending frame and the one before it. The pending tag
+follows the newest fence: a fence whose tag is 1 to 127 ahead of the pending
+tag (modulo 256) makes it pending. If it is exactly one ahead, the old pending
+frame's bits become the older candidate's; otherwise both are cleared. A fence
+with no tag yet pending sets the tag, a fence for the older candidate sets its
+bit there, and any other fence is ignored. When the decision of step 4 comes,
+the pending frame is flipped in if complete, else the older candidate if
+complete, and the pending frame then keeps its bits; otherwise a blank frame
+is sent.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -487,9 +518,9 @@ Where requests meet
    * - a fence for the displayed frame or an older one
      - ignored
    * - a configuration packet during a frame
-     - MAP and GRID change the pending copies only, so the displayed frame and
-       its repeats keep their map. TIMING applies from the next frame start.
-       ECC_INJECT applies at once.
+     - GRID changes the pending copy only, and the displayed frame and its
+       repeats keep their map and grid. TIMING applies from the next frame
+       start. ECC_INJECT applies at once.
    * - a status read with requests queued
      - the answer is sent ahead of the queued requests on port 0
    * - a flip with tile requests still queued
@@ -516,15 +547,21 @@ their reset values. Each port first sends a resync message, before anything
 else. A die must ignore the block until it takes that message, then assume 64
 credits, send its first beat no earlier than the next cycle, re-send the
 configuration (die 0) and re-post the fences of every frame it holds. Beats
-that reach a port before its resync message has been taken are ignored.
+that reach a port before its resync message has been taken are ignored. A die
+sends no beat while a resync message is offered to it, and takes the resync
+only when every beat it sent before has reached the port (a die behind a link
+with latency holds ``die<p>_req_ready`` low until its link is empty), so no
+old beat can arrive after the resync and be taken for a new one.
 
 In the no-frame state nothing is requested, and the block sends blank frames:
 words of 0 with ``disp_first`` on the first, one frame's worth per frame,
 without reading the line buffers, so no ECC error is counted. After the reset
 the block waits for the next rise of ``disp_vblank`` and then decides the next
 frame as in step 4, where a blank frame takes the place of a repeat: the first
-frame whose 64 fences are all in is flipped in (no release is sent for it),
-and otherwise a blank frame starts at the frame deadline.
+frame whose 64 fences are all in is flipped in, and otherwise a blank frame
+starts at the frame deadline. The first flip after a core reset, to frame
+``f``, sends every die a release for frame ``f - 1``, because a release sent
+before the reset may have been lost.
 
 A pixel reset alone leaves the core side's fences, frames and configuration
 in place. The core side ends the frame it is sending at once, as if its last
