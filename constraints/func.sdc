@@ -1,0 +1,73 @@
+# Scanout assembler, functional mode (ps, fF)
+
+set constraints [file dirname [info script]]
+
+# Core clock, 1.35 GHz
+set core_period 740.7
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 22 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Pixel clock, 594 MHz
+set pixel_period 1683.5
+create_clock -name pix_clk -period $pixel_period [get_ports pix_clk]
+set_clock_uncertainty -setup 50 [get_clocks pix_clk]
+set_clock_uncertainty -hold 10 [get_clocks pix_clk]
+
+# Scan shift is off in functional mode, so the scan muxes and clock gate test pins pass data.
+set_case_analysis 0 [get_ports scan_en]
+
+# Grade derates and limits
+source [file join $constraints grade.tcl]
+
+# Boundary drivers and loads
+source [file join $constraints drivers.tcl]
+set_load 4 [all_outputs]
+
+# Port budgets from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set pixel_outside [at_mean_arrival pix_clk]
+
+# Die ports
+set die_inputs [get_ports -filter "direction == input" die*]
+set die_outputs [get_ports -filter "direction == output" die*]
+set_input_delay {*}$core_outside -max 370 $die_inputs
+set_input_delay {*}$core_outside -min 0 $die_inputs
+set_output_delay {*}$core_outside -max 370 $die_outputs
+set_output_delay {*}$core_outside -min 0 $die_outputs
+
+# Display ports
+set display_inputs [get_ports -filter "direction == input" disp_*]
+set display_outputs [get_ports -filter "direction == output" disp_*]
+set_input_delay {*}$pixel_outside -max 675 $display_inputs
+set_input_delay {*}$pixel_outside -min 0 $display_inputs
+set_output_delay {*}$pixel_outside -max 675 $display_outputs
+set_output_delay {*}$pixel_outside -min 0 $display_outputs
+
+# Scan ports
+# Chains are stitched within one clock domain after placement, so each scan port is budgeted
+# against both clocks at a fifth of the period.
+# When the SDC is read again after the clock tree, each line without -add_delay replaces both
+# clocks' delays on its ports, and the -add_delay line after it restores the pixel clock's.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_input_delay {*}$pixel_outside -max [expr {0.2 * $pixel_period}] -add_delay $scan_inputs
+set_input_delay {*}$pixel_outside -min 0 -add_delay $scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.2 * $core_period}] $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_output_delay {*}$pixel_outside -max [expr {0.2 * $pixel_period}] -add_delay $scan_outputs
+set_output_delay {*}$pixel_outside -min 0 -add_delay $scan_outputs
+
+# Reset ports
+# Each reset is budgeted against the clock of the domain that it resets. Its assertion is
+# asynchronous and is bounded with the crossings below.
+set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$pixel_outside -max [expr {0.2 * $pixel_period}] [get_ports pix_rst_n]
+set_input_delay {*}$pixel_outside -min 0 [get_ports pix_rst_n]
+
+# Crossings and reset inputs
+source [file join $constraints crossings.tcl]

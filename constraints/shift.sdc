@@ -1,0 +1,75 @@
+# Scanout assembler, scan shift mode at 100 MHz (ps, fF)
+
+set constraints [file dirname [info script]]
+
+# Core clock
+set core_period 10000.0
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 22 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Pixel clock
+set pixel_period 10000.0
+create_clock -name pix_clk -period $pixel_period [get_ports pix_clk]
+set_clock_uncertainty -setup 50 [get_clocks pix_clk]
+set_clock_uncertainty -hold 10 [get_clocks pix_clk]
+
+# Shift mode holds scan enable high, so every scan flop takes its chain input and every clock
+# gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Grade derates and limits
+source [file join $constraints grade.tcl]
+
+# Boundary drivers and loads
+source [file join $constraints drivers.tcl]
+set_load 4 [all_outputs]
+
+# Port budgets from the registers' mean clock arrival, a fifth of the period everywhere
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set pixel_outside [at_mean_arrival pix_clk]
+set core_budget [expr {0.2 * $core_period}]
+set pixel_budget [expr {0.2 * $pixel_period}]
+
+# Die ports
+set die_inputs [get_ports -filter "direction == input" die*]
+set die_outputs [get_ports -filter "direction == output" die*]
+set_input_delay {*}$core_outside -max $core_budget $die_inputs
+set_input_delay {*}$core_outside -min 0 $die_inputs
+set_output_delay {*}$core_outside -max $core_budget $die_outputs
+set_output_delay {*}$core_outside -min 0 $die_outputs
+
+# Display ports
+set display_inputs [get_ports -filter "direction == input" disp_*]
+set display_outputs [get_ports -filter "direction == output" disp_*]
+set_input_delay {*}$pixel_outside -max $pixel_budget $display_inputs
+set_input_delay {*}$pixel_outside -min 0 $display_inputs
+set_output_delay {*}$pixel_outside -max $pixel_budget $display_outputs
+set_output_delay {*}$pixel_outside -min 0 $display_outputs
+
+# Scan ports
+# Chains are stitched within one clock domain, so each scan port is budgeted against both clocks.
+# When the SDC is read again after the clock tree, each line without -add_delay replaces both
+# clocks' delays on its ports, and the -add_delay line after it restores the pixel clock's.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_outside -max $core_budget $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_input_delay {*}$pixel_outside -max $pixel_budget -add_delay $scan_inputs
+set_input_delay {*}$pixel_outside -min 0 -add_delay $scan_inputs
+set_output_delay {*}$core_outside -max $core_budget $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_output_delay {*}$pixel_outside -max $pixel_budget -add_delay $scan_outputs
+set_output_delay {*}$pixel_outside -min 0 -add_delay $scan_outputs
+
+# Reset ports
+# Each reset is budgeted against the clock of the domain that it resets. Its assertion is
+# asynchronous and is bounded with the crossings below.
+set_input_delay {*}$core_outside -max $core_budget [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$pixel_outside -max $pixel_budget [get_ports pix_rst_n]
+set_input_delay {*}$pixel_outside -min 0 [get_ports pix_rst_n]
+
+# Crossings and reset inputs
+source [file join $constraints crossings.tcl]
