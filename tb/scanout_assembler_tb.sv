@@ -1,0 +1,657 @@
+// Top-level testbench of the scanout assembler
+
+module scanout_assembler_tb;
+  import scanout_tb_pkg::*;
+  import die_agent_pkg::*;
+  import display_agent_pkg::*;
+
+  // Frame plan styles
+  localparam int STYLE_DEFAULT = 0;
+  localparam int STYLE_SPREAD = 1;
+  localparam int STYLE_MAPS = 2;
+
+  logic core_clk;
+  logic pix_clk;
+  logic core_rst_n;
+  logic pix_rst_n;
+  realtime core_period;
+  realtime pix_period;
+
+  logic die_req_valid[DIES];
+  logic [63:0] die_req_data[DIES];
+  logic die_req_ready[DIES];
+  logic die_tile_valid[DIES];
+  logic [255:0] die_tile_data[DIES];
+  logic die_tile_credit[DIES];
+
+  logic [59:0] disp_data;
+  logic disp_valid;
+  logic disp_first;
+  logic disp_ready;
+  logic disp_vsync;
+  logic disp_vblank;
+  logic [15:0] scan_out;
+
+  scanout_assembler dut (
+    .core_clk(core_clk),
+    .pix_clk(pix_clk),
+    .core_rst_n(core_rst_n),
+    .pix_rst_n(pix_rst_n),
+    .die0_req_valid(die_req_valid[0]),
+    .die0_req_data(die_req_data[0]),
+    .die0_req_ready(die_req_ready[0]),
+    .die0_tile_valid(die_tile_valid[0]),
+    .die0_tile_data(die_tile_data[0]),
+    .die0_tile_credit(die_tile_credit[0]),
+    .die1_req_valid(die_req_valid[1]),
+    .die1_req_data(die_req_data[1]),
+    .die1_req_ready(die_req_ready[1]),
+    .die1_tile_valid(die_tile_valid[1]),
+    .die1_tile_data(die_tile_data[1]),
+    .die1_tile_credit(die_tile_credit[1]),
+    .die2_req_valid(die_req_valid[2]),
+    .die2_req_data(die_req_data[2]),
+    .die2_req_ready(die_req_ready[2]),
+    .die2_tile_valid(die_tile_valid[2]),
+    .die2_tile_data(die_tile_data[2]),
+    .die2_tile_credit(die_tile_credit[2]),
+    .die3_req_valid(die_req_valid[3]),
+    .die3_req_data(die_req_data[3]),
+    .die3_req_ready(die_req_ready[3]),
+    .die3_tile_valid(die_tile_valid[3]),
+    .die3_tile_data(die_tile_data[3]),
+    .die3_tile_credit(die_tile_credit[3]),
+    .disp_data(disp_data),
+    .disp_valid(disp_valid),
+    .disp_first(disp_first),
+    .disp_ready(disp_ready),
+    .disp_vsync(disp_vsync),
+    .disp_vblank(disp_vblank),
+    .scan_en(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  die_agent dies[DIES];
+  display_agent display;
+  random_source plan_random;
+
+  string test;
+  int seed;
+  int lanes;
+  string cases;
+  int showings;
+  int start_line;
+  realtime watchdog_ns;
+
+  // Port models, one step per clock edge
+  always @(posedge core_clk) begin
+    bench::core_cycles++;
+    for (int p = 0; p < DIES; p++) dies[p].step(core_rst_n, die_req_valid[p], die_req_data[p], die_tile_credit[p]);
+    bench::decision_step();
+    for (int p = 0; p < DIES; p++) begin
+      die_req_ready[p] <= dies[p].ready_out;
+      die_tile_valid[p] <= dies[p].valid_out;
+      die_tile_data[p] <= dies[p].data_out;
+    end
+  end
+
+  always @(posedge pix_clk) begin
+    bench::pix_cycles++;
+    display.step(pix_rst_n, disp_valid, disp_data, disp_first);
+    disp_ready <= display.ready_out;
+    disp_vsync <= display.vsync_out;
+    disp_vblank <= display.vblank_out;
+  end
+
+  // Run setup. The blank lines after the deadline cover the fill time of the
+  // block's LANES, plus a few spare lines.
+  function automatic timing_t make_timing(int h_words, int v_bands, int line_pixels, int deadline_line,
+                                          int spare_lines);
+    timing_t timing;
+    timing.h_words = h_words;
+    timing.v_bands = v_bands;
+    timing.line_cycles = int'($floor(line_pixels * pix_period / core_period));
+    timing.deadline_line = deadline_line;
+    timing.vblank_lines = deadline_line + fill_lines(lanes, timing.line_cycles) + spare_lines;
+    return timing;
+  endfunction
+
+  function automatic void plan_frames(int first, int count, int style, int entries);
+    frame_plan plan;
+    frame_plan previous;
+    int places[$];
+    int pick;
+    for (int n = first; n < first + count; n++) begin
+      plan = new(n);
+      plan.entries = entries;
+      plan.send_config = style != STYLE_DEFAULT;
+      if (style != STYLE_DEFAULT) begin
+        for (int r = 0; r < REGIONS; r++) plan.map[r] = 2'(plan_random.range(0, DIES - 1));
+        places.delete();
+        for (int r = 0; r < REGIONS; r++) places.push_back(r);
+        for (int p = 0; p < DIES; p++) begin
+          pick = plan_random.range(0, places.size() - 1);
+          plan.map[places[pick]] = 2'(p);
+          places.delete(pick);
+        end
+        if (style == STYLE_MAPS && previous != null) begin
+          plan.column_bound = previous.column_bound;
+          plan.band_bound = previous.band_bound;
+        end else begin
+          random_bounds(plan, 1, bench::columns());
+          random_bounds(plan, 0, bench::run_timing.v_bands);
+        end
+      end
+      bench::frames[n] = plan;
+      previous = plan;
+    end
+  endfunction
+
+  // Mostly ascending boundaries, some out of order or out of range
+  function automatic void random_bounds(frame_plan plan, bit columns, int limit);
+    int bounds[7];
+    int swap;
+    for (int k = 0; k < 7; k++) bounds[k] = plan_random.range(0, limit);
+    bounds.sort();
+    if (plan_random.chance(30)) begin
+      swap = plan_random.range(0, 5);
+      bounds[swap] = bounds[swap + 1] + plan_random.range(1, 3);
+    end
+    if (columns) plan.column_bound = bounds;
+    else plan.band_bound = bounds;
+  endfunction
+
+  // One die renders every region of a band's row, die 0 keeps a region elsewhere
+  function automatic void give_band(frame_plan plan, int band, int die);
+    int row = plan.region(band, 0) / 8;
+    for (int place = 0; place < 8; place++) plan.map[8 * row + place] = 2'(die);
+    if (plan.regions_of(0) == 0) plan.map[8 * ((row + 1) % 8)] = 0;
+  endfunction
+
+  function automatic int owner(int frame, int band, int column);
+    return bench::frames[frame].owner(band, column);
+  endfunction
+
+  function automatic void add_special(int action, int frame, int band, int column, logic [127:0] data, int delay);
+    special_t special;
+    special.action = action;
+    special.frame = frame;
+    special.band = band;
+    special.column = column;
+    special.data = data;
+    special.second_data = '0;
+    special.second = 0;
+    special.corrected = 0;
+    special.uncorrectable = 0;
+    special.delay = delay;
+    special.used = 0;
+    dies[owner(frame, band, column)].specials.push_back(special);
+  endfunction
+
+  function automatic void set_dies(int latency_min, int latency_max, int ready_percent, int gap_percent,
+                                   int render_delay_max);
+    foreach (dies[p]) begin
+      dies[p].latency_min = latency_min;
+      dies[p].latency_max = latency_max;
+      dies[p].ready_percent = ready_percent;
+      dies[p].gap_percent = gap_percent;
+      dies[p].render_delay_max = render_delay_max;
+    end
+  endfunction
+
+  function automatic void require_worst_case_store();
+    for (int entry = 0; entry < WORST_CASE_ENTRIES; entry++)
+      if (entry_beats(entry) != ENTRY_BEATS) fail($sformatf("tile store entry %0d is not a 5-beat tile", entry));
+  endfunction
+
+  function automatic void configure();
+    timing_t timing;
+    timing_t refused;
+    int first = 1;
+    case (test)
+      "workload": begin
+        timing = make_timing(1920, 4, 2200, 0, 0);
+        showings = 3;
+        start_line = 15;
+      end
+      "stress": begin
+        if (seed % 2 == 1) begin
+          timing = make_timing(64, 6, 96, 3, 2);
+          showings = 7;
+        end else begin
+          timing = make_timing(256, 4, 288, 4, 0);
+          showings = 5;
+          first = 250;
+        end
+        start_line = 0;
+      end
+      "deadline": begin
+        timing = make_timing(1920, 2, 2200, 1, 0);
+        showings = 3;
+        start_line = 7;
+      end
+      "repeat", "core_reset", "pixel_reset", "status": begin
+        timing = make_timing(64, 4, 96, 3, 2);
+        showings = test == "repeat" ? 8 : test == "core_reset" ? 6 : test == "pixel_reset" ? 5 : 6;
+        start_line = 0;
+      end
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    if (!timing_legal(timing, lanes)) fail($sformatf("bench setup: the TIMING of test %s is not legal", test));
+    bench::start(test, lanes, core_period, pix_period, timing,
+                 test == "workload" || test == "deadline" ? 2200 : test == "stress" && seed % 2 == 0 ? 288 : 96, first);
+
+    foreach (dies[p]) dies[p] = new(p, seed);
+    display = new(seed, start_line);
+    set_dies(8, 40, 100, 0, 200);
+
+    case (test)
+      "workload": begin
+        plan_frames(1, 3, STYLE_SPREAD, ENTRIES);
+        set_dies(12, 40, 100, 0, 200);
+        watchdog_ns = 2_000_000;
+      end
+      "stress": begin
+        plan_frames(first, showings, STYLE_SPREAD, ENTRIES);
+        set_dies(4, 160, 70, 25, 2000);
+        foreach (dies[p]) begin
+          dies[p].link_latency = plan_random.range(0, 3);
+          dies[p].hold_for_release = plan_random.chance(50);
+        end
+        display.ready_percent = 70;
+        display.stall_permille = 3;
+        display.stall_min = 200;
+        display.stall_max = 1500;
+        watchdog_ns = 2_000_000;
+      end
+      "deadline": begin
+        require_worst_case_store();
+        plan_frames(1, 2, STYLE_DEFAULT, WORST_CASE_ENTRIES);
+        set_dies(6, 20, 100, 0, 0);
+        bench::frames[2].fence_gate[0] = 2;
+        refused = timing;
+        refused.deadline_line++;
+        dies[0].first_sync_packets.push_back(config_packet(REGISTER_TIMING, timing_data(refused)));
+        refused.deadline_line = refused.vblank_lines;
+        dies[0].first_sync_packets.push_back(config_packet(REGISTER_TIMING, timing_data(refused)));
+        watchdog_ns = 2_000_000;
+      end
+      "repeat": begin
+        plan_frames(1, 6, STYLE_SPREAD, ENTRIES);
+        for (int r = 0; r < REGIONS; r++) bench::frames[3].map[r] = bench::frames[2].map[r] + 2'd1;
+        bench::frames[3].held_region = 63;
+        bench::frames[3].held_region_gate = 3;
+        bench::frames[6].held_region = 0;
+        bench::frames[6].held_region_gate = 7;
+        give_band(bench::frames[4], 3, 1);
+        set_dies(8, 60, 90, 10, 300);
+        dies[1].hold_for_release = 1;
+        for (int column = 0; column < bench::columns(); column++) add_special(SPECIAL_STALE, 4, 3, column, '0, 0);
+        add_special(SPECIAL_LATE, 4, 2, 5, '0, 0);
+        bench::tile_overrides.push_back('{frame: 4, band: 2, column: 5, source_band: 0, either: 0});
+        add_special(SPECIAL_DUPLICATE, 4, 1, 3, '0, 2000);
+        add_special(SPECIAL_DUPLICATE, 5, 0, 2, '0, 2500);
+
+        // A tile sent shortly before its band is shown, which may land or be dropped
+        add_special(SPECIAL_EDGE, 5, 2, 6, '0, bench::run_timing.h_words / 4);
+        bench::tile_overrides.push_back('{frame: 5, band: 2, column: 6, source_band: 0, either: 1});
+        bench::slack[STATUS_LATE_BANDS]++;
+        bench::slack[STATUS_DROPPED_TILES]++;
+        watchdog_ns = 1_000_000;
+      end
+      "core_reset": begin
+        plan_frames(1, 6, STYLE_MAPS, ENTRIES);
+        set_dies(8, 60, 85, 10, 300);
+        foreach (dies[p]) dies[p].link_latency = 3;
+        dies[0].reads_after_sync = '{STATUS_ECC_CORRECTED, STATUS_ECC_UNCORRECTABLE, STATUS_FLIPS, STATUS_STATE};
+        dies[2].junk_in_reset = 1;
+        watchdog_ns = 3_000_000;
+      end
+      "pixel_reset": begin
+        plan_frames(1, 6, STYLE_MAPS, ENTRIES);
+        set_dies(8, 60, 90, 10, 300);
+        bench::frames[6].held_region = 31;
+        bench::frames[6].held_region_gate = 6;
+        dies[0].reads_after_sync = '{STATUS_ECC_CORRECTED, STATUS_ECC_UNCORRECTABLE, STATUS_FLIPS, STATUS_STATE};
+        watchdog_ns = 1_000_000;
+      end
+      "status": begin
+        require_worst_case_store();
+        plan_frames(1, 6, STYLE_DEFAULT, WORST_CASE_ENTRIES);
+        set_dies(8, 40, 100, 0, 200);
+        configure_ecc();
+        watchdog_ns = 1_000_000;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // ECC errors injected through die 0, each ahead of the tile it hits. The
+  // band field names a buffer band, and we take band b to sit in buffer band
+  // b mod 2, because a frame start gives bands 0 and 1 to the buffer bands in
+  // that order.
+  function automatic void configure_ecc();
+    special_t special;
+    logic [77:0] mask;
+
+    // Odd pixel, data bit 5: corrected
+    mask = '0;
+    mask[39 + 5] = 1;
+    add_special(SPECIAL_INJECT, 3, 1, 2, ecc_inject_data(mask, 4 * 2 + 1, 2, 1), 0);
+    dies[0].specials[dies[0].specials.size() - 1].corrected = 1;
+
+    // Even pixel, data bits 3 and 17: uncorrectable, shown as read
+    mask = '0;
+    mask[3] = 1;
+    mask[17] = 1;
+    add_special(SPECIAL_INJECT, 4, 2, 3, ecc_inject_data(mask, 4 * 3 + 2, 1, 0), 0);
+    dies[0].specials[dies[0].specials.size() - 1].uncorrectable = 1;
+    bench::word_overrides.push_back('{frame: 4, line: 4 * 2 + 1, word: 4 * 3 + 2, flip: 60'h0_0002_0008});
+
+    // Even pixel, check bit 3: corrected
+    mask = '0;
+    mask[35] = 1;
+    add_special(SPECIAL_INJECT, 5, 3, 0, ecc_inject_data(mask, 0, 3, 1), 0);
+    dies[0].specials[dies[0].specials.size() - 1].corrected = 1;
+
+    // Armed, then disarmed by a zero mask: no error
+    mask = '0;
+    mask[20] = 1;
+    special.action = SPECIAL_INJECT;
+    special.frame = 5;
+    special.band = 0;
+    special.column = 7;
+    special.data = ecc_inject_data(mask, 4 * 7, 0, 0);
+    special.second_data = ecc_inject_data('0, 4 * 7, 0, 0);
+    special.second = 1;
+    special.corrected = 0;
+    special.uncorrectable = 0;
+    special.delay = 0;
+    special.used = 0;
+    dies[0].specials.push_back(special);
+  endfunction
+
+  // Resets
+  task automatic core_reset(realtime length_ns);
+    core_rst_n = 0;
+    bench::core_reset_asserted();
+    display.abort();
+    #(length_ns);
+    core_rst_n = 1;
+    bench::core_reset_released();
+  endtask
+
+  // Tiles still on their way for the two bands being filled are dropped and
+  // counted once the reset ends the frame.
+  task automatic pixel_reset(realtime length_ns);
+    pix_rst_n = 0;
+    bench::pixel_resets++;
+    bench::slack[STATUS_DROPPED_TILES] += 2 * bench::columns();
+    display.abort();
+    #(length_ns);
+    pix_rst_n = 1;
+  endtask
+
+  task automatic wait_line(int frame, int line);
+    while (!(display.mode == MODE_FRAME && bench::display_frame == frame && bench::display_line >= line))
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  // Scenarios
+  task automatic run_repeat();
+    packet item;
+    int entry;
+    timing_t timing;
+    timing_t latest;
+
+
+    // Stale tiles and malformed packets while frame 4 is on screen
+    wait_line(4, 2);
+    item = tile_packet(bench::frames[2].entry(0, 0), 2, 0, 0);
+    item.stale = 1;
+    dies[1].tx.push_back(item);
+    item = tile_packet(bench::frames[4].entry(1, 1), 104, 1, 1);
+    item.stale = 1;
+    dies[3].tx.push_back(item);
+    dies[1].tx.push_back(config_packet(REGISTER_MAP, '0));
+    dies[1].tx.push_back(status_read_packet(STATUS_FLIPS));
+    item = new(9);
+    item.beats.push_back(header(9, 0));
+    dies[2].tx.push_back(item);
+
+    // A 5-beat tile whose length field says 3
+    item = tile_packet(0, 4, 1, 0);
+    item.beats[0][6:4] = 3'd2;
+    while (item.beats.size() > 3) void'(item.beats.pop_back());
+    item.malformed = 1;
+    dies[3].tx.push_back(item);
+
+    // A one-beat tile with a width of 13
+    entry = WORST_CASE_ENTRIES;
+    while (entry < ENTRIES && entry_beats(entry) != 1) entry++;
+    item = tile_packet(entry, 4, 1, 0);
+    item.beats[0][67:64] = 4'd13;
+    item.malformed = 1;
+    dies[2].tx.push_back(item);
+
+    // Die 1, which renders the whole last band of frame 4, holds req_ready low
+    // from before that band is requested until after the flip to frame 5, so
+    // requests are still queued at the flip. The band shows the band two above.
+    wait_line(4, 6);
+    dies[1].hold_ready_left = 1_000_000;
+    for (int column = 0; column < bench::columns(); column++)
+      bench::tile_overrides.push_back('{frame: 4, band: 3, column: column, source_band: 1, either: 0});
+    bench::expected[STATUS_LATE_BANDS]++;
+    while (bench::decisions < 6) @(negedge core_clk);
+    wait_cycles(200);
+    dies[1].hold_ready_left = 1;
+
+    // Refused configuration while frame 5 is on screen, then the latest legal deadline
+    wait_line(5, 2);
+    latest = bench::run_timing;
+    latest.deadline_line = latest.vblank_lines - fill_lines(lanes, latest.line_cycles);
+    timing = latest;
+    timing.deadline_line++;
+    dies[0].tx.push_back(config_packet(REGISTER_TIMING, timing_data(timing)));
+    timing.deadline_line = timing.vblank_lines;
+    dies[0].tx.push_back(config_packet(REGISTER_TIMING, timing_data(timing)));
+    timing = bench::run_timing;
+    timing.h_words = 66;
+    dies[0].tx.push_back(config_packet(REGISTER_TIMING, timing_data(timing)));
+    timing = bench::run_timing;
+    timing.v_bands = 1;
+    dies[0].tx.push_back(config_packet(REGISTER_TIMING, timing_data(timing)));
+    dies[0].tx.push_back(config_packet(5, '1));
+    dies[0].tx.push_back(config_packet(REGISTER_MAP, bench::frames[5].map_data()));
+    if (!timing_legal(latest, lanes)) fail("bench setup: the latest legal deadline is refused by the bench");
+    dies[0].tx.push_back(config_packet(REGISTER_TIMING, timing_data(latest)));
+  endtask
+
+  task automatic run_core_reset();
+    int stretch;
+
+    // Die 1 holds req_ready low from the end of frame 2, so the release of frame
+    // 2 is still offered when the core is reset in the next vertical blank, with
+    // beats on every link. Die 1 leaves reset 1,500 cycles late and cannot
+    // render frame 4, so frame 3 must be flipped in again as the older candidate,
+    // with a release of frame 2, and frame 4 after it.
+    wait_line(2, 13);
+    dies[1].hold_ready_left = 1_000_000;
+    while (bench::decisions < 3) @(negedge core_clk);
+    wait_cycles(600);
+    #(0.2137);
+    dies[1].late_cycles = 1500;
+    core_reset(11.9);
+    wait_cycles(2000);
+    dies[1].late_cycles = 0;
+
+    // Reset in mid-frame whose first frame decision falls on the deadline of
+    // the reset TIMING, with die 3 out of reset only after the vertical blank,
+    // which is stretched to cover it
+    wait_line(5, 6);
+    #(0.3311);
+    stretch = int'((RESET_VBLANK_LINES + 1) * RESET_LINE_CYCLES * core_period / pix_period + 0.5)
+            - bench::run_timing.vblank_lines * bench::h_total;
+    display.stretch = stretch;
+    dies[3].late_until_raster = bench::raster_frames + 1;
+    core_reset(9.7);
+  endtask
+
+  // Pixel resets while bands are being filled, the first followed by a flip,
+  // the second by a repeat
+  task automatic run_pixel_reset();
+    wait_line(3, 4);
+    #(0.517);
+    pixel_reset(7.3);
+    wait_line(5, 8);
+    #(1.09);
+    pixel_reset(13.1);
+  endtask
+
+  task automatic run_status();
+    packet item;
+    int limit;
+
+    // Die 0 collects the requests of frame 2's first bands, then holds req_ready
+    // low and sends its answers with a status read among them, more beats than
+    // its credits cover, and a second status read that must be refused.
+    while (!dies[0].requests_of.exists(2)) @(negedge core_clk);
+    dies[0].pause_answers = 1;
+    limit = 0;
+    while (dies[0].waiting.size() < 2 * bench::columns() - 4) begin
+      @(negedge core_clk);
+      if (++limit > 20000) fail("die 0 did not get the tile requests of frame 2");
+    end
+    dies[0].hold_ready_left = 4000;
+    dies[0].check_order_after_hold = 1;
+    dies[0].answer_now(12);
+    dies[0].tx.push_back(status_read_packet(STATUS_CONFIG_REFUSED));
+    dies[0].answer_now(dies[0].waiting.size());
+    item = status_read_packet(STATUS_ECC_CORRECTED);
+    item.extra_read = 1;
+    dies[0].tx.push_back(item);
+    while (dies[0].hold_ready_left > 0) @(negedge core_clk);
+    if (dies[0].least_credits != 0) fail("die 0 never ran out of credits while req_ready was held low");
+    if (dies[0].tx.size() > 0 || dies[0].current != null)
+      fail("die 0 could not send its packets while req_ready was held low: credits did not come back");
+    dies[0].pause_answers = 0;
+  endtask
+
+  // Figures and checks of what the run exercised
+  task automatic finish();
+    realtime gpixels;
+    realtime fill_rate;
+    int answers_before;
+
+    while (bench::showings_done < showings - 1) @(negedge core_clk);
+    while (!(display.mode == MODE_FRAME && bench::display_line >= 1)) @(negedge core_clk);
+    answers_before = dies[0].answers;
+    for (int index = 0; index <= STATUS_STATE; index++) dies[0].reads.push_back(index);
+    dies[0].reads.push_back(9);
+    dies[0].reads.push_back(255);
+    while (dies[0].answers < answers_before + 11) @(negedge core_clk);
+    if (bench::showings_done >= showings) fail("the final status reads outlasted the last frame");
+    while (bench::showings_done < showings) @(negedge core_clk);
+
+    case (test)
+      "repeat": if (bench::repeats_seen != 2) fail($sformatf("%0d repeats, expected 2", bench::repeats_seen));
+      "deadline": if (bench::repeats_seen != 1) fail($sformatf("%0d repeats, expected 1", bench::repeats_seen));
+      "pixel_reset": if (bench::repeats_seen != 1) fail($sformatf("%0d repeats, expected 1", bench::repeats_seen));
+      "core_reset": if (bench::blanks_seen != 1 || bench::core_resets != 2 || bench::repeats_seen != 0)
+        fail($sformatf("%0d blank frames and %0d repeats after %0d core resets, expected 1, 0 and 2",
+                       bench::blanks_seen, bench::repeats_seen, bench::core_resets));
+      default: if (bench::repeats_seen != 0) fail($sformatf("%0d repeats, expected none", bench::repeats_seen));
+    endcase
+    foreach (dies[p]) if (dies[p].late.size() > 0) fail($sformatf("die %0d still holds a late tile", p));
+    foreach (dies[p]) foreach (dies[p].specials[i])
+      if (!dies[p].specials[i].used && dies[p].specials[i].action != SPECIAL_STALE) fail($sformatf("die %0d never met its special tile of frame %0d", p, dies[p].specials[i].frame));
+
+    $display("words checked %0d, decisions %0d (%0d flips, %0d repeats, %0d blank), tile requests %0d %0d %0d %0d",
+             display.words_checked, bench::decisions, bench::flips_seen, bench::repeats_seen, bench::blanks_seen,
+             dies[0].requests, dies[1].requests, dies[2].requests, dies[3].requests);
+    $display("FIGURE cycles %0d", bench::core_cycles);
+    if (test == "workload") begin
+      if (display.figure_cycles == 0 || bench::fill_cycles_total == 0) fail("no scanout or fill measured");
+      gpixels = display.figure_pixels / (display.figure_cycles * pix_period);
+      fill_rate = 32.0 * bench::fill_tiles_total / (lanes * bench::fill_cycles_total);
+      $display("scanout: %0d pixels in %0d active pixel cycles, %0d cycles with disp_ready and no word",
+               display.figure_pixels, display.figure_cycles, display.underflow_cycles);
+      $display("fill: %0d tiles of bands 0 and 1 in %0d core cycles over %0d frame starts",
+               bench::fill_tiles_total, bench::fill_cycles_total, bench::fill_windows);
+      $display("FIGURE scanout_gpixels_per_s %.5f", gpixels);
+      $display("FIGURE fill_pixels_per_lane_cycle %.4f", fill_rate);
+    end
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    realtime period_ns;
+    test = "workload";
+    seed = 1;
+    lanes = 4;
+    cases = "tests/cases";
+    core_period = 0.7407;
+    pix_period = 1.6835;
+    core_clk = 0;
+    pix_clk = 0;
+    core_rst_n = 0;
+    pix_rst_n = 0;
+    disp_ready = 0;
+    disp_vsync = 0;
+    disp_vblank = 0;
+    for (int p = 0; p < DIES; p++) begin
+      die_req_ready[p] = 0;
+      die_tile_valid[p] = 0;
+      die_tile_data[p] = '0;
+    end
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("cases=%s", cases));
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns;
+    plan_random = new(seed * 31 + 5);
+    load_tiles(cases);
+    configure();
+    $display("test %s, seed %0d, %0d lanes, %0d x %0d bands, line %0d pixel clocks, %0d blank lines, deadline line %0d",
+             test, seed, lanes, bench::run_timing.h_words, bench::run_timing.v_bands, bench::h_total,
+             bench::run_timing.vblank_lines, bench::run_timing.deadline_line);
+
+    // Clocks, asynchronous to each other
+    fork
+      forever #(core_period / 2) core_clk = ~core_clk;
+      begin
+        #(0.2903);
+        forever #(pix_period / 2) pix_clk = ~pix_clk;
+      end
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: %0d of %0d frames shown after %0t", bench::showings_done, showings, $realtime));
+      end
+    join_none
+
+    // Power-on reset
+    #(9.13);
+    pix_rst_n = 1;
+    #(3.37);
+    core_rst_n = 1;
+    bench::core_reset_released();
+
+    fork
+      case (test)
+        "repeat": run_repeat();
+        "core_reset": run_core_reset();
+        "pixel_reset": run_pixel_reset();
+        "status": run_status();
+        default: ;
+      endcase
+    join_none
+    finish();
+  end
+
+endmodule
