@@ -1,0 +1,578 @@
+// Fence control: buffer bands, completion bitmaps, fences and the frame sequence.
+//
+// Each buffer band carries an epoch (frame tag and band), a writable bit and a
+// 480-bit bitmap that the lanes' done pulses fill, and is displayed when full
+// or at its deadline. Once a frame has been read out, the pending frame is
+// flipped in when its 64 fences are in, or the displayed one is repeated at
+// the frame deadline. After a core reset, blank frames run until the first flip.
+module fence_ctrl #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Fences from dispatch, with the port they arrived on
+  input  logic                   fence_valid,
+  input  logic [7:0]             fence_frame,
+  input  logic [5:0]             fence_region,
+  input  logic [1:0]             fence_port,
+
+  // Lane completions
+  input  logic [LANES-1:0]       lane_done,
+  input  logic [LANES-1:0]       lane_intact,
+  input  logic [LANES-1:0][7:0]  lane_tile_frame,
+  input  logic [LANES-1:0][9:0]  lane_tile_band,
+  input  logic [LANES-1:0][8:0]  lane_tile_column,
+  input  logic [LANES-1:0]       lane_tile_buffer,
+
+  // Buffer band table, all from flops
+  output logic [1:0]             band_writable,
+  output logic [1:0][7:0]        band_frame,
+  output logic [1:0][9:0]        band_number,
+  output logic [1:0][479:0]      band_complete,
+
+  // Displayed map, die of region r in bits 2r+1:2r
+  output logic [127:0]           map,
+
+  // Live timing, with columns = h_words / 4
+  input  logic [8:0]             columns,
+  input  logic [9:0]             v_bands,
+  input  logic [15:0]            line_cycles,
+  input  logic [7:0]             deadline_line,
+
+  // Display side, seen in the core clock
+  input  logic                   vblank,
+  input  logic                   pixel_in_reset,
+
+  // Frame events, one-cycle pulses
+  output logic                   frame_start,
+  output logic                   flip,
+  output logic                   queue_flush,
+  output logic                   release_set,
+  output logic [7:0]             release_tag,
+
+  // Scanout walk
+  output logic                   walk_start,
+  output logic                   walk_blank,
+  output logic                   band_go,
+  output logic                   walk_abort,
+  input  logic                   walk_active,
+  input  logic                   band_done,
+  input  logic                   walk_done,
+
+  // Counter events
+  output logic                   late_band,
+  output logic                   repeated_frame,
+  output logic [LANES-1:0]       lane_dropped,
+
+  // Frame state for the status register
+  output logic                   no_frame,
+  output logic [7:0]             displayed_frame,
+  output logic [6:0]             fences_in,
+  output logic [7:0]             pending_frame
+);
+
+  typedef enum logic [2:0] {
+    WAIT_VBLANK,
+    ENDED,
+    START,
+    ACTIVE,
+    BLANK
+  } phase_t;
+
+  typedef enum logic [1:0] {
+    START_FLIP,
+    START_REPEAT,
+    START_BLANK
+  } start_t;
+
+  phase_t phase;
+  start_t start_kind;
+
+  // Vertical blank edges. The synchronizer restarts from 0 with the core
+  // reset, so its output is taken as high until it has settled, and a blank
+  // already under way after the reset is not taken for a rise.
+  logic       vblank_last;
+  logic       vblank_rise;
+  logic       vblank_fall;
+  logic [1:0] vblank_settle;
+  logic       vblank_settled;
+
+  assign vblank_settled = vblank_settle == 2'd3;
+  assign vblank_rise = vblank_settled && vblank && !vblank_last;
+  assign vblank_fall = vblank_settled && !vblank && vblank_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vblank_settle <= '0;
+      vblank_last <= 1'b1;
+    end else if (!vblank_settled) begin
+      vblank_settle <= vblank_settle + 2'd1;
+      vblank_last <= 1'b1;
+    end else begin
+      vblank_last <= vblank;
+    end
+  end
+
+  // Frame deadline timer, deadline_line whole lines after the rise
+  logic        timer_running;
+  logic [15:0] timer_cycle;
+  logic [7:0]  timer_line;
+  logic        line_end;
+  logic        deadline_event;
+  logic        deadline_passed;
+
+  assign line_end = timer_cycle == line_cycles - 16'd1;
+  assign deadline_event = (vblank_rise && deadline_line == 8'd0)
+                          || (timer_running && line_end && timer_line + 8'd1 == deadline_line);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timer_running <= 1'b0;
+      timer_cycle <= '0;
+      timer_line <= '0;
+      deadline_passed <= 1'b0;
+    end else begin
+      if (vblank_rise) begin
+        timer_running <= deadline_line != 8'd0;
+        timer_cycle <= '0;
+        timer_line <= '0;
+      end else if (timer_running) begin
+        if (line_end) begin
+          timer_cycle <= '0;
+          timer_line <= timer_line + 8'd1;
+          if (timer_line + 8'd1 == deadline_line) begin
+            timer_running <= 1'b0;
+          end
+        end else begin
+          timer_cycle <= timer_cycle + 16'd1;
+        end
+      end
+      if (deadline_event) begin
+        deadline_passed <= 1'b1;
+      end else if (vblank_fall) begin
+        deadline_passed <= 1'b0;
+      end
+    end
+  end
+
+  // Fence state
+  logic             pending_valid;
+  logic [63:0]      fences;
+  logic [63:0][1:0] fence_ports;
+  logic [63:0]      older_fences;
+  logic [63:0][1:0] older_ports;
+  logic [63:0][1:0] displayed_ports;
+
+  // Complete flags are registered, so a decision waits one cycle after a fence
+  // to see the fence bits it sets
+  logic pending_complete;
+  logic older_complete;
+  logic fence_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_complete <= 1'b0;
+      older_complete <= 1'b0;
+      fence_seen <= 1'b0;
+    end else begin
+      pending_complete <= pending_valid && &fences;
+      older_complete <= no_frame && pending_valid && &older_fences;
+      fence_seen <= fence_valid;
+    end
+  end
+
+  // Frame decision, made only once the frame has ended
+  logic decide_flip;
+  logic decide_older;
+  logic decide_deadline;
+  logic abort;
+
+  logic decide;
+
+  assign abort = pixel_in_reset;
+  assign decide = phase == ENDED && !abort && !fence_seen;
+  assign decide_flip = decide && pending_complete;
+  assign decide_older = decide && !pending_complete && older_complete;
+  assign decide_deadline = decide && !pending_complete && !older_complete && deadline_passed;
+
+  // Fence and flip next state
+  logic             next_no_frame;
+  logic [7:0]       next_displayed;
+  logic [7:0]       next_pending;
+  logic             next_pending_valid;
+  logic [63:0]      next_fences;
+  logic [63:0][1:0] next_fence_ports;
+  logic [63:0]      next_older;
+  logic [63:0][1:0] next_older_ports;
+  logic [63:0][1:0] next_displayed_ports;
+  logic [7:0]       fence_ahead;
+
+  always_comb begin
+    next_no_frame = no_frame;
+    next_displayed = displayed_frame;
+    next_pending = pending_frame;
+    next_pending_valid = pending_valid;
+    next_fences = fences;
+    next_fence_ports = fence_ports;
+    next_older = older_fences;
+    next_older_ports = older_ports;
+    next_displayed_ports = displayed_ports;
+
+    // Flip first, so a fence in the same cycle meets the new pending frame
+    if (decide_flip) begin
+      next_no_frame = 1'b0;
+      next_displayed = pending_frame;
+      next_pending = pending_frame + 8'd1;
+      next_displayed_ports = fence_ports;
+      next_fences = '0;
+      next_older = '0;
+    end else if (decide_older) begin
+      next_no_frame = 1'b0;
+      next_displayed = pending_frame - 8'd1;
+      next_displayed_ports = older_ports;
+      next_older = '0;
+    end
+
+    fence_ahead = fence_frame - next_pending;
+
+    if (fence_valid) begin
+      if (!next_no_frame) begin
+        if (fence_frame == next_pending) begin
+          next_fences[fence_region] = 1'b1;
+          next_fence_ports[fence_region] = fence_port;
+        end
+      end else if (next_pending_valid && fence_ahead == 8'hff) begin
+        next_older[fence_region] = 1'b1;
+        next_older_ports[fence_region] = fence_port;
+      end else if (!next_pending_valid || (fence_ahead != 8'd0 && !fence_ahead[7])) begin
+        // The pending tag follows the newest fence, and a step of one keeps
+        // the frame before it as the older candidate
+        if (next_pending_valid && fence_ahead == 8'd1) begin
+          next_older = next_fences;
+          next_older_ports = next_fence_ports;
+        end else begin
+          next_older = '0;
+        end
+        next_pending = fence_frame;
+        next_pending_valid = 1'b1;
+        next_fences = '0;
+        next_fences[fence_region] = 1'b1;
+        next_fence_ports[fence_region] = fence_port;
+      end else if (fence_ahead == 8'd0) begin
+        next_fences[fence_region] = 1'b1;
+        next_fence_ports[fence_region] = fence_port;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      no_frame <= 1'b1;
+      displayed_frame <= '0;
+      pending_frame <= '0;
+      pending_valid <= 1'b0;
+      fences <= '0;
+      older_fences <= '0;
+    end else begin
+      no_frame <= next_no_frame;
+      displayed_frame <= next_displayed;
+      pending_frame <= next_pending;
+      pending_valid <= next_pending_valid;
+      fences <= next_fences;
+      older_fences <= next_older;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_ports <= '0;
+      older_ports <= '0;
+      displayed_ports <= '0;
+    end else begin
+      fence_ports <= next_fence_ports;
+      older_ports <= next_older_ports;
+      displayed_ports <= next_displayed_ports;
+    end
+  end
+
+  assign map = displayed_ports;
+
+  // Fences in for the status register
+  logic [6:0] fence_count;
+
+  always_comb begin
+    fence_count = '0;
+    for (int r = 0; r < 64; r++) begin
+      fence_count = fence_count + 7'(fences[r]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fences_in <= '0;
+    end else begin
+      fences_in <= fence_count;
+    end
+  end
+
+  // Frame phase
+  logic [9:0] show_band;
+  logic [9:0] read_band;
+  logic       vblank_fell;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= WAIT_VBLANK;
+      start_kind <= START_BLANK;
+    end else if (abort) begin
+      phase <= WAIT_VBLANK;
+    end else begin
+      unique case (phase)
+        WAIT_VBLANK: begin
+          if (vblank_rise) begin
+            phase <= ENDED;
+          end
+        end
+        ENDED: begin
+          if (decide_flip || decide_older) begin
+            phase <= START;
+            start_kind <= START_FLIP;
+          end else if (decide_deadline) begin
+            phase <= START;
+            start_kind <= no_frame ? START_BLANK : START_REPEAT;
+          end
+        end
+        START: begin
+          phase <= (start_kind == START_BLANK) ? BLANK : ACTIVE;
+        end
+        ACTIVE, BLANK: begin
+          if (walk_done) begin
+            phase <= ENDED;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Frame start pulses, in the START cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_start <= 1'b0;
+      flip <= 1'b0;
+      queue_flush <= 1'b0;
+      release_set <= 1'b0;
+      repeated_frame <= 1'b0;
+      walk_start <= 1'b0;
+      walk_blank <= 1'b0;
+      walk_abort <= 1'b0;
+    end else begin
+      frame_start <= decide_flip || decide_older || decide_deadline;
+      queue_flush <= decide_flip || decide_older || decide_deadline;
+      flip <= decide_flip || decide_older;
+      release_set <= decide_flip || decide_older;
+      repeated_frame <= decide_deadline && !no_frame;
+      walk_start <= phase == START && !abort;
+      walk_blank <= start_kind == START_BLANK;
+      walk_abort <= abort;
+    end
+  end
+
+  // Every flip releases the frame before it, which after a reset is the
+  // frame before the first one shown. The tag follows the complete flags, so
+  // it holds the flip's value in the cycle of release_set.
+  logic [7:0] pending_before;
+  logic [7:0] pending_second_before;
+
+  assign pending_before = pending_frame - 8'd1;
+  assign pending_second_before = pending_frame - 8'd2;
+
+  always_ff @(posedge clk) begin
+    if (pending_complete) begin
+      release_tag <= pending_before;
+    end else if (older_complete) begin
+      release_tag <= pending_second_before;
+    end
+  end
+
+  // Band display and read-out order
+  logic [1:0] assigned;
+  logic [1:0] full;
+  logic       show_buffer;
+  logic       show_due;
+  logic       show_now;
+  logic       read_buffer;
+  logic       refill;
+
+  assign show_buffer = show_band[0];
+  assign read_buffer = read_band[0];
+  assign show_due = (show_band == 10'd0) ? vblank_fell : (band_done && show_band == read_band + 10'd1);
+  assign show_now = phase == ACTIVE
+                    && !abort
+                    && assigned[show_buffer]
+                    && band_writable[show_buffer]
+                    && band_number[show_buffer] == show_band
+                    && (full[show_buffer] || show_due);
+  assign refill = phase == ACTIVE && !abort && band_done && {1'b0, read_band} + 11'd2 < {1'b0, v_bands};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || decide_flip || decide_older || decide_deadline) begin
+      show_band <= '0;
+      read_band <= '0;
+      vblank_fell <= 1'b0;
+    end else begin
+      if (show_now) begin
+        show_band <= show_band + 10'd1;
+      end
+      if (band_done) begin
+        read_band <= read_band + 10'd1;
+      end
+      if (vblank_fall) begin
+        vblank_fell <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_go <= 1'b0;
+      late_band <= 1'b0;
+    end else begin
+      band_go <= show_now;
+      late_band <= show_now && !full[show_buffer];
+    end
+  end
+
+  // Buffer band table. A band takes a new epoch only after a cycle in which
+  // it was not writable, so no lane of the old epoch keeps its write flag.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_writable <= '0;
+      assigned <= '0;
+      band_frame <= '0;
+      band_number <= '0;
+    end else if (abort || decide_flip || decide_older || decide_deadline) begin
+      band_writable <= '0;
+      assigned <= '0;
+    end else if (phase == START && start_kind != START_BLANK) begin
+      band_writable <= 2'b11;
+      assigned <= 2'b11;
+      band_frame <= {displayed_frame, displayed_frame};
+      band_number <= {10'd1, 10'd0};
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (show_now && show_buffer == k[0]) begin
+          band_writable[k] <= 1'b0;
+        end
+        if (band_done && read_buffer == k[0]) begin
+          band_writable[k] <= refill;
+          assigned[k] <= refill;
+          if (refill) begin
+            band_number[k] <= read_band + 10'd2;
+          end
+        end
+      end
+    end
+  end
+
+  // Completion check at the done pulse, against the registered table
+  logic [LANES-1:0] complete;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      complete[i] = lane_done[i]
+                    && lane_intact[i]
+                    && band_writable[lane_tile_buffer[i]]
+                    && band_frame[lane_tile_buffer[i]] == lane_tile_frame[i]
+                    && band_number[lane_tile_buffer[i]] == lane_tile_band[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_dropped <= '0;
+    end else begin
+      lane_dropped <= lane_done & ~complete;
+    end
+  end
+
+  // Completion bitmaps, cleared when a band takes a new epoch. A checked
+  // completion lands a cycle after its done pulse, and only while the band is
+  // still writable, which also means its epoch has not changed since.
+  logic [1:0]             clear;
+  logic [LANES-1:0]       landing;
+  logic [LANES-1:0][8:0]  landing_column;
+  logic [LANES-1:0]       landing_buffer;
+
+  assign clear[0] = (phase == START) || (band_done && !read_buffer);
+  assign clear[1] = (phase == START) || (band_done && read_buffer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landing <= '0;
+    end else begin
+      landing <= complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landing_column <= lane_tile_column;
+    landing_buffer <= lane_tile_buffer;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (!rst_n || clear[k]) begin
+        band_complete[k] <= '0;
+      end else if (band_writable[k]) begin
+        for (int i = 0; i < LANES; i++) begin
+          if (landing[i] && landing_buffer[i] == k[0] && landing_column[i] < 9'd480) begin
+            band_complete[k][landing_column[i]] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Full when every column of the line is set, in two registered steps over
+  // 16 groups of 30 columns. The column count is held a cycle to take its
+  // decode off the port path.
+  logic [8:0]        columns_held;
+  logic [479:0]      unused_column;
+  logic [1:0][15:0]  group_full;
+
+  always_ff @(posedge clk) begin
+    columns_held <= columns;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 480; c++) begin
+      unused_column[c] = 9'(c) >= columns_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (!rst_n || clear[k]) begin
+        group_full[k] <= '0;
+        full[k] <= 1'b0;
+      end else begin
+        for (int g = 0; g < 16; g++) begin
+          group_full[k][g] <= &(band_complete[k][30*g +: 30] | unused_column[30*g +: 30]);
+        end
+        full[k] <= &group_full[k];
+      end
+    end
+  end
+
+  // Protocol checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(walk_start && walk_active))
+        else $error("walk started while scanout is busy");
+      assert (!(band_go && band_writable[!show_buffer]))
+        else $error("band shown while still writable");
+    end
+  end
+
+endmodule
