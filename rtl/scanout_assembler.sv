@@ -1,6 +1,6 @@
 // Scanout assembler top level
 module scanout_assembler #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         pix_clk,

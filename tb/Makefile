@@ -4,7 +4,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD ?= $(ROOT)/build/tb/sim
 CASES ?= tests/cases
 PERIOD_NS ?= 0.7407
-LANES ?= 4
+LANES ?= 2
 
 BENCH := $(addprefix $(ROOT)/tb/,scanout_tb_pkg.sv die_agent_pkg.sv display_agent_pkg.sv scanout_assembler_tb.sv)
 RTL := $(wildcard $(ROOT)/rtl/*.sv) $(wildcard $(ROOT)/macros/*.sv)
