@@ -8,6 +8,10 @@
 // counter so that every row is finished two cycles before the slot in which
 // the rotation gives the lane that row's line, and the 16 writes have no gap.
 // A pair takes those two cycles to be read from the store and encoded.
+//
+// Controls with a wide fan-out (the phase, the stage source, the coefficient
+// group and its widths, the slot alignment) are decoded one cycle early into
+// flops, so that the wide paths start at registers.
 module decoder_lane #(
   parameter int LANE = 0,
   parameter int LANES = 4
@@ -42,16 +46,15 @@ module decoder_lane #(
 );
 
   localparam int M = (LANES > 4) ? LANES : 4;
+  localparam int STAGE_GROUPS = 4;
+  localparam int STAGE_GROUP_BITS = 192 / STAGE_GROUPS;
 
-  typedef enum logic [2:0] {
-    IDLE,
-    UNPACK,
-    VERTICAL,
-    ALIGN,
-    HORIZONTAL
-  } lane_phase_t;
-
-  lane_phase_t                phase;
+  // Phases, one flag each
+  logic                       idle;
+  logic                       unpacking;
+  logic                       vertical;
+  logic                       aligning;
+  logic                       horizontal;
   logic [4:0]                 step;
   logic [1:0]                 first_row;
   logic [2:0][3:0][7:0][11:0] store;
@@ -64,7 +67,7 @@ module decoder_lane #(
   // Header
   logic take_header;
 
-  assign take_header = phase == IDLE && in_valid && in_first;
+  assign take_header = idle && in_valid && in_first;
 
   always_ff @(posedge clk) begin
     if (take_header) begin
@@ -76,6 +79,8 @@ module decoder_lane #(
   end
 
   // Unpacking
+  // The unpacker has its own copy of the idle flag for its load enables.
+  logic        unpack_load;
   logic        unpack_ready;
   logic        cut;
   logic [2:0]  cut_pair;
@@ -83,11 +88,12 @@ module decoder_lane #(
   logic [95:0] odd_field;
   logic [3:0]  even_width;
   logic [3:0]  odd_width;
+  logic        unpack_done;
 
   lane_unpack u_unpack (
     .clk,
     .rst_n,
-    .load(phase == IDLE),
+    .load(unpack_load),
     .start(take_header),
     .in_valid,
     .in_ready(unpack_ready),
@@ -100,67 +106,89 @@ module decoder_lane #(
     .odd_width
   );
 
+  assign unpack_done = cut && cut_pair == 3'd5;
+
   // A beat that is not a header is dropped while the lane is idle
-  assign in_ready = phase == IDLE || (phase == UNPACK && unpack_ready);
-  assign busy = phase != IDLE;
+  assign in_ready = idle || unpack_ready;
+  assign busy = !idle;
 
   // Slot alignment
   // It is evaluated two cycles before the first horizontal choice. The first write comes ten
-  // cycles later, in cycle 0 of slot + 3, whose line is aligned_row.
-  logic [1:0] aligned_row;
+  // cycles later, in cycle 0 of slot + 3, whose line is aligned_row. Both are registered from
+  // cycle 1 of the same slot, which holds because the slot counter runs freely.
   logic       aligned;
+  logic [1:0] aligned_row;
   logic       start_horizontal;
 
-  assign aligned_row = 2'((int'(slot) + 3 + LANE) % M);
-  assign aligned = slot_cycle == 2'd2 && (M == 4 || (int'(slot) + 3 + LANE) % M == 0);
-  assign start_horizontal = aligned && (phase == ALIGN || (phase == VERTICAL && step == 5'd15));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+    end else begin
+      aligned <= slot_cycle == 2'd1 && (M == 4 || (int'(slot) + 3 + LANE) % M == 0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aligned_row <= 2'((int'(slot) + 3 + LANE) % M);
+  end
+
+  // Step flags, one cycle ahead
+  logic vertical_last;
+  logic horizontal_last;
+  logic choose_horizontal;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vertical_last <= 1'b0;
+      horizontal_last <= 1'b0;
+      choose_horizontal <= 1'b0;
+    end else begin
+      vertical_last <= vertical && step == 5'd14;
+      horizontal_last <= horizontal && step == 5'd24;
+      choose_horizontal <= horizontal && step >= 5'd1 && step <= 5'd16;
+    end
+  end
+
+  assign start_horizontal = aligned && (aligning || vertical_last);
 
   // Phase sequence
   // The horizontal step counts from 1. Its first choice then comes two cycles after the last
   // vertical one, the least gap at which a choice reads the result of another.
+  logic unpacking_next;
+
+  assign unpacking_next = take_header || (unpacking && !unpack_done);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= IDLE;
-      step <= '0;
+      idle <= 1'b1;
+      unpack_load <= 1'b1;
+      unpacking <= 1'b0;
+      vertical <= 1'b0;
+      aligning <= 1'b0;
+      horizontal <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= 1'b0;
-      unique case (phase)
-        IDLE: begin
-          if (take_header) begin
-            phase <= UNPACK;
-          end
-        end
-        UNPACK: begin
-          step <= '0;
-          if (cut && cut_pair == 3'd5) begin
-            phase <= VERTICAL;
-          end
-        end
-        VERTICAL: begin
-          step <= step + 5'd1;
-          if (step == 5'd15) begin
-            step <= start_horizontal ? 5'd1 : 5'd0;
-            phase <= start_horizontal ? HORIZONTAL : ALIGN;
-          end
-        end
-        ALIGN: begin
-          if (start_horizontal) begin
-            step <= 5'd1;
-            phase <= HORIZONTAL;
-          end
-        end
-        HORIZONTAL: begin
-          step <= step + 5'd1;
-          if (step == 5'd25) begin
-            phase <= IDLE;
-            done <= 1'b1;
-          end
-        end
-        default: begin
-          phase <= IDLE;
-        end
-      endcase
+      idle <= (idle && !take_header) || horizontal_last;
+      unpack_load <= (idle && !take_header) || horizontal_last;
+      unpacking <= unpacking_next;
+      vertical <= (unpacking && unpack_done) || (vertical && !vertical_last);
+      aligning <= (vertical_last || aligning) && !start_horizontal;
+      horizontal <= start_horizontal || (horizontal && !horizontal_last);
+      done <= horizontal_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (unpacking) begin
+      step <= '0;
+    end else if (start_horizontal) begin
+      step <= 5'd1;
+    end else if (vertical_last) begin
+      step <= '0;
+    end else if (vertical || horizontal) begin
+      step <= step + 5'd1;
     end
   end
 
@@ -175,17 +203,15 @@ module decoder_lane #(
   // from rows 0..4. Horizontal, in each slot: odd outputs 5, 7 and 1, 3 of the
   // previous row, then even outputs 4, 6 and 0, 2 of this row. That order
   // keeps two cycles between an even output and the odd outputs that read it.
-  logic              vertical;
   logic              choose;
   logic              choose_odd;
   logic signed [3:0] first_position;
   logic [1:0]        choose_row;
   logic [1:0]        choose_slot;
 
-  assign vertical = phase == VERTICAL;
   assign choose_slot = 2'((step - 5'd2) >> 2);
   assign choose_row = first_row + choose_slot;
-  assign choose = vertical || (phase == HORIZONTAL && step >= 5'd2 && step <= 5'd17);
+  assign choose = vertical || choose_horizontal;
 
   always_comb begin
     if (vertical) begin
@@ -229,16 +255,21 @@ module decoder_lane #(
   end
 
   // Read stage
-  logic            lift_read;
-  logic            read_odd;
-  logic [4:0][1:0] source_row;
-  logic [4:0][2:0] source_column;
+  // The stage register takes its source from copies of the unpacking flag, one for each group
+  // of its bits.
+  logic                    lift_read;
+  logic                    read_odd;
+  logic [4:0][1:0]         source_row;
+  logic [4:0][2:0]         source_column;
+  logic [STAGE_GROUPS-1:0] stage_fields;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lift_read <= 1'b0;
+      stage_fields <= '0;
     end else begin
       lift_read <= choose;
+      stage_fields <= {STAGE_GROUPS{unpacking_next}};
     end
   end
 
@@ -258,30 +289,55 @@ module decoder_lane #(
     end
   end
 
-  // Stage register, shared by the unpacker and the lifting reads. While
-  // unpacking it is loaded every cycle, and pairs_valid marks real cuts.
+  // Stage register, shared by the unpacker and the lifting reads. It is loaded
+  // every cycle, because each value in it is used only in the next cycle: by
+  // the coefficient writes after a cut, marked by pairs_group, or by the
+  // lifting writes after a read.
   logic [191:0] stage;
-  logic         pairs_valid;
-  logic [2:0]   pairs_index;
-  logic [3:0]   pairs_even_width;
-  logic [3:0]   pairs_odd_width;
+  logic [191:0] stage_unpacked;
+  logic [191:0] stage_read;
+
+  assign stage_unpacked = {odd_field, even_field};
+  assign stage_read = 192'(samples);
+
+  for (genvar group = 0; group < STAGE_GROUPS; group++) begin : g_stage
+    localparam int FIRST = STAGE_GROUP_BITS * group;
+
+    always_ff @(posedge clk) begin
+      if (stage_fields[group]) begin
+        stage[FIRST +: STAGE_GROUP_BITS] <= stage_unpacked[FIRST +: STAGE_GROUP_BITS];
+      end else begin
+        stage[FIRST +: STAGE_GROUP_BITS] <= stage_read[FIRST +: STAGE_GROUP_BITS];
+      end
+    end
+  end
+
+  // Registered pair
+  // The group pair is held one-hot and zero without a cut, and each width as a one-hot size.
+  logic [5:0]  pairs_group;
+  logic [12:1] pairs_even_size;
+  logic [12:1] pairs_odd_size;
+
+  function automatic logic [12:1] size_of(logic [3:0] width);
+    logic [12:1] size;
+    for (int bits = 1; bits <= 12; bits++) begin
+      size[bits] = int'(width) == bits;
+    end
+    return size;
+  endfunction
 
   always_ff @(posedge clk) begin
-    if (phase == UNPACK) begin
-      stage <= {odd_field, even_field};
-      pairs_index <= cut_pair;
-      pairs_even_width <= even_width;
-      pairs_odd_width <= odd_width;
-    end else if (lift_read) begin
-      stage <= 192'(samples);
+    if (!rst_n) begin
+      pairs_group <= '0;
+    end else begin
+      pairs_group <= cut ? 6'b1 << cut_pair : 6'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pairs_valid <= 1'b0;
-    end else begin
-      pairs_valid <= cut;
+    if (unpacking) begin
+      pairs_even_size <= size_of(even_width);
+      pairs_odd_size <= size_of(odd_width);
     end
   end
 
@@ -291,13 +347,13 @@ module decoder_lane #(
 
   lane_coefficients u_even_coefficients (
     .field(stage[95:0]),
-    .width(pairs_even_width),
+    .size(pairs_even_size),
     .coefficients(even_group)
   );
 
   lane_coefficients u_odd_coefficients (
     .field(stage[191:96]),
-    .width(pairs_odd_width),
+    .size(pairs_odd_size),
     .coefficients(odd_group)
   );
 
@@ -324,29 +380,40 @@ module decoder_lane #(
     b_column_select <= 8'b1 << source_column[3];
   end
 
-  logic [2:0][4:0][11:0] window;
-  logic [2:0][11:0]      a_result;
-  logic [2:0][11:0]      b_result;
+  // Lifting outputs a even, a odd, b even and b odd, with their targets
+  logic [2:0][4:0][11:0]  window;
+  logic [3:0][2:0][11:0]  lift_result;
+  logic [3:0][3:0]        target_row;
+  logic [3:0][7:0]        target_column;
 
   assign window = stage[179:0];
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_lift
     lane_lift u_a (
-      .odd(lift_odd),
       .left(window[channel][0]),
       .center(window[channel][1]),
       .right(window[channel][2]),
-      .result(a_result[channel])
+      .even_result(lift_result[0][channel]),
+      .odd_result(lift_result[1][channel])
     );
 
     lane_lift u_b (
-      .odd(lift_odd),
       .left(window[channel][2]),
       .center(window[channel][3]),
       .right(window[channel][4]),
-      .result(b_result[channel])
+      .even_result(lift_result[2][channel]),
+      .odd_result(lift_result[3][channel])
     );
   end
+
+  assign target_row[0] = lift_odd ? 4'd0 : a_row_select;
+  assign target_row[1] = lift_odd ? a_row_select : 4'd0;
+  assign target_row[2] = lift_odd ? 4'd0 : b_row_select;
+  assign target_row[3] = lift_odd ? b_row_select : 4'd0;
+  assign target_column[0] = a_column_select;
+  assign target_column[1] = a_column_select;
+  assign target_column[2] = b_column_select;
+  assign target_column[3] = b_column_select;
 
   // Coefficient 4m + n of subband group 3 * subband + channel sits at (2m, 2n) of its subband
   function automatic int group_of(int channel, int r, int c);
@@ -357,23 +424,48 @@ module decoder_lane #(
     return 4 * (r / 2) + c / 2;
   endfunction
 
+  // Lifting output k writes row k or columns k and k + 4, and no other cell. Output a sits at
+  // window place 1 and b at place 3 of every choice.
+  function automatic bit lift_reaches(int k, int r, int c);
+    return r == k || c % 4 == k;
+  endfunction
+
   // Tile store writes
-  always_ff @(posedge clk) begin
+  // A cell has at most one source in a cycle, so its next value is an AND-OR of the sources
+  // and the held value.
+  logic [2:0][3:0][7:0][11:0] store_next;
+
+  always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
       for (int r = 0; r < 4; r++) begin
         for (int c = 0; c < 8; c++) begin
-          if (pairs_valid && int'(pairs_index) == group_of(channel, r, c) / 2) begin
-            store[channel][r][c] <= group_of(channel, r, c) % 2 == 1
-                                    ? odd_group[index_of(r, c)]
-                                    : even_group[index_of(r, c)];
-          end else if (a_row_select[r] && a_column_select[c]) begin
-            store[channel][r][c] <= a_result[channel];
-          end else if (b_row_select[r] && b_column_select[c]) begin
-            store[channel][r][c] <= b_result[channel];
+          logic        coefficient_hit;
+          logic        written;
+          logic [11:0] coefficient;
+          logic [11:0] value;
+
+          coefficient_hit = pairs_group[group_of(channel, r, c) / 2];
+          if (group_of(channel, r, c) % 2 == 1) begin
+            coefficient = odd_group[index_of(r, c)];
+          end else begin
+            coefficient = even_group[index_of(r, c)];
           end
+          value = {12{coefficient_hit}} & coefficient;
+          written = coefficient_hit;
+          for (int k = 0; k < 4; k++) begin
+            if (lift_reaches(k, r, c)) begin
+              value |= {12{target_row[k][r] && target_column[k][c]}} & lift_result[k][channel];
+              written |= target_row[k][r] && target_column[k][c];
+            end
+          end
+          store_next[channel][r][c] = value | ({12{!written}} & store[channel][r][c]);
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    store <= store_next;
   end
 
   // Write-out reads
@@ -381,29 +473,34 @@ module decoder_lane #(
   // cycle each, because the read mux across the whole store and the encoders together did not
   // fit one period after placement.
   logic       read_active;
+  logic       read_start;
   logic [1:0] read_row;
   logic [1:0] read_pair;
-  logic [3:0] next_read;
 
-  assign next_read = 4'(step - 5'd7);
+  assign read_start = horizontal && step == 5'd7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_active <= 1'b0;
     end else begin
-      read_active <= phase == HORIZONTAL && step >= 5'd7 && step <= 5'd22;
+      read_active <= horizontal && step >= 5'd7 && step <= 5'd22;
     end
   end
 
   // Read select
   // The pair is also held one-hot, so that the read mux starts at flops and not at a decoder
-  // whose outputs each drive 60 bits across the store.
+  // whose outputs each drive 60 bits across the store. Rows follow in rotated order, so both
+  // count on from the first pair of first_row.
   logic [15:0] read_select;
 
   always_ff @(posedge clk) begin
-    read_row <= first_row + next_read[3:2];
-    read_pair <= next_read[1:0];
-    read_select <= 16'b1 << {first_row + next_read[3:2], next_read[1:0]};
+    if (read_start) begin
+      {read_row, read_pair} <= {first_row, 2'd0};
+      read_select <= 16'b1 << {first_row, 2'd0};
+    end else begin
+      {read_row, read_pair} <= {read_row, read_pair} + 4'd1;
+      read_select <= {read_select[14:0], read_select[15]};
+    end
   end
 
   // Store read
@@ -537,6 +634,32 @@ module decoder_lane #(
                  && wr_buffer == tile_buffer;
   endproperty
 
+  // Lifting writes only where the store takes them
+  logic lift_target_outside;
+
+  always_comb begin
+    lift_target_outside = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < 8; c++) begin
+          if (target_row[k][r] && target_column[k][c] && !lift_reaches(k, r, c)) begin
+            lift_target_outside = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  property lift_targets_reached;
+    @(posedge clk) disable iff (!rst_n)
+    !lift_target_outside;
+  endproperty
+
+  property one_store_source;
+    @(posedge clk) disable iff (!rst_n)
+    pairs_group != 6'd0 |-> a_row_select == 4'd0 && b_row_select == 4'd0;
+  endproperty
+
   assert property (burst_without_bubble)
     else $error("lane %0d: gap in the write burst", LANE);
   assert property (burst_ends)
@@ -547,6 +670,10 @@ module decoder_lane #(
     else $error("lane %0d: tile done after %0d pairs", LANE, $sampled(pairs_written));
   assert property (line_in_rotation)
     else $error("lane %0d: write out of its rotation", LANE);
+  assert property (lift_targets_reached)
+    else $error("lane %0d: lifting output outside its store cells", LANE);
+  assert property (one_store_source)
+    else $error("lane %0d: coefficient and lifting writes in one cycle", LANE);
 `endif
 
 endmodule

@@ -1,10 +1,11 @@
-// One inverse 5/3 lifting output from a sample and its two neighbours.
+// Both inverse 5/3 lifting outputs from a sample and its two neighbours. The
+// store takes the one that its step needs, so no select sits behind the adders.
 module lane_lift (
-  input  logic        odd,
   input  logic [11:0] left,
   input  logic [11:0] center,
   input  logic [11:0] right,
-  output logic [11:0] result
+  output logic [11:0] even_result,
+  output logic [11:0] odd_result
 );
 
   // Even output, s - floor((l + r + 2) / 4), rewritten as floor((4s - l - r + 1) / 4)
@@ -22,7 +23,8 @@ module lane_lift (
                    + {left[11], left}
                    + {right[11], right};
 
-  assign result = odd ? odd_sum[12:1] : even_sum[13:2];
+  assign even_result = even_sum[13:2];
+  assign odd_result = odd_sum[12:1];
 
   // The low bits only carry into the result
   logic unused_low_bits;
