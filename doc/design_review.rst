@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed once before design work by reviewers who had no part in
+it and saw only the requirements and the plan. Each finding below came with a
+failing case worked through the plan, and the plan was changed to remove it.
+A row stays open until the test or run in its last column exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``disp_ready`` drops at the end of an active line. A ready registered
+       at the pin is seen a cycle late, so one word is lost, or, if words are
+       held for the registered ready, repeated. ``die<p>_req_ready`` loses or
+       repeats a request the same way, and the band never fills.
+     - high
+     - The two ready inputs are the only unregistered inputs. Each drives its
+       output register's load enable and the pop of its source directly.
+     - bench run ``stress`` (random ready on every port, single-cycle drops)
+   * - DR-2
+     - Scanout reads a word per core cycle while the display drains 0.44.
+       With the FIFO one entry from full, six reads in flight land on unread
+       entries.
+     - high
+     - A credit count (depth minus occupancy minus reads in flight) gates
+       each read, and the FIFO holds 16 words.
+     - bench runs ``workload`` and ``stress`` (FIFO held full); RTL assertion
+       that the FIFO is never written full
+   * - DR-3
+     - A core reset after all fences of frame N+1 are posted loses fences, map
+       and timing. The dies wait for a release and the block waits for fences.
+     - high
+     - A no-frame state after reset, a resync message on each request channel,
+       and dies that re-send the configuration and re-post their fences.
+     - bench run ``core_reset``
+   * - DR-4
+     - Credits pulsed after reset reach an adapter that leaves its own reset
+       later, and are lost for good.
+     - medium
+     - No credit pulses after reset. Both sides start with 64 credits and a die
+       sends its first beat after it has taken the resync message.
+     - bench run ``core_reset`` (dies leave reset late)
+   * - DR-5
+     - After reset the first deadline has no frame to repeat, so unwritten
+       SRAM words are shown and most of them count as ECC errors.
+     - medium
+     - Blank frames in the no-frame state, sent without reading the line
+       buffers, until the first flip.
+     - bench run ``core_reset`` (a blank frame after a mid-frame reset, zero
+       ECC counts until the first flip)
+   * - DR-6
+     - Die 0 holds ``die0_req_ready`` low, its credits are exhausted and a
+       status read waits at the head of its receive buffer for the request
+       channel. Neither side moves.
+     - medium
+     - At most one status read outstanding per die, answered from a one-entry
+       register that is sent ahead of requests. The dispatcher never waits on
+       the request channel.
+     - bench run ``status``
+   * - DR-7
+     - The rotation writes a tile's rows in the order 2, 3, 0, 1. Setting the
+       completion bit at row 3 locks the band while rows 0 and 1 are unwritten.
+     - medium
+     - The lane counts rows and the bit is set after the fourth row's last pair.
+     - bench runs ``workload`` and ``stress``; lane unit test (every burst
+       start line); pipeline model
+   * - DR-8
+     - The lane's cycle budget assumed 30 cycles a tile. It is 48 to 51 (60
+       with five lanes), and a second tile store would break the 2,000-flop
+       bound.
+     - medium
+     - 2 pixels per lane per cycle is the step and write rate. The plan carries
+       the real cycle table into the fill rate and the frame deadline.
+     - RTL assertion that a lane writes 16 pairs with no bubble; ``FIGURE
+       fill_pixels_per_lane_cycle`` of the workload run; the cycle table of
+       the plan
+   * - DR-9
+     - A map change moves a region to another die for frame N+1. N+1 misses a
+       fence, N is repeated, and the live map asks the new die for N's tiles.
+     - medium
+     - Displayed and pending copies of the map and the grid. The pending copy
+       goes live only at a flip.
+     - bench run ``repeat``; message model
+   * - DR-10
+     - A deadline on the last blank line leaves 5,000 cycles, but two bands
+       from one die with 5-beat tiles need about 9,600.
+     - medium
+     - The flip happens as soon as the fences are in and the frame has ended.
+       The latest legal deadline is derived for each ``LANES`` value and a later
+       one is refused.
+     - bench runs ``deadline`` (latest legal line, one die, worst-case tiles)
+       and ``repeat`` (an illegal deadline refused)
+   * - DR-11
+     - Die-port pins spread along the whole west edge would face the macro row,
+       with no room for port registers or receive buffers.
+     - high
+     - Ports 0 and 1 on the north strip's part of the west edge, ports 2 and 3
+       on the south strip's, receive buffers one register column in.
+     - floorplan check in CI; placed port-register positions
+   * - DR-12
+     - At 2 to 3 W/mm2 in the north strip, one feed point per bump gives 4 to 7%
+       of static drop.
+     - high (estimate)
+     - Feed points on the M9 straps under each 16-um pad of the 50-um bump
+       array, strap pitch from a per-region drop budget, receive buffers apart.
+     - sign-off ``ir`` check with those sources; drop per region in the run
+       record
+   * - DR-13
+     - Unbuffered spans across the 166.6-um macro row break the 50 ps clock and
+       75 ps data transition limits.
+     - medium
+     - The clock trunk and the reset and ``scan_en`` trees climb through the
+       gap beside the keep-out. Read addresses come from a register at each
+       unit's north mouth. Every crossing wire has a strong driver on one side
+       and a register on the other.
+     - sign-off ``electrical`` check; clock-layer report
+   * - DR-14
+     - A 25 fF macro clock pin on a register leaf gives 45 to 63 ps of clock
+       transition.
+     - medium
+     - Each macro clock pin gets its own leaf buffer at its mouth, balanced to
+       the registers that write it.
+     - sign-off ``electrical`` and ``clocks`` checks
+
+Status
+------
+
+Every row is open until its test or run has passed on the committed design.
+The status of each row is kept in the README's table of targets.

@@ -1,0 +1,959 @@
+Scanout assembler plan
+======================
+
+The scanout assembler (``scanout_assembler``) builds one display pipe's pixel
+stream from tiles that the GPU dies keep in their own memory. It asks each die
+for the 8 x 4 tiles of the screen regions that die renders, decodes every tile
+in one of ``LANES`` decoder lanes, writes the pixels into a line buffer of two
+4-line bands, and sends the lines to the pixel clock two pixels at a time.
+Region fences decide at each frame whether the next frame is shown or the
+last one is repeated. The block is one flat level on the ASAP7 kit, with a
+1.35 GHz core clock and a 594 MHz pixel clock. ``LANES`` is 2, the value that
+the synthesis sweep chose (see Size), and the RTL accepts 2 to 5.
+
+What is seen at the ports and in the registers is defined in the interface
+specification (Scanout assembler interface). This plan explains how the block
+does it, how big it is, where it sits and how we check it.
+
+Data flow
+---------
+
+A 3840 x 2160 frame is 540 bands of 4 lines, and a band is 480 tiles wide.
+While one buffer band is displayed, we fill the other with the next screen
+band. During vertical blank both buffer bands are filled with bands 0 and 1
+of the coming frame. A tile passes these units in order.
+
+1. The request generator (``request_gen``) walks the 480 columns of the band
+   being filled. A four-stage pipeline finds each tile's region in the 8 x 8
+   region grid and the die that the displayed region map names for it (see
+   Fence control), and pushes a request into that die's 8-entry queue. The walk stalls while the
+   queue is full.
+2. Each die port (``die_port``) sends requests from an output register whose
+   load enable is the only logic behind ``die<p>_req_ready``. Tile beats are
+   registered at the pins and written into the port's 64 x 256 receive
+   buffer. The buffer has one port and a write always wins, so reads use the
+   free cycles. A read moves a beat into a 2-beat prefetch FIFO and returns one
+   credit. On average a port therefore carries at most half a beat per cycle.
+3. The tile dispatcher (``tile_dispatch``) takes whole packets from the
+   ports. A tile goes to a free lane (any port to any lane, round robin), a
+   fence goes to fence control, and configuration packets and status reads
+   from port 0 go to the configuration registers (``config_regs``). A tile
+   whose frame and band are not those of a band being filled is read out,
+   dropped and counted, so its credits still come back.
+4. A decoder lane (``decoder_lane``) unpacks the coefficients into its tile
+   store, runs the inverse vertical and then the inverse horizontal lifting
+   step, and writes the 32 pixels as 16 SEC-DED coded pixel pairs, one pair
+   per cycle.
+5. The write crossbar (``write_xbar``) steers the lane outputs to the 8 line
+   units (2 bands x 4 lines, each an even and an odd macro). A fixed rotation
+   in slots of 4 cycles matches lanes to lines. In slot ``s`` lane ``i``
+   writes line ``(s + i) mod M`` with ``M = max(4, LANES)``, so no two lanes
+   ever want the same line and nothing is arbitrated. With two lanes ``M`` is
+   4, and two lines of each slot stay unused.
+6. Fence control (``fence_ctrl``) keeps a 480-bit completion bitmap for each
+   buffer band and the 64 region fences of the pending frame. A band is
+   displayed when its bitmap is full or at its deadline, and from then on it
+   takes no writes. Flips, repeats and the frame deadline follow the
+   interface specification, section Frame sequence.
+7. Scanout (``scanout``) reads one pixel pair per cycle from the displayed
+   line unit while the pixel FIFO has room, corrects single-bit errors and
+   packs 60-bit words. A read reaches the FIFO 6 cycles after its address
+   register is loaded.
+8. The pixel FIFO (``pixel_fifo``) holds 16 words in flops and crosses to the
+   pixel clock with Gray pointers. The display side (``display_port``) loads
+   its output registers whenever they are empty or ``disp_ready`` takes the
+   word, so the ready input drives only load enables and the FIFO pop (DR-1).
+
+Every unit carries the fill epoch (frame tag and band) with its work. The
+crossbar checks it again at the write, because a deadline or a repeat can
+change what a buffer band holds while a tile is still inside a lane.
+
+Two rules keep the memories simple. A buffer band is either being filled or
+being displayed, never both, so a line buffer macro never sees a read and a
+write in one cycle. Both macros of a line unit share one address, so a unit
+is written and read as one 78-bit word.
+
+Tile dispatcher
+---------------
+
+Each port has a two-beat flop buffer in the dispatcher, a head register and a
+skid register. The ready to the die port comes from a flop and every beat
+lands in a register, because the beats of ports 2 and 3 come from the south
+strip, cross the macro row and must land in a register on the far side (see
+Floorplan). The packet at the head is parsed in order. Its header is held
+while the packet is handled, the width fields are summed in groups of four
+as the header is taken, and the groups are added in the next cycle. The
+epoch check of the held header is registered every cycle.
+
+A legal tile of a writable buffer band waits at the head of its port for a
+lane. One shared lookup serves a waiting port per cycle, in round robin over
+the ports. It reads the column's completion bit into a register, and in the
+next cycle it binds a free lane (round robin over the free lanes) or drops
+the tile if the bit is already set. The bound port then streams its beats
+into the lane. Everything that is not passed on is read out by its length
+field and dropped. Fences go to fence control one per cycle, in round robin
+over the ports, so a fence never waits for a lane.
+
+The dispatcher is 10,884 cells and 2,467 flops at two lanes, 2,048 of the
+flops in the port buffers (synthesis run record, Synthesis and the choice of
+LANES).
+
+Decoder lane
+------------
+
+The lane holds one tile at a time in a store of flops. A second tile store
+would push the lane past the 2,000-flop bound, so tiles do not overlap inside
+a lane and the next header is taken only after ``done``. The lane's control
+is one flag per phase (idle, unpacking, vertical, aligning, horizontal) and a
+step counter. Controls with a wide fan-out, such as the stage source, the
+coefficient group and its widths, and the slot alignment, are decoded one
+cycle early into flops, so that the wide paths start at registers. A tile
+goes through these phases.
+
+Header
+   Beat 0 is taken while the lane is idle. Its tags are registered, and its
+   twelve 4-bit widths are loaded into the unpacker's width register.
+
+Unpack
+   A group of 8 coefficients at ``w`` bits fills exactly ``w`` bytes, so every
+   group boundary falls on a byte. We cut two groups per cycle, (0, 1) up to
+   (10, 11), from a 56-byte window made of the beat at the input and the upper
+   24 bytes of the previous beat, which is enough because two groups are at
+   most 24 bytes. Positions are kept relative to the window, so the beat
+   checks compare against constants. The width register shifts by one pair at
+   each cut, so the widths of the current pair always sit at the same place.
+   The ready and the checks that make a cut are flops, loaded with the checks
+   of the next cycle. A beat is taken once no remaining pair ends inside it.
+   The two fields of a cut go into the stage register, and in the next cycle
+   they are sign-extended by their one-hot widths and written into the store.
+
+Vertical step
+   Steps 0 to 7 compute the two even outputs of each of the 8 columns, and
+   steps 8 to 15 the two odd outputs, which read the new even samples. Each
+   operation chooses five neighbouring samples (mirrored at the tile edge) in
+   one cycle, reads them into the stage register in the next, and writes two
+   results per channel back into the store in the third. Six lifting units
+   (two outputs times three channels) give 2 pixels per cycle.
+
+Wait for the write slot
+   The slot counter starts the horizontal step, so that each row is finished
+   two cycles before the slot in which the rotation gives the lane that row's
+   line. With ``M = 4`` a burst may start in any slot. With ``M = 5`` the
+   fifth slot has no line, so a burst must start at line 0, which comes every
+   20 cycles.
+
+Horizontal step and write
+   The step takes 25 cycles. In each slot it computes the odd outputs of the
+   previous row and then the even outputs of this row, which keeps two cycles
+   between an even output and the odd outputs that read it. The 16 writes
+   fill the last 16 of the 25 cycles without a gap, in the rotated row order.
+
+A pair takes three cycles from the store to the line buffer. We added the
+middle register because the store read and the ECC encoders together did not
+fit one period after placement (placement run record, Placement run, section
+Figures).
+
+.. table:: Write-out of one pair
+
+   =====  ==================================================  ==============================
+   Cycle  Logic                                               Register at the end
+   =====  ==================================================  ==============================
+   1      read mux across the store, picked by a one-hot      encode register (60 pixel bits,
+          select that counts on in rotated row order, and     row, pair, valid)
+          the level shift by 512
+   2      two ECC encoders and the error injection mask       write port register
+   3      write crossbar to the line unit                     line buffer macro
+   =====  ==================================================  ==============================
+
+We read "2 pixels per lane per cycle" as the rate of each lifting step and of
+the write, not as the lane's sustained rate. The cycle table gives the
+sustained figure. The measured rows come from the lane unit test
+(``make -C tests/lane``, seed 1), which simulates the lane RTL with random
+gaps between beats (Decoder lane unit test, section Results).
+
+.. table:: Lane cycle table
+
+   ======================================  ==========================================
+   Phase                                   Cycles
+   ======================================  ==========================================
+   Header (beat 0 accepted)                1
+   Unpack                                  6, plus any wait for beats
+   Vertical step                           16
+   Wait for the write slot                 0 to 3 (``M = 4``), 0 to 19 (``M = 5``)
+   Horizontal step and write               25, the 16 writes in its last 16 cycles
+   Header to ``done``, beats without gaps  48 to 51 (``M = 4``), up to 67 (``M = 5``)
+   Header to ``done``, random beat gaps    mean 50.6, max 64 (``M = 4``, measured)
+   Back-to-back 5-beat tiles, per tile     48 (``LANES`` up to 4), 60 (``LANES = 5``),
+                                           measured
+   ======================================  ==========================================
+
+Back to back, a tile takes 1 + 6 + 16 + 25 = 48 cycles. That is 12 slots, so
+with ``M = 4`` the next burst finds its slot at once. With ``M = 5`` the
+rotation repeats every 20 cycles and 48 rounds up to 60. One-beat tiles take
+as long, because the unpacker always makes its 6 cuts.
+
+.. table:: Lane flops, counted from ``rtl/decoder_lane.sv`` and ``rtl/lane_unpack.sv``
+
+   ====================================================================  =========
+   Group                                                                 Flops
+   ====================================================================  =========
+   Tile store (3 channels x 32 samples x 12 bits)                        1,152
+   Stage register (unpack fields or 15 lifting samples)                  192
+   Beat tail (24 bytes)                                                  192
+   Width register (12 x 4 bits, shifted at each cut)                     48
+   Tile fields (frame, band, column, buffer band)                        28
+   Encode register (valid, row, pair, 60 pixel bits)                     65
+   Write port (valid, band, line, address, 78 data bits, injection hit)  94
+   Unpacker positions, counts and registered checks                      54
+   Lifting selects and store targets                                     56
+   Coefficient group and widths of the registered cut                    30
+   Write-out select and counts                                           21
+   Phase flags, step counter and slot alignment                          20
+   Total                                                                 1,952
+   ====================================================================  =========
+
+Synthesis of the whole block gives the same 1,952 flops for each lane, and
+16,017 and 15,873 cells in 2,180.7 and 2,177.5 um2 for the two lanes
+(synthesis run record).
+
+Sustained fill
+~~~~~~~~~~~~~~
+
+A tile is 32 pixels, so a lane sustains 32 / 48 = 0.67 pixels per core cycle
+back to back, and 32 / 60 = 0.53 with five lanes. Scanout drains 0.88 pixels
+per core cycle during active pixels (1.188 Gpixel/s at 1.35 GHz). A band of
+480 tiles is displayed for 4 lines of 5,000 core cycles, 20,000 cycles in all.
+
+The worst case for a band is one die serving every region with 5-beat tiles.
+Its port then needs 480 x 5 = 2,400 beats at half a beat per cycle, which is
+4,800 cycles, and each lane needs ``T`` cycles per tile (56, or 64 with five
+lanes, derived under Frame deadline).
+
+.. table:: Fill rate and band fill time in cycles, as a share of the display time
+
+   ======  ==========================  ===============  =======================  ==================
+   LANES   Pixels per cycle, lane and  Total over 0.88  Band fill, back to back  Band fill, one die
+           total
+   ======  ==========================  ===============  =======================  ==================
+   **2**   0.67, 1.33                  1.5              11,520 (58%)             13,440 (67%)
+   3       0.67, 2.00                  2.3              7,680 (38%)              8,960 (45%)
+   4       0.67, 2.67                  3.0              5,760 (29%)              6,720 (34%)
+   5       0.53, 2.67                  3.0              5,760 (29%)              6,144 (31%)
+   ======  ==========================  ===============  =======================  ==================
+
+A band fill is 480 tiles times the cycles per tile over ``LANES``, for
+example 480 x 48 / 2 = 11,520 back to back and 480 x 56 / 2 = 13,440 in the
+worst case with the block's two lanes.
+
+In every row the lanes, not the port, set the fill time. Two lanes still
+fill a band in two thirds of its display time in the worst case. A fifth
+lane gains nothing back to back, because its rotation costs every lane 12
+cycles a tile.
+
+The workload run of the testbench at ``LANES = 2`` measures both rates. At
+each frame start it times the fill of bands 0 and 1, from the first beat of
+their tiles to the credit of the last beat, and its fill figure is 32 pixels
+a tile over the lane count and those cycles. The run filled 2,880 such tiles
+in 74,927 core cycles over three frame starts. The window also counts the
+cycles in which a lane waits for a tile or its beats, so the figure stays
+below the back-to-back 0.67.
+
+.. table:: Workload run at LANES = 2
+
+   ================================  ========  ============================
+   Figure                            Measured  Compared with
+   ================================  ========  ============================
+   ``scanout_gpixels_per_s``         1.188     1.188 over whole active lines
+   ``fill_pixels_per_lane_cycle``    0.615     0.67 back to back
+   ================================  ========  ============================
+
+Frame deadline
+~~~~~~~~~~~~~~
+
+The flip happens as soon as the pending frame's fences are all in and the
+displayed frame has ended, so the frame deadline is only the latest point. It
+must leave time to fill both buffer bands from one die with 5-beat tiles::
+
+    FILL_CYCLES = 2000 + max(9600, 960 * T / LANES)
+
+Here 960 is the number of tiles in two bands, 9,600 cycles carry their 4,800
+beats at half a beat per cycle, and 2,000 cycles cover the die's round trip.
+``T`` is 56 for up to four lanes (48 back to back, up to 4 more while 5 beats
+arrive at half a beat per cycle, and some margin) and 64 for five lanes (60
+plus the same 4). A CTA-861 4K120 line is 4,400 pixels at 1,188 Mpixel/s,
+which is 3.704 us or 5,000 core cycles. With 90 blank lines the latest legal
+``deadline_line`` is ``90 - ceil(FILL_CYCLES / 5000)``.
+
+.. table:: Latest legal frame deadline at 90 blank lines of 5,000 cycles
+
+   =====  ==  ================  ===========  =====  ====================
+   LANES  T   Lanes, 960 tiles  FILL_CYCLES  Lines  Latest deadline_line
+   =====  ==  ================  ===========  =====  ====================
+   **2**  56  26,880            28,880       6      84
+   3      56  17,920            19,920       4      86
+   4      56  13,440            15,440       4      86
+   5      64  12,288            14,288       3      87
+   =====  ==  ================  ===========  =====  ====================
+
+The configuration registers derive ``T`` (``TILE_CYCLES``) and
+``FILL_CYCLES`` from ``LANES`` in ``rtl/config_regs.sv``, and they refuse a
+TIMING write that breaks this rule (interface specification, section
+Configuration registers). The check takes three pipelined cycles before the
+write lands. The reset TIMING has the latest legal deadline, line 84 at two
+lanes.
+
+Fence control
+-------------
+
+Fence control keeps the table of the two buffer bands and the frame sequence.
+At two lanes it is 8,392 cells and 1,680 flops (synthesis run record). Most
+of the flops are in the two 480-bit bitmaps, in the 64 fence bits and their
+2-bit ports for the pending frame and for an older candidate frame, and in
+the 128-bit displayed map.
+
+Completion and band locks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each buffer band carries an epoch (frame tag and band), a writable bit and its
+bitmap. A lane pulses ``done`` in the cycle after its sixteenth pair, so a
+tile whose rotation starts at row 2 cannot complete its band before rows 0
+and 1 are written (DR-7). A completion that passes the check below lands in
+the bitmap one cycle after the pulse, and the full flag follows in two
+registered steps over 16 groups of 30 columns. A done pulse that fails the
+check counts as a dropped tile.
+
+Three rules keep a pair out of a band that scanout reads or that holds
+another epoch. The pipeline model found each of them (Tile protocol models,
+section Decisions, items 10 to 12).
+
+.. list-table:: Pipeline rules
+   :header-rows: 1
+
+   * - Rule
+     - How the RTL keeps it
+   * - A band is locked at least 2 cycles before scanout reads it.
+     - Fence control decides the lock (full bitmap or deadline) in one cycle,
+       its writable bit falls in the next and the crossbar's registered
+       gating flag in the one after, so a pair may still land in the cycle
+       after the decision. The grant to scanout is registered in fence
+       control and again in scanout, which starts its first read of the band
+       3 cycles after the decision.
+   * - A buffer band is unwritable for at least one cycle before it takes a
+       new epoch.
+     - At a frame start the writable bits fall in the cycle after the
+       decision, and the new epochs come one cycle later. A pixel reset that
+       cuts a fill short clears them the same way. A band that is refilled
+       after its read-out has been unwritable since it was displayed.
+   * - A lane's completion counts only if all 16 of its writes were enabled.
+     - The crossbar keeps a sticky intact flag per lane, set while the lane
+       is idle and cleared by any write cycle whose gating flag is low. Fence
+       control sets the column bit only if the flag is still set, the lane's
+       epoch equals the band's registered epoch and the band is writable.
+
+Fences and the region map
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fence sets its region's bit when its tag is the pending frame's, and fence
+control records beside the bit the port on which the fence arrived. At the
+flip the recorded ports become the displayed map, from which the request
+generator asks for the frame's tiles, and a repeat keeps that map. There is
+no MAP register, and the configuration registers refuse writes to its
+address. A map written by die 0 cannot be tied to the frame it belongs to,
+and the message model found a core reset after which a frame flipped with
+another frame's map (Tile protocol models, section Counterexamples, item 2).
+A die therefore fences exactly the regions it renders.
+
+GRID writes still go live at the next flip and can race it in the same way.
+That case is open (Tile protocol models, section What the models leave out).
+
+Flips and releases
+~~~~~~~~~~~~~~~~~~
+
+A flip empties the request queues and then sends every die a release for the
+frame before the one flipped in. A release frees the named frame and every
+older one, so each port keeps a single release holder, and a newer release
+replaces one that the die has not taken yet. A die answers every request of
+a frame before it frees the frame, and it may hold ``die<p>_req_ready`` low
+while a release is offered until it has done so.
+
+After a core reset
+~~~~~~~~~~~~~~~~~~
+
+After a core reset fence control is in the no-frame state and scanout sends
+blank frames. Every die re-posts the fences of the two frames it holds, so
+fence control keeps fence bits and ports for two candidate frames. These are
+the pending frame, whose tag follows the newest fence, and the frame before
+it. A fence one tag ahead moves the pending bits to the older candidate, and
+a larger jump clears them. At the decision the pending frame flips in if it
+is complete, otherwise the older candidate if it is complete, and otherwise a
+blank frame starts at the frame deadline.
+
+The first flip, to frame ``f``, releases ``f - 1`` like every flip, which
+matters here because a release sent before the reset may have been lost
+(Tile protocol models, section Counterexamples, item 3). A die takes the
+resync message only once every beat it sent before has reached the port, and
+it sends no beat while the resync is offered (same section, item 1). The port
+ignores beats until the cycle after its resync message has been taken.
+
+Coefficient bounds
+------------------
+
+The lane keeps coefficients in 12 bits signed. We took the bounds from the
+reference model by running ``python3 model/bounds.py`` (4 s). It carries the
+10-bit input range through both forward steps by interval arithmetic, which
+gives a sound bound, and then searches for the extremes that real tiles
+reach. The search tries every 0/1023 pattern of the pixels that a coefficient
+depends on, then improves the best pattern one pixel at a time.
+
+.. table:: Coefficient range of 10-bit channels
+
+   =======  ==============  =============
+   Subband  Interval bound  Reached
+   =======  ==============  =============
+   LL       -2046 to 2046   -1150 to 1151
+   HL       -2046 to 2046   -1534 to 1535
+   LH       -2046 to 2046   -1534 to 1534
+   HH       -2046 to 2046   -2046 to 2046
+   =======  ==============  =============
+
+The script ends with "12 bits signed suffice". HH reaches its bound and even
+LL goes past 1023, so 11 bits would fail in every subband. A width field is
+therefore at most 12. The largest tile is 112 + 12 x 8 x 12 = 1,264 bits, or
+5 beats, and a flat mid-grey tile is one beat.
+
+Memories and ECC
+----------------
+
+==============  ====================  =============  =====  =============================  ========
+Memory          Macro                 Size (um)      Count  Use                            IR model
+==============  ====================  =============  =====  =============================  ========
+Line buffer     ``fakeram7_2048x39``  20.33 x 166.6  16     2 bands x 4 lines x even and   4 mW
+                                                            odd, 1,920 of 2,048 words
+Receive buffer  ``fakeram7_64x256``   33.25 x 46.8   4      one per die port, 64 beats of  6 mW
+                                                            credit
+==============  ====================  =============  =====  =============================  ========
+
+At half a beat per cycle, 64 credits keep a die streaming while its credit
+loop is under 128 cycles. The rest of the storage is in flops (tile stores,
+request queues, prefetch and dispatcher beats and the 16 x 61-bit pixel
+FIFO). The SRAMs sit behind the wrappers ``line_buffer_ram`` and
+``receive_ram``. The kit's model of the 2048x39 macro ORs its writes and the
+64x256 macro ships none, so we simulate both with behavioural models of our
+own.
+
+Each pixel is stored as a (39,32) SEC-DED code word over the 30-bit pixel and
+2 spare bits, which are written as 0. The code is given bit for bit in the
+interface specification, section Line buffer code. Every data column has
+weight 3, so two errors always leave a syndrome of even weight and are never
+taken for a single error. The spare bits are covered like the pixel bits, so a
+flip there is corrected and counted too.
+
+Nothing outside the block can reach the line buffers, so the ECC path would
+be untestable on its own. The ECC_INJECT register arms a one-shot mask that
+is XORed into one chosen write. The chip's safety diagnostics use it to prove
+the correction and the error counters in the field, and production test uses
+it the same way.
+
+Size
+----
+
+We synthesized the whole block at the slow corner (SS, 740.7 ps core clock,
+1683.5 ps pixel clock, the grade derates of the functional constraints) at
+``LANES`` = 2, 3, 4 and 5, and the sweep decided ``LANES`` (synthesis run
+record, Synthesis and the choice of LANES).
+
+.. table:: Synthesis sweep
+
+   =====  =======  =========  ======================  ===================================
+   LANES  Cells    Registers  Area with macros (um2)  Placed cells (estimate)
+   =====  =======  =========  ======================  ===================================
+   **2**  78,226   15,727     70,769                  88,000 to 93,000
+   3      95,961   17,702     73,116                  106,000 to 111,000
+   4      115,239  19,672     75,624                  125,000 to 130,000
+   5      134,028  21,656     77,977                  144,000 to 149,000
+   =====  =======  =========  ======================  ===================================
+
+The placed estimate adds 10,000 to 15,000 cells of hold repair, timing repair
+and the clock tree. Two lanes come nearest the 82,000 placed cells of the
+requirement, and sign-off fits about 110,000 cells in one level on our
+machines, so ``LANES`` is 2. Two lanes still fill a band 1.5 times as fast as
+scanout drains it (see Sustained fill).
+
+.. table:: Cells by unit at LANES = 2 (synthesis run record, from ``scripts/unit_cells.py``)
+
+   ===========================  ======  ======  ========================
+   Unit                         Cells   Flops   Area (um2)
+   ===========================  ======  ======  ========================
+   ``decoder_lane`` 0           16,017  1,952   2,180.7
+   ``decoder_lane`` 1           15,873  1,952   2,177.5
+   ``die_port``, each of 4      2,846   1,139   2,010.0, with its macro
+   ``tile_dispatch``            10,884  2,467   1,598.3
+   ``request_gen``              658     112     93.7
+   ``fence_ctrl``               8,392   1,680   1,161.9
+   ``write_xbar``               103     40      17.8
+   ``scanout``                  3,441   1,037   534.8
+   ``pixel_fifo``               3,163   1,025   478.7
+   ``display_port``             691     68      101.7
+   ``config_regs``              2,903   834     437.1
+   Line buffers                 821     0       53,748.0, 16 macros
+   Reset synchronizers          6       4       1.6
+   Top level                    3,983   0       212.5
+   Total                        78,226  15,727  70,768.7
+   ===========================  ======  ======  ========================
+
+The die port row gives port 0, and the other three are within 35 cells of it.
+The tile dispatcher and fence control came out at two to three times their
+first estimates, because of the dispatcher's port buffers and the bitmaps
+that fence control sets from each lane. The threshold mix is 81.9% RVT,
+14.3% LVT and 3.9% SLVT cells.
+
+Synthesis's own estimate of the layout meets the clock with 1 ps to spare at
+every ``LANES`` value, because it trades any spare time for area. It is not a
+placed figure, and placement decides. The repair allowance above is an
+estimate too. On the placement trial netlist, timing repair added 65,679
+buffers, some of them on the paths of stand-ins for unfinished units
+(placement run record, section Open points). The flow now repairs only once
+the cells stand in their strips, and the count will be taken again on the
+full netlist. Most of the hold repair is expected at the SRAM inputs, whose
+hold time is 50 ps at every corner.
+
+Clocks, resets and modes
+------------------------
+
+.. table:: Clocks
+
+   ============  ===================  =====  =================  ================
+   Clock         func                 shift  Setup uncertainty  Hold uncertainty
+   ============  ===================  =====  =================  ================
+   ``core_clk``  740.7 ps (1.35 GHz)  10 ns  22 ps              10 ps
+   ``pix_clk``   1683.5 ps (594 MHz)  10 ns  50 ps              10 ps
+   ============  ===================  =====  =================  ================
+
+The two clocks are asynchronous. The FIFO pointers cross in Gray code and
+``disp_vblank`` crosses as a level, each through ``sync_2ff``, and each side
+of the FIFO takes the other side's reset through a ``reset_sync``. Their
+first stages are bounded to one core period. A FIFO word is read only after
+the write pointer has crossed, so it is bounded to one pixel period. The
+constraints find all of these by the wrappers' names.
+
+Each domain has its own active-low reset, asserted asynchronously at the port
+and released through a ``reset_sync`` in its domain. All other flops reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. No port
+accepts a transfer while the logic behind it is in reset. The exact rules are
+in the interface specification, section Resets, and this table sums them up.
+
+.. table:: Reset of one domain alone
+
+   ==============  =======================================  ========================================
+   Item            ``core_rst_n``                           ``pix_rst_n``
+   ==============  =======================================  ========================================
+   Ports in reset  every ``die<p>_req_valid`` and           ``disp_valid`` low, ``disp_ready``
+                   ``die<p>_tile_credit`` low, beats        ignored
+                   ignored
+   State kept      none (counters, fences, configuration    the core side's fences, frames and
+                   and buffers are lost)                    configuration
+   After release   no-frame state, resync message first on  the core side ends its frame at once and
+                   every port, 64 credits without pulses,   decides the next one at the next rise of
+                   blank frames until the first flip        ``disp_vblank``
+   Display         restarts at a frame start                restarts at a frame start after
+                                                            ``disp_vsync``
+   ==============  =======================================  ========================================
+
+The pixel FIFO is held empty while either domain is in reset. How fence
+control leaves the no-frame state is described under Fence control, section
+After a core reset.
+
+.. table:: Modes
+
+   =====  =======  ============================  ==============================================
+   Mode   scan_en  Clocks                        Port budgets
+   =====  =======  ============================  ==============================================
+   func   0        1.35 GHz and 594 MHz          die 370 ps, display 675 ps, scan and reset 20%
+   shift  1        both 100 MHz from the tester  20% of the period on every port
+   =====  =======  ============================  ==============================================
+
+There is no capture mode. The flops are swapped to scan flops after the
+floorplan, and after the first global placement we stitch 16 chains by
+location. Each clock domain gets chains in proportion to its scan flops, at
+least one, so no chain crosses domains or needs a lock-up latch. That gives
+chains 0 to 14 to the core clock and chain 15 to the pixel clock, and the
+constraints budget each chain's ports against its own clock. A domain's
+flops are ordered along a Hilbert curve and cut into chains of equal length
+within one. The ASAP7 scan flop has only an inverted output, so the data
+invert at every stage. Clock gates take ``scan_en`` on their test-enable pin,
+and the synchronizers stay out of the chains.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5:1 at 62% utilization, cells and macros
+together over the core. The macros are 16 x 20.33 x 166.6 = 54,192 um2 of line
+buffers and 4 x 33.25 x 46.8 = 6,224 um2 of receive buffers, 60,416 um2 in
+all. The floorplan generator (``flow/floorplan.py``) counts every flop at the
+width of its scan flop, because the swap comes later. The outline below comes
+from a placement trial netlist of 11,299 um2 of cells, so it is an estimate
+until the generator runs on the synthesized netlist at ``LANES = 2``::
+
+    core area  = (11,299 + 60,416) / 0.62     = 115,669 um2
+    width      = sqrt(1.5 x 115,669)          = 416.54 um, 416.556 on the site grid
+    height     = 416.556 / 1.5                = 277.70 um, 277.560 on the row grid
+    die        = core + 1.08 um on each side  = 418.716 x 279.720 um
+
+That leaves a south strip of 48.0 um under the macro row (y = 49.056 to
+215.656 um) and a north strip of 63.0 um above it. Every 1,000 um2 of extra
+cells widens the core by about 2.9 um. The outline is frozen once the
+generator has run on the full netlist.
+
+Macro row
+~~~~~~~~~
+
+Two line buffers stacked (333 um) do not fit the core height, so all 16 stand
+upright in one row across the die. A line unit is a facing pair. The even
+macro is flipped (FN) and the odd one is not (N), so both pin edges face a
+routing channel between them. The channels carry routing only, under a
+placement blockage. The units stand back to back. From west to east they are
+band 0 line 0, band 1 line 0, band 0 line 1, band 1 line 1 and band 0 line 2,
+then past the keep-out band 1 line 2, band 0 line 3 and band 1 line 3. The two
+units of one line take the same crossbar data and differ only in their write
+enable, so side by side they keep each line's data and address bus short.
+This order also spreads the SRAM current along the row.
+
+The 20 x 20 um keep-out of the thermal and process monitor is centered at 60%
+of the die width and at mid-height, at x = 241.218 to 261.218 um and
+y = 129.870 to 149.870 um, inside the row. We split the row around it, 5 units
+west and 3 east. Each group stops 3 um short of the keep-out, which leaves a
+26 um gap between the groups for the clock trunk (see Clock tree). With the
+outline above the units come out as::
+
+    west: (241.218 - 3.0 - 3.0) / 5   = 47.04 um a unit, channel 47.04 - 2 x 20.33 = 6.38 um
+    east: (415.716 - 264.218) / 3     = 50.50 um a unit, channel 50.50 - 2 x 20.33 = 9.84 um
+
+The keep-out holds no cells and no wires on M1 to M7. The power mesh on M8
+and M9 passes over it.
+
+Strips
+~~~~~~
+
+The macros have their address, enables and clock pins at the top (140.6 to
+164.7 um above their base), the write data in the middle (70.3 to 137.8 um)
+and the read data at the bottom (0 to 67.5 um), all on M4. That decides what
+goes where.
+
+North strip (63 um)
+   The lanes, dispatch, the write crossbar, the request generator, fence
+   control and the configuration registers. The crossbar drives each unit
+   from its north mouth, at most 97 um down the channel to a write-data pin.
+   Scanout's read-address registers sit here too, one at each unit's north
+   mouth, because an address driven up the channel from the south breaks the
+   75 ps transition limit (DR-13). The receive buffers and pin registers of
+   ports 0 and 1 are at the west end.
+
+South strip (48 um)
+   Scanout's capture registers at each unit's south mouth, the unit select,
+   the ECC decoders and the pixel FIFO. The pixel domain sits at the east end
+   beside the display pins. The receive buffers and pin registers of ports 2
+   and 3 are at the west end.
+
+The placer starts every cell at the core's centre, inside the macro row, and
+on a trial netlist it spread whole units to the wrong side of the row. The
+generator therefore makes each strip an exclusive placement region across the
+full core width, and every cell joins one. The units join by instance name,
+as listed above. A cell of no unit, such as a crossbar multiplexer or glue,
+joins the region of most of the cells it shares nets with, first counting
+nets of up to 32 pins and then all nets, and what is left joins the largest
+region. The buffers that repair adds after placement join the region they
+stand nearest (``flow/region_members.tcl``), and they are legalized again
+before the next repair step.
+
+Beats from ports 2 and 3 cross the row to the dispatcher on M7 over the
+westmost macros, whose obstructions stop at M4. Each wire has a strong driver
+after the port's prefetch register on the south side and lands in the
+dispatcher's port buffer on the north side (DR-13). The ready back to the port
+comes from a flop in the same buffer. The receive buffers stand one register
+column in from the west edge and 50 um apart, which also spreads their 6 mW
+each.
+
+Pins
+~~~~
+
+.. table:: Pins per edge
+
+   =====  ============================  ===========================================================
+   Edge   Pins                          Place
+   =====  ============================  ===========================================================
+   West   1,296, four die ports of 324  die 0 at y = 247.7 to 278.7 um, die 1 216.7 to 247.7, die 2
+                                        24.5 to 48.1, die 3 1.0 to 24.5
+   East   65, display                   y = 1.0 to 48.1 um, beside the south strip
+   South  37, clocks, resets and scan   ``core_clk``, ``core_rst_n``, ``scan_en`` within 30 um of
+                                        the keep-out, ``pix_clk``, ``pix_rst_n`` east of them
+   =====  ============================  ===========================================================
+
+The west group of the row stands 3 um from the west edge, so no pin may face
+it (DR-11). Ports 0 and 1 use the north strip's 62.1 um of the west edge and
+ports 2 and 3 the south strip's 47.1 um, on M4 and M6. That is 648 pins in
+each part, at a mean pitch of 0.096 um and 0.073 um, or 324 pins per layer at
+twice that pitch.
+
+Clock tree
+~~~~~~~~~~
+
+The clock nets above the last level are routed on M6 and M7. The gap between
+the two macro groups runs from x = 238.215 to 264.218 um. On either side of
+the keep-out it keeps 3 um, 2 um of row halo and 1 um of cell rows (18
+sites), with M5 to M7 free. Below the keep-out the gap has cell rows 81 um
+high and above it 66 um. The core clock trunk enters at the south edge,
+climbs the gap on M7 with a buffer at each end of the keep-out, and passes
+the keep-out beside it. It then branches on M6 in both strips. A trunk across
+the full 166.6 um of macro would reach 62 to 68 ps at SS against the 50 ps
+limit, which is why it takes the gap (DR-13). The reset and ``scan_en`` trees
+take the same way.
+
+Logic in the gap could route east and west only on M6, so a soft placement
+blockage over the whole gap keeps global placement out, while the buffers of
+the clock, reset and ``scan_en`` trees may still stand in its rows. The rows
+under the keep-out and under the channels are cut before the tap cells go in.
+
+The macro clock pins hang on the register tree, not on a tree of their own.
+A pin is 25 fF, so each gets its own leaf buffer at its mouth, balanced to
+the registers that write it (DR-14). The pixel tree is small and stays in the
+east end of the south strip.
+
+Timing budgets
+--------------
+
+At the slow corner (SS, 0.63 V, 100 C) every cell delay carries 5% OCV and 6%
+end-of-life aging on the late side, 1.05 x 1.06 = 1.113. The SRAM views are
+typical only, so their arcs carry 10% more, 1.113 x 1.1 = 1.224. Wires carry
+1.05. The transition limits are 75 ps on data nets and 50 ps on clock nets.
+These budgets are estimates until routed timing replaces them.
+
+.. table:: Write path, lane output register to line buffer pins (ps)
+
+   =============================================  =======  ======  ================
+   Part                                           Raw      Derate  Derated
+   =============================================  =======  ======  ================
+   Clock to Q of the lane's write port register   50       1.113   56
+   Unit select (write enable decode)              40       1.113   45
+   About 250 um across the north strip, buffered  110      1.05    116
+   97 um down the channel                         50       1.05    53
+   Macro setup (50 in the view, 55 with the 10%)  55       1.224   67
+   Uncertainty and skew                           22 + 30  none    52
+   Total against 740.7                            357              389, so 352 left
+   =============================================  =======  ======  ================
+
+.. table:: Other budgets
+
+   =================================================  ==============================================
+   Path                                               Budget
+   =================================================  ==============================================
+   Line buffer read to the south capture flop         218 ps clock to Q x 1.224 = 267, with 68 um of
+                                                      wire and setup about 345 of 740.7 ps
+   Die-port inputs and outputs                        370 ps outside, 740.7 - 370 - 22 = 348 ps for
+                                                      the pin wire and the port register
+   Display ports                                      675 ps outside, 1683.5 - 675 - 50 = 958 ps
+                                                      inside
+   ``die<p>_req_ready`` to load enable and queue pop  348 ps (DR-1)
+   ``disp_ready`` to load enable and FIFO pop         about 950 ps (DR-1)
+   Lifting stage, stage register to store             one 12-bit three-input add and shift, about
+                                                      400 ps derated (estimate)
+   Scanout latency                                    6 core cycles from the read address register
+                                                      to the FIFO write
+   =================================================  ==============================================
+
+The port budgets count from the mean clock arrival at the port registers.
+Every die and display port is registered at the pin, so the inside budget
+holds only a wire and a flop. The two ready inputs are the exception, and
+their paths above must close inside the block. The scanout latency is fixed
+by the pipeline (address register, SRAM, capture, unit select, ECC decode,
+FIFO write) and checked by an RTL assertion.
+
+SLVT cells are kept to at most 28% of all cells by a Vt recovery step after
+routing. The lifting adders are the paths most likely to want them.
+
+Power
+-----
+
+===============  =======================================================
+Source           Power at 1.35 GHz
+===============  =======================================================
+Line buffers     16 x 4 mW = 64 mW
+Receive buffers  4 x 6 mW = 24 mW
+Logic            60 to 100 mW (estimate)
+Total            148 to 188 mW, 1.3 to 1.6 W/mm2 over the 0.116 mm2 core
+===============  =======================================================
+
+The north strip holds about three quarters of the logic. The floorplan
+generator takes the top of the logic estimate and finds the densest 50 x 50 um
+cell of each region, one with a receive buffer in it. That gives 3.48 W/mm2 in
+the north strip, 2.94 W/mm2 in the south strip and 1.18 W/mm2 over the macro
+row.
+
+.. table:: Power grid (um)
+
+   ======  ===========================================  ============================================
+   Layer   Use                                          Width and pitch
+   ======  ===========================================  ============================================
+   M1, M2  rails along the cell rows                    0.018
+   M5      straps joining the rails and the macros' M4  0.12 every 5.4
+           supply stripes
+   M6, M7  sparse straps carrying the supply up         0.288 every 10.8, 0.544 every 16.2
+   M8      mesh, denser where the logic is              1.6 every 12.5 (north), 25 (row), 16 (south)
+   M9      mesh under the bump array                    1.6 every 7.143
+   ======  ===========================================  ============================================
+
+The parent feeds the block from a bump array with 16 um pads, one pad for
+each rail every 50 um and the two rails offset by 25 um. The M9 pitch is
+50 / 7 um, so every pad has straps of its own rail under it, and sign-off is
+fed at 240 points on those straps rather than along whole straps (DR-12). The
+drops of the parent and the block add and share the 3% limit, so we size the
+block's grid for 2% and leave 1% to the parent. The generator estimates each
+region's drop with a resistive model of the straps, rails and vias.
+
+.. table:: Estimated static drop per rail (floorplan generator, at 0.70 V)
+
+   ===========  ===============  =============  ===============
+   Region       Density (W/mm2)  M8 pitch (um)  Drop
+   ===========  ===============  =============  ===============
+   North strip  3.48             12.5           13.9 mV (1.98%)
+   South strip  2.94             16             12.8 mV (1.83%)
+   Macro row    1.18             25             6.5 mV (0.93%)
+   ===========  ===============  =============  ===============
+
+Verification
+------------
+
+Reference model
+   The Python model in ``model/`` holds the 5/3 transform, the tile packing,
+   the SEC-DED code and the coefficient bounds. Its unit tests
+   (``python3 model/test_model.py``, 30 tests) check the transform term by
+   term, round trips of every value at every pixel, the packet layout, every
+   single and double ECC error and the bounds. The model also writes the
+   1,024 test tiles of ``tests/cases`` in eight classes, from worst-case tiles
+   to natural images, with their pixels and expected line buffer words.
+
+Protocol models
+   Two models of the tile protocol are checked exhaustively by a model
+   checker (Tile protocol models). The message model plays two dies, two
+   buffer bands, two columns per band, a region per column and one lane
+   against the block, with frame tags modulo 8, in four configurations that
+   add a third band, out-of-order answers, changing maps or one core reset
+   at any point. It checks that a die is asked only for tiles it rendered,
+   that no tile lands in a displayed band or another epoch, that a flip has
+   every region rendered by its die, that no release names the displayed
+   frame, that credits balance, and that frames keep being shown and flipped
+   in. The pipeline model follows one tile cycle by cycle from dispatch
+   through a lane into its buffer band while the band is locked, read out
+   and given a new epoch. Its findings are the rules under Fence control.
+
+   ``make model`` runs ``make -C protocol``, which must pass every
+   configuration of both models (7.4 minutes with ``-j2``), and then
+   ``make -C protocol counterexamples``. The second runs the interface as
+   first written and a set of seeded faults, twelve checks in all, and
+   passes only if each stops with an error trace, which shows that the
+   properties can fail (about 5 minutes). The models stay outside CI.
+
+Lane unit test
+   ``make -C tests/lane`` runs lane 1 of 4 and lane 4 of 5 on all 1,024 tiles
+   with random beat gaps. With two lanes ``M`` is 4 as with four, so lane 1 of
+   4 runs the block's rotation. The test checks every write against the
+   model's words, its line against the rotation, the burst for gaps, each
+   burst start line, and the error injection.
+
+.. table:: Lane unit test, seed 1
+
+   ======  ======================  ======================================  ===================
+   Lane    Per tile, back to back  Header to done with gaps, mean and max  Result
+   ======  ======================  ======================================  ===================
+   1 of 4  48                      50.6 and 64                             15 passed, 0 failed
+   4 of 5  60                      60.0 and 80                             15 passed, 0 failed
+   ======  ======================  ======================================  ===================
+
+``make lanes-test`` (``tests/lanes/run.sh``) builds the whole block at
+``LANES`` = 2 and 5 and runs the testbench's ``stress`` (seed 3) and
+``repeat`` runs on each, so both ends of the accepted range elaborate and
+work.
+
+The top-level testbench is written from the interface specification alone
+(Scanout assembler testbench). It generates images, transforms and packs
+them, plays the four dies and the display, and checks every displayed pixel
+against its source pixel, which the lossless transform makes possible. Each
+die renders its regions of a frame and fences exactly those regions, holds
+two frames, frees a frame and all older ones at a release, and after a core
+reset takes the resync message once its link is empty. ``make -C tb`` runs
+eight runs at ``LANES = 2``, the ``stress`` run with two seeds.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``workload``
+     - three full-width frames of 4 bands from four dies that are always
+       ready, prints the two figures of Sustained fill
+     - DR-2, DR-7, DR-8
+   * - ``stress``, seeds 1 and 2
+     - random latency, order, beat gaps, ``req_ready`` and ``disp_ready``,
+       stalls of ``disp_ready`` of 200 to 1,500 cycles, a new map and grid in
+       every frame
+     - DR-1, DR-2, DR-7
+   * - ``repeat``
+     - a new map with one fence missing, so the old frame repeats with its
+       own map, stale, duplicate, late and malformed packets, a tile that
+       lands about when its band is shown, requests queued at a flip,
+       refused TIMING and MAP writes and the latest legal deadline
+     - DR-9, DR-10
+   * - ``deadline``
+     - one die with 5-beat tiles, repeats that start the fill at the latest
+       legal deadline, two refused deadlines
+     - DR-10
+   * - ``core_reset``
+     - a core reset in vertical blank with beats on the links and a release
+       still offered, after which the older frame must flip in again, a core
+       reset in mid-frame followed by a blank frame, dies that leave reset
+       late, zero ECC counts before the first flip
+     - DR-3, DR-4, DR-5
+   * - ``pixel_reset``
+     - pixel resets while bands are being filled, followed by a flip and by
+       a repeat
+     - pixel reset rules
+   * - ``status``
+     - a status read while ``die0_req_ready`` is held low and the credits
+       are used up, a second read that is refused, single and double ECC
+       errors
+     - DR-6
+
+The rotation phases are not visible at the ports, so the bench cannot show
+that every phase was reached. The lane unit test covers them.
+
+Sign-off is the installed ``signoff`` command with the locked limits. It runs
+the testbench on the RTL and on both netlists, measures coverage and mutant
+detection, proves the netlists equal to each other and to the RTL, checks the
+crossings, times every mode at the slow and fast corners with extracted
+parasitics, and checks the electrical limits, the layout, power, static drop,
+DRC and LVS. CI runs sign-off's lock, design, bench and mutant checks beside
+the flow. It also runs the reference model's tests, the lane unit test and
+the ``LANES`` = 2 and 5 test, takes synthesis, the floorplan and placement at
+full size, runs sign-off's early checks on the placed design and ends with
+the floorplan check. Our own checks cover what the command does not measure.
+
+.. table:: Own checks
+
+   =============================================  =================================================
+   Check                                          Passes when
+   =============================================  =================================================
+   Scan shift simulation                          a pattern shifted through every chain comes out
+                                                  after the chain's length
+   Four-state simulation after reset              no control output is unknown once the resets are
+                                                  released
+   SLVT share                                     SLVT cells are at most 28% of all cells
+   Clock-layer report                             clock nets above the last level are on M6 and M7,
+                                                  apart from vias and pin access
+   Floorplan check (floorplan and placed design)  utilization 60 to 64%, the keep-out's size, place
+                                                  and layers, 5 and 3 units in their orientations,
+                                                  a gap of 25 to 28 um around the keep-out with
+                                                  rows on both sides, receive buffers, units in
+                                                  their strips (die ports in the west 35%, the
+                                                  pixel side in the east fifth), pin sides and die
+                                                  order, scan chains, signals on M1 to M7
+   =============================================  =================================================
