@@ -254,7 +254,7 @@ package die_agent_pkg;
       if (synced) begin
         render(cycle);
         for (int i = held_fences.size() - 1; i >= 0; i--)
-          if (bench::decisions >= bench::frames[held_fences[i]].held_region_gate) begin
+          if (bench::frames[held_fences[i]].held_fence_due()) begin
             tx.push_back(fence_packet(held_fences[i], bench::frames[held_fences[i]].held_region));
             held_fences.delete(i);
           end

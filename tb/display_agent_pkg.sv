@@ -17,6 +17,7 @@ package display_agent_pkg;
     int stall_min;
     int stall_max;
     int stretch;
+    bit hold_last_word;
 
     // Raster
     bit in_vblank;
@@ -61,6 +62,7 @@ package display_agent_pkg;
       stall_min = 0;
       stall_max = 0;
       stretch = 0;
+      hold_last_word = 0;
       in_vblank = 0;
       line = start_line;
       active = 1;
@@ -235,6 +237,9 @@ package display_agent_pkg;
         end else begin
           ready_out = ready_percent >= 100 ? 1'b1 : random.chance(ready_percent);
         end
+        // Last word of the frame held back
+        if (hold_last_word && line == bench::active_lines() - 1 && words == bench::run_timing.h_words - 1)
+          ready_out = 0;
       end
       if (force_ready) begin
         ready_out = 1;

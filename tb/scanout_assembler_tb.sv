@@ -284,6 +284,7 @@ module scanout_assembler_tb;
         bench::frames[3].held_region_gate = 3;
         bench::frames[6].held_region = 0;
         bench::frames[6].held_region_gate = 7;
+        bench::frames[6].held_region_to_blank = 1;
         give_band(bench::frames[4], 3, 1);
         set_dies(8, 60, 90, 10, 300);
         dies[1].hold_for_release = 1;
@@ -384,14 +385,39 @@ module scanout_assembler_tb;
 
   // Tiles still on their way for the two bands being filled are dropped and
   // counted once the reset ends the frame.
-  task automatic pixel_reset(realtime length_ns);
+  function automatic void pixel_reset_assert();
     pix_rst_n = 0;
     bench::pixel_resets++;
     bench::slack[STATUS_DROPPED_TILES] += 2 * bench::columns();
     display.abort();
+  endfunction
+
+  task automatic pixel_reset(realtime length_ns);
+    pixel_reset_assert();
     #(length_ns);
     pix_rst_n = 1;
   endtask
+
+  // Latest legal deadline at 255 blank lines. The line length puts it,
+  // counted on from the run's own deadline, a quarter into the active lines,
+  // where a deadline timer that kept running would end the repeated frame.
+  function automatic timing_t late_deadline_timing();
+    timing_t timing = bench::run_timing;
+    int blank_cycles = int'(timing.vblank_lines * bench::h_total * pix_period / core_period);
+    int active_cycles = int'(bench::active_lines() * bench::h_total * pix_period / core_period);
+    int counted;
+    timing.vblank_lines = 255;
+    for (int line_cycles = bench::run_timing.line_cycles / 2; line_cycles < 65536; line_cycles++) begin
+      timing.line_cycles = line_cycles;
+      timing.deadline_line = timing.vblank_lines - fill_lines(lanes, line_cycles);
+      counted = bench::run_timing.deadline_line * bench::run_timing.line_cycles
+              + (timing.deadline_line - bench::run_timing.deadline_line) * line_cycles;
+      if (timing.deadline_line > bench::run_timing.deadline_line && counted >= blank_cycles + active_cycles / 4)
+        return timing;
+    end
+    fail("bench setup: no line length puts the deadline into the active lines");
+    return timing;
+  endfunction
 
   task automatic wait_line(int frame, int line);
     while (!(display.mode == MODE_FRAME && bench::display_frame == frame && bench::display_line >= line))
@@ -453,8 +479,7 @@ module scanout_assembler_tb;
 
     // Refused configuration while frame 5 is on screen, then the latest legal deadline
     wait_line(5, 2);
-    latest = bench::run_timing;
-    latest.deadline_line = latest.vblank_lines - fill_lines(lanes, latest.line_cycles);
+    latest = late_deadline_timing();
     timing = latest;
     timing.deadline_line++;
     dies[0].tx.push_back(config_packet(REGISTER_TIMING, timing_data(timing)));
@@ -503,7 +528,7 @@ module scanout_assembler_tb;
   endtask
 
   // Pixel resets while bands are being filled, the first followed by a flip,
-  // the second by a repeat
+  // the second by a repeat, and a third after a flip before the blank
   task automatic run_pixel_reset();
     wait_line(3, 4);
     #(0.517);
@@ -511,6 +536,28 @@ module scanout_assembler_tb;
     wait_line(5, 8);
     #(1.09);
     pixel_reset(13.1);
+
+    // Last word of the repeat of frame 5 held back
+    while (bench::decisions < 6) @(negedge pix_clk);
+    wait_line(5, 1);
+    display.hold_last_word = 1;
+    while (!(display.line == bench::active_lines() - 1 && display.words == bench::run_timing.h_words - 1))
+      @(negedge pix_clk);
+
+    // The repeat has been read out, so frame 6, complete, is flipped in before
+    // the blank, and its first words wait in the FIFO
+    wait_cycles(2000);
+    if (bench::deciding) fail("bench setup: a frame decision is open at the third pixel reset");
+    bench::resolve(DECIDE_FLIP, 6);
+
+    // Third reset, ending just before the vertical blank. None of the words
+    // in the FIFO may come out after it.
+    pixel_reset_assert();
+    display.hold_last_word = 0;
+    while (!(display.line == bench::active_lines() - 1 && !display.active && display.hblank_left <= 8))
+      @(negedge pix_clk);
+    #(0.271);
+    pix_rst_n = 1;
   endtask
 
   task automatic run_status();
@@ -561,7 +608,7 @@ module scanout_assembler_tb;
     case (test)
       "repeat": if (bench::repeats_seen != 2) fail($sformatf("%0d repeats, expected 2", bench::repeats_seen));
       "deadline": if (bench::repeats_seen != 1) fail($sformatf("%0d repeats, expected 1", bench::repeats_seen));
-      "pixel_reset": if (bench::repeats_seen != 1) fail($sformatf("%0d repeats, expected 1", bench::repeats_seen));
+      "pixel_reset": if (bench::repeats_seen != 3) fail($sformatf("%0d repeats, expected 3", bench::repeats_seen));
       "core_reset": if (bench::blanks_seen != 1 || bench::core_resets != 2 || bench::repeats_seen != 0)
         fail($sformatf("%0d blank frames and %0d repeats after %0d core resets, expected 1, 0 and 2",
                        bench::blanks_seen, bench::repeats_seen, bench::core_resets));

@@ -285,6 +285,7 @@ package scanout_tb_pkg;
     int fence_gate[DIES];
     int held_region;
     int held_region_gate;
+    bit held_region_to_blank;
 
     // Fences sent since the last core reset
     bit fenced[REGIONS];
@@ -303,6 +304,7 @@ package scanout_tb_pkg;
       foreach (fence_gate[p]) fence_gate[p] = 0;
       held_region = -1;
       held_region_gate = 0;
+      held_region_to_blank = 0;
       clear_fences();
     endfunction
 
@@ -360,7 +362,12 @@ package scanout_tb_pkg;
     endfunction
 
     function bit fence_due(int region);
-      return region != held_region || bench::decisions >= held_region_gate;
+      return region != held_region || held_fence_due();
+    endfunction
+
+    // Held fence after its gate decision, or in the next blank
+    function bit held_fence_due();
+      return bench::decisions >= held_region_gate && (!held_region_to_blank || bench::deciding);
     endfunction
 
     function int regions_of(int die);
