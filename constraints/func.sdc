@@ -46,20 +46,33 @@ set_output_delay {*}$pixel_outside -max 675 $display_outputs
 set_output_delay {*}$pixel_outside -min 0 $display_outputs
 
 # Scan ports
-# Chains are stitched within one clock domain after placement, so each scan port is budgeted
-# against both clocks at a fifth of the period.
-# When the SDC is read again after the clock tree, each line without -add_delay replaces both
-# clocks' delays on its ports, and the -add_delay line after it restores the pixel clock's.
-set scan_inputs [get_ports {scan_en scan_in*}]
-set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_input_delay {*}$pixel_outside -max [expr {0.2 * $pixel_period}] -add_delay $scan_inputs
-set_input_delay {*}$pixel_outside -min 0 -add_delay $scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.2 * $core_period}] $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
-set_output_delay {*}$pixel_outside -max [expr {0.2 * $pixel_period}] -add_delay $scan_outputs
-set_output_delay {*}$pixel_outside -min 0 -add_delay $scan_outputs
+# The stitch gives each chain a single clock, chains 0 to 14 the core clock and chain 15 the pixel
+# clock (SCAN_CHAIN_CLOCKS in flow/config.mk), so a chain's ports are budgeted against its own
+# clock at a fifth of that period. scan_en reaches both domains and is budgeted against both.
+# When the SDC is read again after the clock tree, the scan_en line without -add_delay replaces
+# both clocks' delays, and the -add_delay line after it restores the pixel clock's.
+proc scan_ports {name chains} {
+    get_ports [lmap chain $chains {format {%s[%d]} $name $chain}]
+}
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set pixel_chains {15}
+set core_scan_inputs [scan_ports scan_in $core_chains]
+set core_scan_outputs [scan_ports scan_out $core_chains]
+set pixel_scan_inputs [scan_ports scan_in $pixel_chains]
+set pixel_scan_outputs [scan_ports scan_out $pixel_chains]
+set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.2 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$pixel_outside -max [expr {0.2 * $pixel_period}] $pixel_scan_inputs
+set_input_delay {*}$pixel_outside -min 0 $pixel_scan_inputs
+set_output_delay {*}$pixel_outside -max [expr {0.2 * $pixel_period}] $pixel_scan_outputs
+set_output_delay {*}$pixel_outside -min 0 $pixel_scan_outputs
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $scan_enable
+set_input_delay {*}$core_outside -min 0 $scan_enable
+set_input_delay {*}$pixel_outside -max [expr {0.2 * $pixel_period}] -add_delay $scan_enable
+set_input_delay {*}$pixel_outside -min 0 -add_delay $scan_enable
 
 # Reset ports
 # Each reset is budgeted against the clock of the domain that it resets. Its assertion is

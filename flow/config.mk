@@ -44,8 +44,21 @@ export SCAN_EXCLUDE = *_sync.* *_peer_reset.*
 # Placement
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-export PLACE_DENSITY = 0.55
+# Each strip is filled to about 50% (cells and taps), and at 0.55 or 0.60 the units spread over
+# the whole strip: on the trial runs 0.70 ended 50 to 190 ps better.
+export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
+# Chains by clock, as constraints/func.sdc and shift.sdc budget their ports
+export SCAN_CHAIN_CLOCKS = core_clk 15 pix_clk 1
+# The timing-driven placer drops synthesis' buffers and buffers the nets again while the cells are
+# still heaped in the macro row, where the estimates lead wires round the macros: on the trial
+# netlists that added 35% of cell area in about 48,000 buffers. Its buffers also join no region,
+# so the placer pushes them out of the fences. Placement goes by wire length, and repair follows
+# once the cells stand in their strips.
+export GPL_TIMING_DRIVEN = 0
+# Port buffers would join no region, and the regions cover the strips beside every pin, so the
+# placer would push them into the gap round the keep-out. Each die port pin has its register.
+export DONT_BUFFER_PORTS = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_placed.tcl

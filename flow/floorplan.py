@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of the scanout assembler: outline, macro row, keep-out, pins and power grid."""
+"""Floorplan of the scanout assembler: outline, macro row, keep-out, placement regions, pins and power grid."""
 
 import argparse
 import math
@@ -22,6 +22,10 @@ LINE_RAM = "fakeram7_2048x39"
 RECEIVE_RAM = "fakeram7_64x256"
 KEEPOUT = 20.0
 KEEPOUT_X_FRACTION = 0.6
+# The core clock trunk and the reset and scan_en trees climb between the two macro groups. With
+# the groups ending at the keep-out's edges they could not pass it, so each group stops 3 um short
+# of it: 2 um of row halo and 1 um of rows (18 sites) on either side, and M5 to M7 free beside it.
+KEEPOUT_GAP = 26.0
 ROW_WEST_MARGIN = 3.0
 ROW_EAST_MARGIN = 3.0
 SOUTH_STRIP = 48.0
@@ -40,6 +44,39 @@ UNIT_ORDER = [(0, 0), (1, 0), (0, 1), (1, 1), (0, 2), (1, 2), (0, 3), (1, 3)]
 REGISTER_COLUMN = 12.0
 RECEIVE_GAP = 50.0
 RECEIVE_PORTS = {"north": (0, 1), "south": (2, 3)}
+
+# Placement regions
+# The placer starts every cell at the core's centre, inside the macro row, and spreads whole units
+# to either side of it: with two lanes, one lane, a third of the tile dispatch and a third of die
+# ports 2 and 3 went to the wrong strip. Each strip is therefore fenced by exclusive regions that
+# cover it, and every cell joins one: the units by name, and the cells of no unit (the crossbar
+# multiplexers in the line units, glue, ties) by the regions of the cells they share nets with. A
+# cell of no region could only stand in the gap around the keep-out. Repair buffers join the
+# region they stand nearest (flow/region_members.tcl).
+# Within the north strip the die ports keep west by their pins and receive buffers. The pixel
+# domain (the display side and the pixel FIFO's read side) has the east end of the south strip, up
+# to a band along the macro row (MOUTH_BAND) that is left to the south region for the capture
+# registers at the mouth of the east line unit; without its own region the pixel FIFO followed
+# scanout to the middle of the die. The FIFO's words and write side stay with scanout, which
+# writes them at the core clock. The two synchronizers into the core clock whose outputs feed 8 to
+# 17 gates of fence control, the vertical blank and the FIFO write side's peer reset, go north:
+# in the pixel region their paths to fence control ran 300 to 500 um. Scanout's read address
+# registers go north too: each drives its unit's address pins at the top of the macro, and driven
+# up the channel from the south it would break the slew limit.
+REGIONS = [
+    ("north", ["g_lane[*].u_lane.*", "u_tile_dispatch.*", "u_request_gen.*", "u_fence_ctrl.*",
+               "u_write_xbar.*", "u_config_regs.*", "u_scanout.read_address[*", "u_scanout.read_enable[*",
+               "u_display_port.u_vblank_sync.*", "u_pixel_fifo.u_write_peer_reset.*",
+               "g_port[0].u_die_port.*", "g_port[1].u_die_port.*"]),
+    ("pixel", ["u_display_port.*", "u_pix_reset_sync.*", "u_pixel_fifo.read_*", "u_pixel_fifo.u_read_peer_reset.*",
+               "u_pixel_fifo.u_write_pointer_sync.*"]),
+    ("south", ["g_port[2].u_die_port.*", "g_port[3].u_die_port.*", "u_scanout.*", "u_pixel_fifo.*"]),
+]
+PIXEL_REGION = 50.0
+MOUTH_BAND = 8.0
+# Nets of more pins than this (resets, enables) say little about where a cell belongs.
+NEIGHBOUR_NET_PINS = 32
+
 
 # Pins
 PIN_CLEARANCE = 1.0
@@ -141,8 +178,9 @@ def macro_row(die, core, line_size):
     keepout = (keepout_x, keepout_y, keepout_x + KEEPOUT, keepout_y + KEEPOUT)
 
     row_y = snap(core[1] + SOUTH_STRIP, MACRO_GRID)
-    groups = [(ROW_WEST_MARGIN, keepout[0], UNITS_WEST),
-              (keepout[2], die_width - ROW_EAST_MARGIN, len(UNIT_ORDER) - UNITS_WEST)]
+    side = (KEEPOUT_GAP - KEEPOUT) / 2
+    groups = [(ROW_WEST_MARGIN, keepout[0] - side, UNITS_WEST),
+              (keepout[2] + side, die_width - ROW_EAST_MARGIN, len(UNIT_ORDER) - UNITS_WEST)]
     places = {}
     channels = []
     order = iter(UNIT_ORDER)
@@ -160,7 +198,10 @@ def macro_row(die, core, line_size):
             places[(band, line, "odd")] = (odd_nm / 1000, row_y, "R0")
             channels.append(((even_nm + ram_nm) / 1000, row_y, odd_nm / 1000, round(row_y + ram_height, 3)))
     row = (ROW_WEST_MARGIN, row_y, die_width - ROW_EAST_MARGIN, round(row_y + ram_height, 3))
-    return keepout, row, places, channels
+    west_end = max(x for x, _, _ in places.values() if x < keepout[0]) + ram_width
+    east_start = min(x for x, _, _ in places.values() if x > keepout[2])
+    gap = (round(west_end, 3), row_y, round(east_start, 3), row[3])
+    return keepout, row, places, channels, gap
 
 
 def receive_buffers(core, row, receive_size):
@@ -172,6 +213,18 @@ def receive_buffers(core, row, receive_size):
             x = round(REGISTER_COLUMN + index * (width + RECEIVE_GAP), 3)
             places[port] = (x, y, "R0")
     return places
+
+
+def region_boxes(core, row):
+    """Boxes of each placement region; together they cover both strips."""
+    pixel_west = core[2] - PIXEL_REGION
+    band = row[1] - MOUTH_BAND
+    boxes = {
+        "north": [(core[0], row[3], core[2], core[3])],
+        "pixel": [(pixel_west, core[1], core[2], band)],
+        "south": [(core[0], core[1], pixel_west, row[1]), (pixel_west, band, core[2], row[1])],
+    }
+    return {name: [tuple(round(value, 3) for value in box) for box in group] for name, group in boxes.items()}
 
 
 def pin_regions(die, row, keepout):
@@ -322,14 +375,23 @@ def write_make(path, die, core, args):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_macros(path, places, receive, keepout, channels, row, args):
+def write_macros(path, places, receive, keepout, channels, row, gap, fences, args):
     line_rows = "\n".join(f"    {{{band} {line} {side}}} {{{x:.3f} {y:.3f} {orient}}}"
                           for (band, line, side), (x, y, orient) in sorted(places.items()))
     receive_rows = "\n".join(f"    {port} {{{x:.3f} {y:.3f} {orient}}}" for port, (x, y, orient) in sorted(receive.items()))
     channel_rows = "\n".join(f"    {{{' '.join(f'{v:.3f}' for v in box)}}}" for box in channels)
     keepout_box = " ".join(f"{v:.3f}" for v in keepout)
-    gap_rows = "\n".join(f"    {{{' '.join(f'{v:.3f}' for v in box)}}}" for box in
-                         ((keepout[0], row[1], keepout[2], keepout[1]), (keepout[0], keepout[3], keepout[2], row[3])))
+    gap_box = " ".join(f"{v:.3f}" for v in gap)
+
+    def tcl_glob(pattern):
+        return "{" + pattern.replace("[", "\\[").replace("]", "\\]") + "}"
+
+    def tcl_boxes(boxes):
+        return " ".join("{" + " ".join(f"{v:.3f}" for v in box) + "}" for box in boxes)
+
+    region_rows = "\n".join(
+        f"    {name} {{{tcl_boxes(fences[name])}}} {{{' '.join(tcl_glob(p) for p in patterns)}}}"
+        for name, patterns in REGIONS)
     expected = len(places) + len(receive)
     text = f"""# Generated by flow/floorplan.py from {args.netlist}
 
@@ -419,14 +481,100 @@ foreach box {{
     cut_rows_under $channel
 }}
 
-# Rows beside the keep-out
+# Rows in the gap around the keep-out
 # Logic placed here can route east and west only on M6, between macros that block M1 to M4 and a
 # keep-out that blocks up to M7. Global placement keeps out of a soft blockage, while the clock
 # trunk and the reset and scan_en trees can still put their buffers in these rows.
-foreach box {{
-{gap_rows}
-}} {{
-    [odb::dbBlockage_create $block {{*}}[database_box $box]] setSoft
+[odb::dbBlockage_create $block {{*}}[database_box {{{gap_box}}}]] setSoft
+
+# Placement regions
+# Name, boxes and the members' instance names, with every level joined by a dot. The first region
+# whose pattern matches takes the cell.
+set regions {{
+{region_rows}
+}}
+proc region_of {{regions name}} {{
+    foreach {{region boxes patterns}} $regions {{
+        foreach pattern $patterns {{
+            if {{[string match $pattern $name]}} {{
+                return $region
+            }}
+        }}
+    }}
+    return ""
+}}
+set groups {{}}
+foreach {{name boxes patterns}} $regions {{
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {{
+        odb::dbBox_create $region {{*}}[database_box $box]
+    }}
+    dict set groups $name [odb::dbGroup_create $region $name]
+}}
+foreach inst [$block getInsts] {{
+    if {{[[$inst getMaster] isBlock]}} {{
+        continue
+    }}
+    set region [region_of $regions [string map {{\\\\ "" / .}} [$inst getName]]]
+    if {{$region ne ""}} {{
+        [dict get $groups $region] addInst $inst
+    }}
+}}
+
+# Cells of no unit, by the regions of the cells that they share nets with, in rounds: first small
+# nets only, then all. What is left, such as the scan outputs' stand-ins, joins the largest region.
+set free [lmap inst [$block getInsts] {{
+    expr {{[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] ? $inst : [continue]}}
+}}]
+foreach pin_limit {{{NEIGHBOUR_NET_PINS} 1000000}} {{
+    while {{[llength $free]}} {{
+        set left {{}}
+        foreach inst $free {{
+            set votes [dict create]
+            foreach iterm [$inst getITerms] {{
+                set net [$iterm getNet]
+                if {{$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $pin_limit}} {{
+                    continue
+                }}
+                foreach other [$net getITerms] {{
+                    set group [[$other getInst] getGroup]
+                    if {{$group ne "NULL"}} {{
+                        dict incr votes [$group getName]
+                    }}
+                }}
+            }}
+            if {{[dict size $votes]}} {{
+                [dict get $groups [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]] addInst $inst
+            }} else {{
+                lappend left $inst
+            }}
+        }}
+        if {{[llength $left] == [llength $free]}} {{
+            break
+        }}
+        set free $left
+    }}
+}}
+if {{[llength $free]}} {{
+    set largest ""
+    dict for {{name group}} $groups {{
+        if {{$largest eq "" || [llength [$group getInsts]] > [llength [$largest getInsts]]}} {{
+            set largest $group
+        }}
+    }}
+    puts "Regions: [llength $free] cells share no net with a region and join [$largest getName]"
+    foreach inst $free {{
+        $largest addInst $inst
+    }}
+}}
+
+dict for {{name group}} $groups {{
+    set count [llength [$group getInsts]]
+    if {{!$count}} {{
+        error "floorplan: region $name has no cells"
+    }}
+    puts "Region $name: $count cells"
 }}
 """
     path.write_text(text)
@@ -522,8 +670,9 @@ def main():
     cell_um2 = args.cell_area if args.cell_area else cell_area(counts, sizes)
 
     die, core = outline(cell_um2, macro_um2)
-    keepout, row, places, channels = macro_row(die, core, line_size)
+    keepout, row, places, channels, gap = macro_row(die, core, line_size)
     receive = receive_buffers(core, row, receive_size)
+    fences = region_boxes(core, row)
     regions = pin_regions(die, row, keepout)
     bands = [("south", core[1], row[1]), ("row", row[1], row[3]), ("north", row[3], core[3])]
     m9_pitch, budget = plan_grid(bands, band_densities(die, row, core, sizes))
@@ -532,7 +681,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     write_make(out / "floorplan.mk", die, core, args)
-    write_macros(out / "macros.tcl", places, receive, keepout, channels, row, args)
+    write_macros(out / "macros.tcl", places, receive, keepout, channels, row, gap, fences, args)
     write_pins(out / "pins.tcl", regions, args)
     write_pdn(out / "pdn.tcl", core, m9_pitch, budget, args)
     write_sources(out / "power_sources.toml", feeds, args)
@@ -544,7 +693,10 @@ def main():
           f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, utilization {100 * (cell_um2 + macro_um2) / core_um2:.1f}%")
     print(f"strips: south {row[1] - core[1]:.1f} um, north {core[3] - row[3]:.1f} um; "
           f"channels {min(west):.2f} um west, {min(east):.2f} um east")
-    print(f"keep-out {keepout}")
+    print(f"keep-out {keepout}, gap {gap[2] - gap[0]:.2f} um from x {gap[0]:.3f} to {gap[2]:.3f}")
+    for name, boxes in fences.items():
+        print(f"region {name}: " + ", ".join(f"{b[2] - b[0]:.1f} x {b[3] - b[1]:.1f} um at ({b[0]:.3f}, {b[1]:.3f})"
+                                             for b in boxes))
     for band in budget:
         total = band["mesh"] + band["lower"]
         print(f"grid {band['name']} at {band['density']:.2f} W/mm2: M8 pitch {band['pitch']:.2f} um, drop {1000 * total:.1f} mV ({100 * total / SUPPLY:.2f}%)")

@@ -122,6 +122,14 @@ if {$given > $chains} {
     error "scan stitch: [dict size $domains] clock domains need more than $chains chains"
 }
 
+# The constraints budget each chain's ports against its clock (SCAN_CHAIN_CLOCKS)
+if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
+    set split [lmap clock [lsort [dict keys $shares]] {list $clock [dict get $shares $clock]}]
+    if {[join $split] ne [join $::env(SCAN_CHAIN_CLOCKS)]} {
+        error "scan stitch: chains by clock are [join $split], the constraints expect $::env(SCAN_CHAIN_CLOCKS)"
+    }
+}
+
 # Stitch
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "# Written by flow/scan_stitch.tcl: chain, clock, length, then the flops from scan_in to scan_out"

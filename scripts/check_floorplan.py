@@ -13,6 +13,8 @@ KEEPOUT_X_FRACTION = 0.6
 CENTRE_TOLERANCE = 0.5
 KEEPOUT_LAYERS = [f"M{index}" for index in range(1, 8)]
 UNITS = (5, 3)
+# Gap between the macro groups around the keep-out, for the clock trunk and the reset and scan_en trees
+GAP = (25.0, 28.0)
 ROW_EDGE_MARGIN = 4.0
 LINE_RAM = "fakeram7_2048x39"
 RECEIVE_RAM = "fakeram7_64x256"
@@ -21,6 +23,33 @@ RECEIVE_GAP = 40.0
 DIE_PORT_LAYERS = {"M4", "M6"}
 SOUTH_PORTS = re.compile(r"(core_clk|pix_clk|core_rst_n|pix_rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])")
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
+
+# Strip of each unit, by the cell names' prefix (every level joined by a dot); first match wins.
+# The pixel domain keeps to the east fifth of the die and the die ports to its west 45%. A unit may
+# have a few cells out of place (PLACE_SPREAD), which repair moved next to their loads. The pixel
+# FIFO's words and write side are in the core domain, and the two synchronizers into the core
+# clock that feed fence control stand beside it.
+UNIT_STRIPS = [
+    (r"u_scanout\.read_(address|enable)\[", "north"),
+    (r"u_display_port\.u_vblank_sync\.", "north"),
+    (r"u_pixel_fifo\.u_write_peer_reset\.", "north"),
+    (r"g_lane\[\d+\]\.u_lane\.", "north"),
+    (r"u_tile_dispatch\.", "north"),
+    (r"u_request_gen\.", "north"),
+    (r"u_fence_ctrl\.", "north"),
+    (r"u_write_xbar\.", "north"),
+    (r"u_config_regs\.", "north"),
+    (r"g_port\[[01]\]\.u_die_port\.", "north west"),
+    (r"g_port\[[23]\]\.u_die_port\.", "south west"),
+    (r"u_scanout\.", "south"),
+    (r"u_pixel_fifo\.(read_|u_read_peer_reset\.|u_write_pointer_sync\.)", "south east"),
+    (r"u_pixel_fifo\.", "south"),
+    (r"u_display_port\.", "south east"),
+    (r"u_pix_reset_sync\.", "south east"),
+]
+EAST_FRACTION = 0.8
+WEST_FRACTION = 0.45
+PLACE_SPREAD = 0.005
 
 
 class Def:
@@ -112,8 +141,10 @@ def lef_sizes(platform):
     return sizes
 
 
-def overlaps(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+def overlaps(first, second, slack=0.0005):
+    """Boxes share area; edges that touch within half a database unit do not count."""
+    return (first[0] < second[2] - slack and second[0] < first[2] - slack
+            and first[1] < second[3] - slack and second[1] < first[3] - slack)
 
 
 def covers(outer, inner, slack=0.002):
@@ -285,6 +316,25 @@ def main():
     check.expect("macro row of 5 and 3 facing pairs around the keep-out", misses)
 
     misses = []
+    if keepout is not None and units:
+        west_end = max((u[1] for u in units if u[1] <= keepout[0] + 0.002), default=None)
+        east_start = min((u[0] for u in units if u[0] >= keepout[2] - 0.002), default=None)
+        if west_end is None or east_start is None:
+            misses.append("no macro group on one side of the keep-out")
+        else:
+            gap = east_start - west_end
+            print(f"     gap between the macro groups {gap:.2f} um, "
+                  f"{keepout[0] - west_end:.2f} and {east_start - keepout[2]:.2f} um beside the keep-out")
+            if not GAP[0] <= gap <= GAP[1]:
+                misses.append(f"the gap is {gap:.2f} um, not {GAP[0]:g} to {GAP[1]:g}")
+            for side, (low, high) in (("west", (west_end, keepout[0])), ("east", (keepout[2], east_start))):
+                beside = [r for r in floorplan.rows if r[0] >= low - 0.002 and r[0] + r[2] * r[3] <= high + 0.002
+                          and keepout[1] <= r[1] < keepout[3]]
+                if not beside:
+                    misses.append(f"no cell rows {side} of the keep-out")
+    check.expect("gap around the keep-out, with rows on both sides", misses)
+
+    misses = []
     for unit in units:
         channel = unit[2]
         if not any(not soft and covers(box, channel) for box, soft in placed.placement_blockages):
@@ -310,6 +360,39 @@ def main():
             if second[0] - first[2] < RECEIVE_GAP:
                 misses.append(f"receive buffers of ports {ports} stand {second[0] - first[2]:.2f} um apart")
     check.expect("receive buffers in the strips, apart", misses)
+
+    # Units in their strips
+    misses = []
+    if row is not None:
+        counts = {}
+        strays = {}
+        for component in placed.components:
+            if component["master"] not in sizes or component["master"] in (LINE_RAM, RECEIVE_RAM):
+                continue
+            strip = next((where for pattern, where in UNIT_STRIPS if re.match(pattern, component["name"])), None)
+            if strip is None:
+                continue
+            box = box_of(component, sizes)
+            unit = component["name"].split(".")[0]
+            counts[unit] = counts.get(unit, 0) + 1
+            wrong = []
+            if "north" in strip and box[1] < row[3]:
+                wrong.append("not north of the macro row")
+            if "south" in strip and box[3] > row[1]:
+                wrong.append("not south of the macro row")
+            if "east" in strip and box[0] < die[0] + EAST_FRACTION * width:
+                wrong.append("not in the east fifth")
+            if "west" in strip and box[2] > die[0] + WEST_FRACTION * width:
+                wrong.append(f"not in the west {100 * WEST_FRACTION:g}%")
+            if wrong:
+                strays.setdefault(unit, []).append(f"{component['name']} {' and '.join(wrong)}")
+        for unit, found in sorted(strays.items()):
+            print(f"     {unit}: {len(found)} of {counts[unit]} cells out of place, such as {found[0]}")
+            if len(found) > PLACE_SPREAD * counts[unit]:
+                misses += found
+        if not counts:
+            misses.append("no cells of the units found by name")
+    check.expect("units in their strips", misses)
 
     # Pins
     misses = []
