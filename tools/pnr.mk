@@ -8,7 +8,8 @@ PNR_NETLIST ?= $(PNR_ROOT)/build/synth/scanout_assembler.v
 PNR_SDC ?= $(PNR_ROOT)/constraints/func.sdc
 PNR_WORK ?= $(PNR_ROOT)/build/pnr
 PNR_PYTHON ?= python3
-PNR_IMAGE_TOOL ?= $(shell command -v openroad)
+PNR_PICTURE_PYTHON ?= $(PYTHON_EXE)
+PNR_IMAGE ?= $(PNR_ROOT)/runs/placement.png
 
 PNR_RESULTS = $(PNR_WORK)/results/asap7/scanout_assembler/base
 PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -36,7 +37,7 @@ define pnr_def
 		$(PNR_ENGINE) -no_init -exit $(PNR_ROOT)/flow/write_def.tcl > $(PNR_WORK)/logs/def_$(1).log 2>&1
 endef
 
-.PHONY: floorplan place pnr-step pnr-image pnr-congestion check-floorplan check-scan
+.PHONY: floorplan place pnr-step pnr-image pnr-congestion pnr-paths check-floorplan check-scan
 
 floorplan:
 	@test -x "$(PNR_ENGINE)" || { echo "pnr.mk: laypnr not found"; exit 1; }
@@ -55,10 +56,11 @@ place:
 	@test -f $(PNR_RESULTS)/2_floorplan.odb || { echo "pnr.mk: run the floorplan first"; exit 1; }
 	rm -f $(PNR_RESULTS)/3_*
 	$(PNR_FLOW) do-place
+	$(call pnr_def,3_1_place_gp_skip_io)
 	$(call pnr_def,3_3_place_gp)
 	$(call pnr_def,3_4_place_resized)
 	$(call pnr_def,3_place)
-	$(MAKE) -f $(PNR_MAKEFILE) pnr-image pnr-congestion
+	$(MAKE) -f $(PNR_MAKEFILE) pnr-image pnr-congestion pnr-paths
 
 pnr-step:
 	$(PNR_FLOW) do-$(STEP) $(if $(filter 3_5_place_dp,$(STEP)),do-3_place do-3_place.sdc)
@@ -70,15 +72,19 @@ pnr-congestion:
 		> $(PNR_WORK)/logs/3_place_congestion.log 2>&1
 	grep -E 'GRT-0(096|101|103|115|211)|overflow' $(PNR_WORK)/logs/3_place_congestion.log | tail -20
 
-# The picture leaves out the power grid, which would hide the cells.
+# Cells coloured by unit, drawn by KLayout
 pnr-image:
-	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(PNR_RESULTS)/3_place.def > $(PNR_WORK)/picture.def
-	mkdir -p $(PNR_ROOT)/runs
-	STAGE_DEF=$(PNR_WORK)/picture.def STAGE_IMAGE=$(PNR_ROOT)/runs/placement.png \
-	TECH_LEF=$(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	CELL_LEFS="$(wildcard $(PNR_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PNR_PLATFORM)/lef/fakeram7_2048x39.lef $(PNR_PLATFORM)/lef/fakeram7_64x256.lef" \
-	QT_QPA_PLATFORM=offscreen $(PNR_IMAGE_TOOL) -no_init -exit $(PNR_ROOT)/flow/save_image.tcl \
+	mkdir -p $(dir $(PNR_IMAGE))
+	$(PNR_PICTURE_PYTHON) $(PNR_ROOT)/flow/picture.py $(PNR_RESULTS)/3_place.def $(PNR_IMAGE) \
 		> $(PNR_WORK)/logs/placement_image.log 2>&1
+
+# Worst late path of each register within 100 ps of failing, with its logic, buffers and distance
+pnr-paths:
+	STAGE_ODB=$(PNR_RESULTS)/3_place.odb STAGE_SDC=$(PNR_RESULTS)/3_place.sdc \
+	PATHS_REPORT=$(PNR_WORK)/reports/3_place_paths.tsv \
+		$(PNR_ENGINE) -no_init -threads $(PNR_CORES) -exit $(PNR_ROOT)/tools/pnr_paths.tcl \
+		> $(PNR_WORK)/logs/3_place_paths.log 2>&1
+	grep -E '^(worst slack|tns)' $(PNR_WORK)/logs/3_place_paths.log
 
 check-floorplan:
 	$(PNR_PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/config.mk \
