@@ -132,5 +132,26 @@ A row stays open until the test or run in its last column exists and passes.
 Status
 ------
 
-Every row is open until its test or run has passed on the committed design.
-The status of each row is kept in the README's table of targets.
+A row is closed when its test or run exists and passes on the committed
+design. The function rows rest on the testbench runs of commit ``c041913``,
+the lane unit test, the protocol models and the RTL assertions. The layout
+rows wait for the clock tree, routing and the first whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - DR-1 to DR-6, DR-9, DR-10
+     - closed by the named bench runs, which pass
+   * - DR-7
+     - closed by the lane unit test and the pipeline model; the bench cannot
+       see rotation phases at the ports
+   * - DR-8
+     - closed by the lane's no-bubble assertion, the fill figure of the
+       workload run and the plan's cycle table
+   * - DR-11
+     - placement: the floorplan check passes on the placed design; the
+       routed port timing is still to come
+   * - DR-12, DR-13, DR-14
+     - open until sign-off's ``ir``, ``electrical`` and ``clocks`` checks run

@@ -509,12 +509,15 @@ that fence control sets from each lane. The threshold mix is 81.9% RVT,
 
 Synthesis's own estimate of the layout meets the clock with 1 ps to spare at
 every ``LANES`` value, because it trades any spare time for area. It is not a
-placed figure, and placement decides. The repair allowance above is an
-estimate too. On the placement trial netlist, timing repair added 65,679
-buffers, some of them on the paths of stand-ins for unfinished units
-(placement run record, section Open points). The flow now repairs only once
-the cells stand in their strips, and the count will be taken again on the
-full netlist. Most of the hold repair is expected at the SRAM inputs, whose
+placed figure, and placement decides. The repair allowance above was an
+estimate, and placement shows it far too small: on the full netlist at two
+lanes the repair after placement added 47,410 cells, for 130,161 placed cells
+in all with 6,376 taps and end caps (placement run record). About 28,000 of
+them are buffers that hold the 75 ps transition limit on nets that cross the
+strips, and many more are repeaters on the one core reset flop that feeds
+2,650 synchronously reset registers. A reset register for each unit and
+fewer long cross-strip nets are the next changes to bring the count down.
+Most of the hold repair is expected at the SRAM inputs, whose
 hold time is 50 ps at every corner.
 
 Clocks, resets and modes
