@@ -1,0 +1,132 @@
+# Own checks of the netlist and the layout, with poppy and laypnr
+
+CHECKS_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+CHECKS_ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(CHECKS_MAKEFILE)))))
+CHECKS_ENGINE ?= $(shell command -v laypnr)
+CHECKS_PYTHON ?= python3
+CHECKS_SIMULATOR ?= $(CHECKS_ROOT)/tools/simulate.sh
+CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/pnr/results/asap7/scanout_assembler/base
+
+# The placed design stands in until the routed one (6_final) exists.
+CHECKS_STAGE ?= 3_place
+CHECKS_ROUTED ?= $(CHECKS_RESULTS)/6_final.odb
+
+# The flow's results are rewritten by every run, so the checks read a copy of one stage: its
+# database, the netlist and DEF written from it, and the stitch's chain order.
+CHECKS_COPY = $(CHECKS_ROOT)/build/checks_netlist
+CHECKS_NETLIST ?= $(CHECKS_COPY)/$(CHECKS_STAGE).v
+CHECKS_DEF ?= $(CHECKS_COPY)/$(CHECKS_STAGE).def
+CHECKS_ORDER ?= $(CHECKS_COPY)/$(CHECKS_STAGE).scan_chains.txt
+CHECKS_FAULTS = $(CHECKS_ROOT)/build/checks_faults
+CHECKS_GCD = $(CHECKS_ROOT)/build/checks_gcd
+
+.PHONY: checks checks-netlist scan-shift reset-check reset-check-rtl reset-check-netlist cell-mix \
+	clock-layers clock-layers-gcd checks-faults
+
+checks: scan-shift reset-check cell-mix
+
+checks-netlist: $(CHECKS_NETLIST)
+
+# A copy stays in use while a flow run has removed the stage.
+$(CHECKS_COPY)/$(CHECKS_STAGE).v: $(wildcard $(CHECKS_RESULTS)/$(CHECKS_STAGE).odb)
+	@test -x "$(CHECKS_ENGINE)" || { echo "checks.mk: laypnr not found"; exit 1; }
+	mkdir -p $(CHECKS_COPY)
+	cp $(CHECKS_RESULTS)/$(CHECKS_STAGE).odb $(CHECKS_COPY)/
+	cp $(CHECKS_RESULTS)/scan_chains.txt $(CHECKS_ORDER)
+	STAGE_ODB=$(CHECKS_COPY)/$(CHECKS_STAGE).odb STAGE_NETLIST=$@.new STAGE_DEF=$(CHECKS_COPY)/$(CHECKS_STAGE).def \
+		$(CHECKS_ENGINE) -no_init -exit $(CHECKS_ROOT)/scripts/write_netlist.tcl > $(CHECKS_COPY)/write_$(CHECKS_STAGE).log 2>&1
+	mv $@.new $@
+
+# Scan shift through every chain
+scan-shift: $(CHECKS_NETLIST)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py $(CHECKS_NETLIST) --order $(CHECKS_ORDER) \
+		--out $(CHECKS_ROOT)/build/checks_scan/$(CHECKS_STAGE) --simulator "$(CHECKS_SIMULATOR)"
+
+# Control outputs after reset, on the RTL and on the netlist
+reset-check: reset-check-rtl reset-check-netlist
+
+reset-check-rtl:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/reset_xcheck.py --rtl \
+		--out $(CHECKS_ROOT)/build/checks_xcheck/rtl --simulator "$(CHECKS_SIMULATOR)"
+
+reset-check-netlist: $(CHECKS_NETLIST)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/reset_xcheck.py --netlist $(CHECKS_NETLIST) \
+		--out $(CHECKS_ROOT)/build/checks_xcheck/$(CHECKS_STAGE) --simulator "$(CHECKS_SIMULATOR)"
+
+# Threshold mix and cell kinds
+cell-mix: $(CHECKS_NETLIST)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/cell_mix.py $(CHECKS_DEF)
+
+# Layers of the clock trees' non-leaf nets, on the routed database
+clock-layers:
+	@test -x "$(CHECKS_ENGINE)" || { echo "checks.mk: laypnr not found"; exit 1; }
+	@test -f $(CHECKS_ROUTED) || { echo "FAIL clock layers: no routed database $(CHECKS_ROUTED)"; exit 1; }
+	mkdir -p $(CHECKS_ROOT)/build/checks_clock
+	CLOCK_DB=$(CHECKS_ROUTED) CLOCK_REPORT=$(CHECKS_ROOT)/build/checks_clock/clock_layers.rpt \
+		$(CHECKS_ENGINE) -no_init -exit $(CHECKS_ROOT)/scripts/clock_layers.tcl
+
+# The stock gcd example, routed once with the platform's clock layers and once with the clock
+# above M5, as a failing and a passing case for the clock-layer report
+CHECKS_GCD_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk OPENROAD_EXE=$(CHECKS_ENGINE) NUM_CORES=4
+
+$(CHECKS_GCD)/stock/results/asap7/gcd/base/5_route.odb:
+	mkdir -p $(CHECKS_GCD)/stock
+	$(CHECKS_GCD_FLOW) WORK_HOME=$(CHECKS_GCD)/stock route > $(CHECKS_GCD)/stock.log 2>&1
+
+$(CHECKS_GCD)/trunk/results/asap7/gcd/base/5_route.odb:
+	mkdir -p $(CHECKS_GCD)/trunk
+	$(CHECKS_GCD_FLOW) WORK_HOME=$(CHECKS_GCD)/trunk MIN_CLK_ROUTING_LAYER=M6 route > $(CHECKS_GCD)/trunk.log 2>&1
+
+# $(1) name, $(2) a line that the run must print, $(3) command, $(4) 1 where the command must fail
+define expect
+	@mkdir -p $(CHECKS_FAULTS)
+	@if $(3) > $(CHECKS_FAULTS)/$(1).log 2>&1; then status=0; else status=1; fi; \
+	if [ $$status != $(4) ]; then \
+		echo "FAIL $(1): exit $$status, last lines of $(CHECKS_FAULTS)/$(1).log:"; \
+		tail -15 $(CHECKS_FAULTS)/$(1).log | sed 's/^/    /'; exit 1; \
+	elif ! grep -q -e '$(2)' $(CHECKS_FAULTS)/$(1).log; then \
+		echo "FAIL $(1): no line '$(2)' in $(CHECKS_FAULTS)/$(1).log"; exit 1; \
+	else \
+		echo "PASS $(1) (exit $$status)"; grep -m 3 -e '$(2)' $(CHECKS_FAULTS)/$(1).log | sed 's/^/    /'; \
+	fi
+endef
+
+clock-layers-gcd: $(CHECKS_GCD)/stock/results/asap7/gcd/base/5_route.odb $(CHECKS_GCD)/trunk/results/asap7/gcd/base/5_route.odb
+	$(call expect,clock_layers_gcd_stock,^FAIL clock layers: ,\
+		env CLOCK_DB=$(CHECKS_GCD)/stock/results/asap7/gcd/base/5_route.odb CLOCK_PORTS=clk \
+		$(CHECKS_ENGINE) -no_init -exit $(CHECKS_ROOT)/scripts/clock_layers.tcl,1)
+	$(call expect,clock_layers_gcd_trunk,^PASS clock layers: ,\
+		env CLOCK_DB=$(CHECKS_GCD)/trunk/results/asap7/gcd/base/5_route.odb CLOCK_PORTS=clk \
+		$(CHECKS_ENGINE) -no_init -exit $(CHECKS_ROOT)/scripts/clock_layers.tcl,0)
+
+# Every check on a copy of its input with a known fault; each must fail, and say why
+CHECKS_FAULT = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/netlist_fault.py $(CHECKS_NETLIST)
+
+checks-faults: $(CHECKS_NETLIST) clock-layers-gcd
+	mkdir -p $(CHECKS_FAULTS)
+	rm -f $(CHECKS_FAULTS)/missing.def
+	$(CHECKS_FAULT) cut 5 -o $(CHECKS_FAULTS)/cut.v
+	$(CHECKS_FAULT) swap 9 -o $(CHECKS_FAULTS)/swap.v
+	$(CHECKS_FAULT) unreset die0_req_valid -o $(CHECKS_FAULTS)/unreset.v
+	$(CHECKS_FAULT) undrive disp_valid -o $(CHECKS_FAULTS)/undrive.v
+	head -c 2000000 $(CHECKS_DEF) > $(CHECKS_FAULTS)/cut_short.def
+	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(CHECKS_DEF) > $(CHECKS_FAULTS)/slvt.def
+	$(call expect,scan_shift_cut,FAIL chain 5 core_clk ,\
+		$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py $(CHECKS_FAULTS)/cut.v --order $(CHECKS_ORDER) \
+		--out $(CHECKS_FAULTS)/scan_cut --simulator "$(CHECKS_SIMULATOR)",1)
+	$(call expect,scan_shift_swap,^FAIL chain 9: flop ,\
+		$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py $(CHECKS_FAULTS)/swap.v --order $(CHECKS_ORDER) \
+		--out $(CHECKS_FAULTS)/scan_swap --simulator "$(CHECKS_SIMULATOR)",1)
+	$(call expect,reset_check_unreset,FAIL die0_req_valid ,\
+		$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/reset_xcheck.py --netlist $(CHECKS_FAULTS)/unreset.v \
+		--out $(CHECKS_FAULTS)/reset_unreset --simulator "$(CHECKS_SIMULATOR)",1)
+	$(call expect,reset_check_undrive,FAIL disp_valid ,\
+		$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/reset_xcheck.py --netlist $(CHECKS_FAULTS)/undrive.v \
+		--out $(CHECKS_FAULTS)/reset_undrive --simulator "$(CHECKS_SIMULATOR)",1)
+	$(call expect,cell_mix_short,^FAIL cell mix: ,\
+		$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/cell_mix.py $(CHECKS_FAULTS)/cut_short.def,1)
+	$(call expect,cell_mix_slvt,^FAIL cell mix: SLVT ,\
+		$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/cell_mix.py $(CHECKS_FAULTS)/slvt.def,1)
+	$(call expect,cell_mix_missing,^FAIL cell mix: ,\
+		$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/cell_mix.py $(CHECKS_FAULTS)/missing.def,1)
