@@ -32,4 +32,8 @@ include tools/synth.mk
 # Place and route
 -include tools/pnr.mk
 
+# Netlist and layout checks
+-include tools/checks.mk
+-include tools/eqcheck.mk
+
 FORCE:
