@@ -84,9 +84,16 @@ module display_port (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      disp_first <= 1'b0;
+    end else if (load && head_usable) begin
+      disp_first <= fifo_data[60];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (load && head_usable) begin
       disp_data <= fifo_data[59:0];
-      disp_first <= fifo_data[60];
     end
   end
 
