@@ -4,7 +4,11 @@ Design review
 The plan was reviewed once before design work by reviewers who had no part in
 it and saw only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed to remove it.
-A row stays open until the test or run in its last column exists and passes.
+A second review of the plan raised DR-15 to DR-20 after the RTL was written.
+Four of these were already handled by the specification as it had changed
+since the plan was first written, and their rows give the reason instead of a
+fix. A row stays open until the test or run in its last column exists and
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +132,72 @@ A row stays open until the test or run in its last column exists and passes.
      - Each macro clock pin gets its own leaf buffer at its mouth, balanced to
        the registers that write it.
      - sign-off ``electrical`` and ``clocks`` checks
+   * - DR-15
+     - A core reset alone ends while a die still has beats of a tile on its
+       link. Taken as new traffic, they break the port's packet framing, and
+       once the die restarts with 64 credits they overflow the receive buffer
+       and their credits lift the die's count above 64.
+     - high
+     - None needed. A die takes the resync only when its link is empty and
+       sends nothing while it is offered, and the port ignores beats, without
+       credits, until the cycle after the resync was taken.
+     - bench run ``test=reset_inflight``; message model (link latency)
+   * - DR-16
+     - After a core reset each die re-posts two frames of fences. With one set
+       of fence bits, the newer frame's fences are lost while the bits still
+       collect the older one, and the newer frame never completes. With the
+       no-frame candidates a variant was left: when a die had lost a release,
+       the older frame could flip first, and another die's fences for the
+       second frame after it were dropped, so the display froze on repeats.
+     - high
+     - Two candidate sets with a frame displayed too, the second opened by a
+       fence for the frame after the pending one. A flip waits until every
+       die has taken the previous release, and a die renders ``f + 2`` only
+       after a release of ``f``, so the dies hold three consecutive frames at
+       most.
+     - bench run ``test=fence_reposts``; RTL assertion that a flip has every
+       fence of its frame
+   * - DR-17
+     - A frame moves every region to die 1 and flips on die 1's fences while
+       die 0's map for it still waits on port 0, so its tiles are requested
+       from die 0, which never rendered them.
+     - high
+     - None needed. The map is recorded from the ports of the frame's own
+       fences and MAP writes are refused, so a frame cannot flip before its
+       map is whole.
+     - bench run ``test=map_move``; message model; RTL assertion that a flip
+       has every fence of its frame
+   * - DR-18
+     - A release is lost in a core reset before one die takes it. The first
+       frame after the resync flips from the no-frame state with nothing to
+       release, so that die keeps the old frame and can never render the next.
+     - high
+     - None needed. A release frees every older frame, and the first flip
+       after a core reset releases the frame before the one flipped in.
+     - bench run ``test=release_lost``; message model; RTL assertion that a
+       release names the frame before the one flipped in
+   * - DR-19
+     - A pixel reset covers the frame deadline while bands 250 and 251 sit in
+       the buffer. The next frame starts with those bands at the top of the
+       screen, or waits for a band 0 that was never requested.
+     - medium
+     - None needed. The core side ends its frame at the pixel reset and
+       decides at the next rise of ``disp_vblank``, and every frame start
+       gives both buffer bands bands 0 and 1 with new epochs.
+     - bench run ``test=pixel_reset_deadline``; RTL assertion that no buffer
+       band is left assigned after its frame has ended
+   * - DR-20
+     - After power-up a band shown at its deadline with tiles missing shows
+       random SRAM words and reports false ECC errors. A first flip just
+       before the first active line cannot happen, since it comes no later
+       than the frame deadline, but one late tile in the first frame does the
+       same.
+     - medium
+     - After every core reset the line buffers are cleared to the blank code
+       word 0, 2,048 cycles in which no frame is decided. The SRAM model
+       powers up with random words.
+     - bench run ``test=first_flip``; RTL assertion that no lane writes during
+       the clear
 
 Status
 ------
@@ -155,3 +225,6 @@ rows wait for the clock tree, routing and the first whole sign-off run.
        routed port timing is still to come
    * - DR-12, DR-13, DR-14
      - open until sign-off's ``ir``, ``electrical`` and ``clocks`` checks run
+   * - DR-15 to DR-20
+     - open until their bench runs exist and pass; the committed runs pass
+       with the fixes of DR-16 and DR-20

@@ -291,6 +291,14 @@ has not been taken yet, because it covers the older frame. On each port the
 block sends, in this order of priority: resync, status answer, release, tile
 requests. A message already in the output register is sent first.
 
+A die holds at most two frames, and it may start to render frame ``f + 2``
+only after it has taken a release of frame ``f`` or a newer one. The block
+flips in a frame only after every die has taken the release of the previous
+flip (Frame sequence, step 4). Together these keep the frames that the dies
+hold to three consecutive tags at most, even when a core reset has lost a
+release, and fence control keeps fences for the two newest of them (Fences and
+the region map).
+
 A frame tag may be used again only when nothing of the frame that last had it
 is still in the block, on a link or open at a die, which holds while frame
 ``f + 128`` is flipped in long after frame ``f`` was released.
@@ -450,7 +458,8 @@ of the display.
    end of vertical blank (``disp_vblank`` falling); band ``b`` > 0's is the
    moment its predecessor has been read out completely. A band displayed
    before it is complete counts in ``late_bands``, and its missing tiles show
-   the buffer's older contents. Once displayed, a band takes no more writes.
+   the buffer's older contents, which are blank pixels after a core reset
+   (see Resets). Once displayed, a band takes no more writes.
 3. When band ``b`` has been read out, its buffer band is given band ``b + 2``
    (if the frame has one) and those tiles are requested.
 4. When the frame's last band has been read out, the frame is *ended*. The
@@ -458,7 +467,8 @@ of the display.
    in, it is flipped in at once: its region map and grid copy become the
    displayed ones, the next frame becomes pending with no fences, the request
    queues are emptied, and every die gets a release for the frame that was
-   displayed. Otherwise, at the frame deadline,
+   displayed. The flip waits, however, while a die has not yet taken the
+   release of the previous flip. Otherwise, at the frame deadline,
    ``deadline_line`` whole lines (of ``line_cycles``) after ``disp_vblank``
    rises, the displayed frame is repeated with its own map and counted in
    ``repeated_frames``. A flip may still happen at any time before the deadline.
@@ -473,8 +483,10 @@ Fences and the region map
 
 The block keeps 64 fence bits for the pending frame, one per region, and
 records with each bit the port on which that fence arrived. A fence sets its
-region's bit if its frame tag is the pending frame's, and is ignored otherwise.
-A second fence for a region that is already in replaces the recorded port.
+region's bit if its frame tag is the pending frame's. A second fence for a
+region that is already in replaces the recorded port. The block also keeps
+bits and ports for an older candidate frame, the one before the pending frame,
+which is used after a core reset (below).
 
 The recorded ports are the frame's region-to-die map: at the flip they become
 the displayed map, from which the frame's tiles are requested, and a repeated
@@ -486,16 +498,31 @@ could flip with the newer frame's map, so a die would be asked for a region it
 never rendered. The protocol models found this case. Writes to the MAP
 address are refused.
 
-In the no-frame state (below) the block keeps fence bits and ports for two
-candidate frames, the pending frame and the one before it. The pending tag
-follows the newest fence: a fence whose tag is 1 to 127 ahead of the pending
-tag (modulo 256) makes it pending. If it is exactly one ahead, the old pending
-frame's bits become the older candidate's; otherwise both are cleared. A fence
-with no tag yet pending sets the tag, a fence for the older candidate sets its
-bit there, and any other fence is ignored. When the decision of step 4 comes,
-the pending frame is flipped in if complete, else the older candidate if
-complete, and the pending frame then keeps its bits; otherwise a blank frame
-is sent.
+After a core reset the dies re-post the fences of the frames they hold, and
+a die that lost a release in the reset can still hold a frame that the others
+have freed. The pending tag then follows the newest fence. In the no-frame
+state (see Resets) a fence whose tag is 1 to 127 ahead of the pending tag
+(modulo 256) makes it pending. If it is exactly one ahead, the old pending
+frame's bits become the older candidate's; otherwise both are cleared. A
+fence with no tag yet pending sets the tag, a fence for the older candidate
+sets its bit there, and any other fence is ignored. When the decision of
+step 4 comes, the pending frame is flipped in if complete, else the older
+candidate if complete, and the pending frame then keeps its bits; otherwise a
+blank frame is sent.
+
+With a frame displayed, the pending frame is the one after it, and a fence
+for the frame after the pending one still makes that frame pending once, with
+the old pending frame's bits as the older candidate's. This is needed when the
+first flip after a reset has taken the older candidate, because a die that
+took the release before the reset can then already hold the second frame
+after the displayed one and post its fences. The decision takes the same
+order as above, with a repeat in place of the blank frame, and a flip of
+either candidate clears the older candidate. Any other fence is ignored. For
+example, frame 7 is displayed and die 1 lost the release of 6 in a core reset,
+so it holds 6 and 7, while die 0 holds 7 and 8. If the dies render region
+sets in which 6 needs no fence of die 0, 6 can be flipped in first. Die 0's
+fences for 8 then make 8 pending, with 7 the older candidate, and after 7 is
+flipped in, 8 keeps them.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -528,6 +555,9 @@ Where requests meet
        never receives a request for a frame it has been told to release
    * - fences complete and deadline in the same cycle
      - the flip wins
+   * - fences complete while a die has not taken the last release
+     - the flip waits until it has; at the deadline the displayed frame is
+       repeated
    * - packets from different ports
      - no order between ports; packets of one port are handled in arrival order
 
@@ -543,15 +573,22 @@ held empty while either domain is in reset.
 
 After a core reset the block is in the *no-frame* state: all counters, fences,
 configuration and buffer contents are lost, and configuration registers hold
-their reset values. Each port first sends a resync message, before anything
-else. A die must ignore the block until it takes that message, then assume 64
-credits, send its first beat no earlier than the next cycle, re-send the
-configuration (die 0) and re-post the fences of every frame it holds. Beats
-that reach a port before its resync message has been taken are ignored. A die
-sends no beat while a resync message is offered to it, and takes the resync
-only when every beat it sent before has reached the port (a die behind a link
-with latency holds ``die<p>_req_ready`` low until its link is empty), so no
-old beat can arrive after the resync and be taken for a new one.
+their reset values. In the 2,048 core cycles after the reset the block writes
+the blank code word 0 (pixel 0, check bits 0) into every line buffer word, and
+it decides no frame before this clear is done. A band that is displayed before
+it is complete therefore never shows a word that has not been written since
+power-up, and reads no such word through the ECC check.
+
+Each port first sends a resync message, before anything else. A die must
+ignore the block until it takes that message, then assume 64 credits, send
+its first beat no earlier than the next cycle, re-send the configuration
+(die 0) and re-post the fences of every frame it holds. Beats that reach a
+port before its resync message has been taken are ignored and return no
+credit. A die sends no beat while a resync message is offered to it, and
+takes the resync only when every beat it sent before has reached the port (a
+die behind a link with latency holds ``die<p>_req_ready`` low until its link
+is empty), so no old beat can arrive after the resync and be taken for a new
+one.
 
 In the no-frame state nothing is requested, and the block sends blank frames:
 words of 0 with ``disp_first`` on the first, one frame's worth per frame,
@@ -563,10 +600,24 @@ starts at the frame deadline. The first flip after a core reset, to frame
 ``f``, sends every die a release for frame ``f - 1``, because a release sent
 before the reset may have been lost.
 
+Each chance of a first flip after a core reset therefore opens at a rise of
+``disp_vblank``, or at the end of a blank frame, and closes at the frame
+deadline of that vertical blank, counted with the live TIMING. Until the first
+frame start that is the reset TIMING, whose deadline lies on line 84 of 90
+blank lines of 5,000 cycles. When the display's vertical blank is that long,
+the first frame gets at least ``FILL_CYCLES`` to fill bands 0 and 1, as after
+any flip. With a shorter blank the first frame can start after
+``disp_vblank`` has fallen, and its band 0 is then displayed when it is
+complete or at the next fall of ``disp_vblank``.
+
 A pixel reset alone leaves the core side's fences, frames and configuration
 in place. The core side ends the frame it is sending at once, as if its last
 band had been read out, waits for the next rise of ``disp_vblank``, and then
-decides the next frame as in step 4.
+decides the next frame as in step 4. The frame start that follows gives both
+buffer bands bands 0 and 1 again (step 1), so nothing of the ended frame is
+shown. A rise of ``disp_vblank`` that falls inside the pixel reset is not
+counted, so when the reset ends in a vertical blank the next frame starts at
+the following one.
 
 After a reset of either domain, the display side drops words until it has
 seen ``disp_vsync`` and then until the word at the head of the FIFO is a

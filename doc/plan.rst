@@ -51,7 +51,7 @@ of the coming frame. A tile passes these units in order.
    ever want the same line and nothing is arbitrated. With two lanes ``M`` is
    4, and two lines of each slot stay unused.
 6. Fence control (``fence_ctrl``) keeps a 480-bit completion bitmap for each
-   buffer band and the 64 region fences of the pending frame. A band is
+   buffer band and the 64 region fences of two candidate frames. A band is
    displayed when its bitmap is full or at its deadline, and from then on it
    takes no writes. Flips, repeats and the frame deadline follow the
    interface specification, section Frame sequence.
@@ -72,6 +72,16 @@ Two rules keep the memories simple. A buffer band is either being filled or
 being displayed, never both, so a line buffer macro never sees a read and a
 write in one cycle. Both macros of a line unit share one address, so a unit
 is written and read as one 78-bit word.
+
+After a core reset the crossbar first clears the line buffers. For 2,048
+cycles it writes the blank code word 0 into one word of all 16 macros per
+cycle, and fence control decides no frame until it is done. The SRAMs power up
+with random words, and without the clear a band shown before all its tiles
+had landed would show them and count most of them as ECC errors. During the
+clear the rotation registers hold 0, so the pin multiplexers pass zero data
+and the clear address goes in by an OR on the write address. The slot counter
+starts when the clear ends, and the lanes are idle until then because nothing
+is requested before the first frame start.
 
 Tile dispatcher
 ---------------
@@ -363,6 +373,27 @@ and the message model found a core reset after which a frame flipped with
 another frame's map (Tile protocol models, section Counterexamples, item 2).
 A die therefore fences exactly the regions it renders.
 
+The second set of fence bits and ports belongs to an older candidate, the
+frame before the pending one. In the no-frame state both sets are in use
+(see After a core reset). With a frame displayed the pending frame is the
+one after it, and the older set is only opened by a fence for the frame after
+the pending one: that frame becomes pending and the old pending bits move to
+the older set. Such a fence comes only after a core reset in which one die
+lost a release. If the first flip after the reset takes the older frame, which
+only that die still held, a die that had taken the release can already hold
+the second frame after it and post its fences. Without the second set those
+fences would be dropped, the die would never send them again, and the display
+would freeze on repeats of the next frame.
+
+How far apart the dies can be is bounded by two rules. A die holds at most
+two frames and renders frame ``f + 2`` only after a release of ``f``, and a
+flip waits until every die has taken the release of the flip before. Each
+port reports a release as open while it sits in the holder or in the output
+register, and fence control registers the OR of the four. The dies then hold
+at most three consecutive frames between them, and the two sets hold the two
+newest. A die that holds ``req_ready`` low while a release is offered delays
+the next flip, so a frame can be repeated for that reason alone.
+
 GRID writes still go live at the next flip and can race it in the same way.
 That case is open (Tile protocol models, section What the models leave out).
 
@@ -374,7 +405,8 @@ frame before the one flipped in. A release frees the named frame and every
 older one, so each port keeps a single release holder, and a newer release
 replaces one that the die has not taken yet. A die answers every request of
 a frame before it frees the frame, and it may hold ``die<p>_req_ready`` low
-while a release is offered until it has done so.
+while a release is offered until it has done so. The next flip waits until
+every die has taken its release (see Fences and the region map).
 
 After a core reset
 ~~~~~~~~~~~~~~~~~~
@@ -387,6 +419,18 @@ it. A fence one tag ahead moves the pending bits to the older candidate, and
 a larger jump clears them. At the decision the pending frame flips in if it
 is complete, otherwise the older candidate if it is complete, and otherwise a
 blank frame starts at the frame deadline.
+
+No decision is made before the line buffer clear has ended, 2,048 cycles
+after the reset. After the reset fence control waits in ``WAIT_VBLANK`` for
+the first rise of ``disp_vblank`` (a blank already under way when the
+synchronizer settles does not count) and then in ``ENDED``, where a complete
+candidate flips in until ``deadline_passed`` is set and a blank frame starts
+instead. After a blank frame ``ENDED`` comes back when its last word has left
+scanout, near the end of its last active line. So the first flip falls between
+that point and the frame deadline, which the reset TIMING puts at line 84 of
+90. With a display whose vertical blank is as long as the reset TIMING's, the
+fill of bands 0 and 1 gets at least ``FILL_CYCLES`` as after any flip. A late
+tile in the first frame shows the blank words of the clear.
 
 The first flip, to frame ``f``, releases ``f - 1`` like every flip, which
 matters here because a release sent before the reset may have been lost
@@ -828,7 +872,7 @@ Verification
 Reference model
    The Python model in ``model/`` holds the 5/3 transform, the tile packing,
    the SEC-DED code and the coefficient bounds. Its unit tests
-   (``python3 model/test_model.py``, 30 tests) check the transform term by
+   (``python3 model/test_model.py``, 32 tests) check the transform term by
    term, round trips of every value at every pixel, the packet layout, every
    single and double ECC error and the bounds. The model also writes the
    1,024 test tiles of ``tests/cases`` in eight classes, from worst-case tiles
@@ -844,7 +888,11 @@ Protocol models
    that no tile lands in a displayed band or another epoch, that a flip has
    every region rendered by its die, that no release names the displayed
    frame, that credits balance, and that frames keep being shown and flipped
-   in. The pipeline model follows one tile cycle by cycle from dispatch
+   in. Like the block, the model flips a frame only after both dies have
+   taken the previous release, and it keeps the second candidate set with a
+   frame displayed. Its maps give each die a region of every frame, so that
+   set is never opened there, and the case it serves (DR-16) rests on the
+   testbench. The pipeline model follows one tile cycle by cycle from dispatch
    through a lane into its buffer band while the band is locked, read out
    and given a new epoch. Its findings are the rules under Fence control.
 

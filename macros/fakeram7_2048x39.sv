@@ -10,6 +10,13 @@ module fakeram7_2048x39 (
 
   logic [38:0] memory [2048];
 
+  // The SRAM powers up with random words, most of which are not code words
+  initial begin
+    for (int index = 0; index < 2048; index++) begin
+      memory[index] = 39'({$urandom, $urandom});
+    end
+  end
+
   // Read returns the old word
   always_ff @(posedge clk) begin
     if (ce_in) begin

@@ -193,6 +193,18 @@ class SecdedTest(unittest.TestCase):
         for data in self.WORDS:
             self.assertEqual(secded.decode(secded.encode(data)), (data, secded.CLEAN))
 
+    def test_blank_word(self):
+        # The line buffer clear after a core reset writes word 0 as a blank pixel
+        self.assertEqual(secded.encode_pixel(0), 0)
+        self.assertEqual(secded.decode(0), (0, secded.CLEAN))
+
+    def test_random_words(self):
+        # Power-up contents: one random word in 128 reads clean, the rest as errors
+        rng = np.random.default_rng(7)
+        words = [int(v) for v in rng.integers(0, 1 << secded.WORD_BITS, 20000, dtype=np.uint64)]
+        clean = sum(secded.decode(word)[1] == secded.CLEAN for word in words)
+        self.assertLess(clean, len(words) // 50)
+
     def test_every_single_error(self):
         for data in self.WORDS:
             word = secded.encode(data)

@@ -25,6 +25,8 @@ const
   RESYNC_AFTER_LINK_DRAINS : true;
   FIRST_FLIP_RELEASE : true;
   NO_FRAME_CANDIDATES : 2;
+  SHOWN_CANDIDATES : 2;
+  FLIP_AFTER_RELEASES : true;
 
   -- Seeded faults in the block, 0 for none
   MUTANT : 0;
@@ -118,6 +120,7 @@ var
   pending_map : Map;
   older_fences : array [Region] of boolean;
   older_map : Map;
+  older_open : boolean;
   flipped : boolean;
   current : Band;
   buffers : array [Buffer] of BufferBand;
@@ -219,11 +222,13 @@ begin
   return TagInFlight(t) | (exists d : Die do Holds(d, t) end);
 end;
 
--- A fence that moves the pending tag while no frame is shown
+-- A fence that moves the pending tag
 function AdvancesPending(beat : Beat) : boolean;
 begin
-  return mode = NO_FRAME & beat.kind = FENCE
-         & (isundefined(pending) | Ahead(beat.tag, pending));
+  return beat.kind = FENCE
+         & ((mode = NO_FRAME & (isundefined(pending) | Ahead(beat.tag, pending)))
+            | (mode = SHOWING & SHOWN_CANDIDATES = 2 & !older_open
+               & beat.tag = Next(pending)));
 end;
 
 procedure ForgetFreedFrames();
@@ -293,6 +298,7 @@ begin
     older_fences[r] := false;
     undefine older_map[r];
   end;
+  older_open := false;
 end;
 
 procedure FrameStart();
@@ -788,6 +794,20 @@ ruleset d : Die do
 
     case FENCE:
       if mode = SHOWING then
+        -- With a frame shown the pending tag may move once, to the second
+        -- frame after the displayed one
+        if SHOWN_CANDIDATES = 2 & older_open & beat.tag = Previous(pending) then
+          older_fences[beat.region] := true;
+          if MAP_FROM_FENCES then
+            older_map[beat.region] := d;
+          end;
+        elsif SHOWN_CANDIDATES = 2 & !older_open & beat.tag = Next(pending) then
+          older_fences := fences;
+          older_map := pending_map;
+          older_open := true;
+          pending := beat.tag;
+          ClearFences();
+        end;
         if beat.tag = pending then
           fences[beat.region] := true;
           if MAP_FROM_FENCES then
@@ -893,8 +913,19 @@ begin
   flipped := true;
 end;
 
+-- Every die has taken the release of the flip before
+function ReleasesTaken() : boolean;
+begin
+  return !FLIP_AFTER_RELEASES | !(exists d : Die do ports[d].release_valid end);
+end;
+
+function OlderCandidate() : boolean;
+begin
+  return !isundefined(pending) & (mode = NO_FRAME | older_open);
+end;
+
 rule "flip"
-  phase = ENDED & !isundefined(pending) & FencesComplete()
+  phase = ENDED & !isundefined(pending) & FencesComplete() & ReleasesTaken()
   -- Tags are never reused while a frame of the same tag is still in use.
   -- With 256 tags this is a timing fact, with 8 the model must enforce it.
   & !TagInUse((pending + HALF) % TAG_COUNT)
@@ -904,7 +935,7 @@ begin
 end;
 
 rule "flip older candidate"
-  phase = ENDED & mode = NO_FRAME & !isundefined(pending)
+  phase = ENDED & OlderCandidate() & ReleasesTaken()
   & !FencesComplete() & OlderComplete()
   & !TagInUse((Previous(pending) + HALF) % TAG_COUNT)
 ==>
@@ -920,8 +951,8 @@ end;
 
 rule "frame deadline"
   phase = ENDED
-  & !(!isundefined(pending)
-      & (FencesComplete() | (mode = NO_FRAME & OlderComplete())))
+  & !(ReleasesTaken() & !isundefined(pending)
+      & (FencesComplete() | (OlderCandidate() & OlderComplete())))
 ==>
 begin
   if mode = SHOWING then

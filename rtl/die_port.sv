@@ -19,9 +19,11 @@ module die_port #(
   output logic         request_full,
   input  logic         queue_flush,
 
-  // Release, from fence control. A new release replaces one not yet sent.
+  // Release, from fence control. A new release replaces one not yet sent,
+  // and release_open stays high until the die has taken the last one.
   input  logic         release_set,
   input  logic [7:0]   release_tag,
+  output logic         release_open,
 
   // Status answer, on the status port only. A set while busy is ignored.
   input  logic         status_set,
@@ -159,6 +161,8 @@ module die_port #(
       end
     end
   end
+
+  assign release_open = release_pending || (req_valid && req_data[3:0] == 4'd2);
 
   // Queue pointers
   always_ff @(posedge clk) begin

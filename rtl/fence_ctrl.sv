@@ -44,6 +44,10 @@ module fence_ctrl #(
   input  logic                   vblank,
   input  logic                   pixel_in_reset,
 
+  // Releases not yet taken, per port, and the line buffer clear after reset
+  input  logic [3:0]             release_open,
+  input  logic                   clearing,
+
   // Frame events, one-cycle pulses
   output logic                   frame_start,
   output logic                   flip,
@@ -156,8 +160,10 @@ module fence_ctrl #(
     end
   end
 
-  // Fence state
+  // Fence state. The older set belongs to the frame before the pending one
+  // while older_open is set.
   logic             pending_valid;
+  logic             older_open;
   logic [63:0]      fences;
   logic [63:0][1:0] fence_ports;
   logic [63:0]      older_fences;
@@ -169,20 +175,25 @@ module fence_ctrl #(
   logic pending_complete;
   logic older_complete;
   logic fence_seen;
+  logic releases_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_complete <= 1'b0;
       older_complete <= 1'b0;
       fence_seen <= 1'b0;
+      releases_taken <= 1'b0;
     end else begin
       pending_complete <= pending_valid && &fences;
-      older_complete <= no_frame && pending_valid && &older_fences;
+      older_complete <= older_open && &older_fences;
       fence_seen <= fence_valid;
+      releases_taken <= !(|release_open);
     end
   end
 
-  // Frame decision, made only once the frame has ended
+  // Frame decision, made only once the frame has ended. A flip also waits
+  // until every die has taken the release of the flip before, which keeps
+  // the dies within the two candidate frames.
   logic decide_flip;
   logic decide_older;
   logic decide_deadline;
@@ -191,28 +202,31 @@ module fence_ctrl #(
   logic decide;
 
   assign abort = pixel_in_reset;
-  assign decide = phase == ENDED && !abort && !fence_seen;
-  assign decide_flip = decide && pending_complete;
-  assign decide_older = decide && !pending_complete && older_complete;
-  assign decide_deadline = decide && !pending_complete && !older_complete && deadline_passed;
+  assign decide = phase == ENDED && !abort && !fence_seen && !clearing;
+  assign decide_flip = decide && releases_taken && pending_complete;
+  assign decide_older = decide && releases_taken && !pending_complete && older_complete;
+  assign decide_deadline = decide && deadline_passed && !decide_flip && !decide_older;
 
   // Fence and flip next state
   logic             next_no_frame;
   logic [7:0]       next_displayed;
   logic [7:0]       next_pending;
   logic             next_pending_valid;
+  logic             next_older_open;
   logic [63:0]      next_fences;
   logic [63:0][1:0] next_fence_ports;
   logic [63:0]      next_older;
   logic [63:0][1:0] next_older_ports;
   logic [63:0][1:0] next_displayed_ports;
   logic [7:0]       fence_ahead;
+  logic             fence_moves;
 
   always_comb begin
     next_no_frame = no_frame;
     next_displayed = displayed_frame;
     next_pending = pending_frame;
     next_pending_valid = pending_valid;
+    next_older_open = older_open;
     next_fences = fences;
     next_fence_ports = fence_ports;
     next_older = older_fences;
@@ -227,39 +241,44 @@ module fence_ctrl #(
       next_displayed_ports = fence_ports;
       next_fences = '0;
       next_older = '0;
+      next_older_open = 1'b0;
     end else if (decide_older) begin
       next_no_frame = 1'b0;
       next_displayed = pending_frame - 8'd1;
       next_displayed_ports = older_ports;
       next_older = '0;
+      next_older_open = 1'b0;
     end
 
+    // The pending tag follows the newest fence. With a frame shown it may
+    // only move to the second frame after the displayed one, which a die
+    // that missed a release in a core reset can already have rendered.
     fence_ahead = fence_frame - next_pending;
+    if (next_no_frame) begin
+      fence_moves = !next_pending_valid || (fence_ahead != 8'd0 && !fence_ahead[7]);
+    end else begin
+      fence_moves = fence_ahead == 8'd1 && !next_older_open;
+    end
 
     if (fence_valid) begin
-      if (!next_no_frame) begin
-        if (fence_frame == next_pending) begin
-          next_fences[fence_region] = 1'b1;
-          next_fence_ports[fence_region] = fence_port;
-        end
-      end else if (next_pending_valid && fence_ahead == 8'hff) begin
+      if (next_pending_valid && fence_ahead == 8'd0) begin
+        next_fences[fence_region] = 1'b1;
+        next_fence_ports[fence_region] = fence_port;
+      end else if (next_older_open && fence_ahead == 8'hff) begin
         next_older[fence_region] = 1'b1;
         next_older_ports[fence_region] = fence_port;
-      end else if (!next_pending_valid || (fence_ahead != 8'd0 && !fence_ahead[7])) begin
-        // The pending tag follows the newest fence, and a step of one keeps
-        // the frame before it as the older candidate
+      end else if (fence_moves) begin
+        // A step of one keeps the frame before as the older candidate
         if (next_pending_valid && fence_ahead == 8'd1) begin
           next_older = next_fences;
           next_older_ports = next_fence_ports;
         end else begin
           next_older = '0;
         end
+        next_older_open = 1'b1;
         next_pending = fence_frame;
         next_pending_valid = 1'b1;
         next_fences = '0;
-        next_fences[fence_region] = 1'b1;
-        next_fence_ports[fence_region] = fence_port;
-      end else if (fence_ahead == 8'd0) begin
         next_fences[fence_region] = 1'b1;
         next_fence_ports[fence_region] = fence_port;
       end
@@ -272,6 +291,7 @@ module fence_ctrl #(
       displayed_frame <= '0;
       pending_frame <= '0;
       pending_valid <= 1'b0;
+      older_open <= 1'b0;
       fences <= '0;
       older_fences <= '0;
     end else begin
@@ -279,6 +299,7 @@ module fence_ctrl #(
       displayed_frame <= next_displayed;
       pending_frame <= next_pending;
       pending_valid <= next_pending_valid;
+      older_open <= next_older_open;
       fences <= next_fences;
       older_fences <= next_older;
     end
@@ -572,6 +593,12 @@ module fence_ctrl #(
         else $error("walk started while scanout is busy");
       assert (!(band_go && band_writable[!show_buffer]))
         else $error("band shown while still writable");
+      assert (!(decide_flip && !(&fences)) && !(decide_older && !(&older_fences)))
+        else $error("frame flipped in before all its fences and ports were recorded");
+      assert (!release_set || release_tag == displayed_frame - 8'd1)
+        else $error("release does not name the frame before the one flipped in");
+      assert (!((phase == WAIT_VBLANK || phase == ENDED) && (|assigned || |band_writable)))
+        else $error("buffer band still assigned after its frame ended");
     end
   end
 

@@ -110,6 +110,7 @@ module scanout_assembler #(
   logic              queue_flush;
   logic              release_set;
   logic [7:0]        release_tag;
+  logic [3:0]        release_open;
 
   logic              answer_set;
   logic [7:0]        answer_index;
@@ -216,6 +217,7 @@ module scanout_assembler #(
       .queue_flush    (queue_flush),
       .release_set    (release_set),
       .release_tag    (release_tag),
+      .release_open   (release_open[p]),
       .status_set     (p == 0 ? answer_set : 1'b0),
       .status_index   (answer_index),
       .status_value   (answer_value),
@@ -332,6 +334,7 @@ module scanout_assembler #(
   logic [7:0]       read_enable;
   logic [7:0][10:0] read_address;
   logic [7:0][77:0] read_data;
+  logic             clearing;
 
   write_xbar #(
     .LANES (LANES)
@@ -355,6 +358,7 @@ module scanout_assembler #(
     .band_number      (band_number),
     .read_enable      (read_enable),
     .read_address     (read_address),
+    .clearing         (clearing),
     .unit_enable      (unit_enable),
     .unit_write       (unit_write),
     .unit_address     (unit_address),
@@ -411,6 +415,8 @@ module scanout_assembler #(
     .deadline_line    (deadline_line),
     .vblank           (core_vblank),
     .pixel_in_reset   (pixel_in_reset),
+    .release_open     (release_open),
+    .clearing         (clearing),
     .frame_start      (frame_start),
     .flip             (flip),
     .queue_flush      (queue_flush),

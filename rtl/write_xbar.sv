@@ -5,7 +5,9 @@
 // enable is decoded from the lane's own output flops and gated by a registered
 // flag saying that the lane's tile is still of its buffer band's writable
 // epoch. The data and address are picked by the rotation alone, from a
-// register copy per unit, so the wide multiplexers see no decode.
+// register copy per unit, so the wide multiplexers see no decode. After a
+// core reset every line buffer word is first written with the blank code
+// word 0, and the rotation starts only once that clear is done.
 module write_xbar #(
   parameter int LANES = 4
 ) (
@@ -41,6 +43,9 @@ module write_xbar #(
   input  logic [7:0]             read_enable,
   input  logic [7:0][10:0]       read_address,
 
+  // Line buffer clear after reset, high for 2048 cycles
+  output logic                   clearing,
+
   // Line unit pins, unit 4 * buffer + line
   output logic [7:0]             unit_enable,
   output logic [7:0]             unit_write,
@@ -51,13 +56,31 @@ module write_xbar #(
 
   localparam int M = (LANES > 4) ? LANES : 4;
 
+  // Line buffer clear, one word of every unit per cycle. The SRAMs power up
+  // with random words, which a band shown before it is complete would show
+  // and count as ECC errors.
+  logic [10:0] clear_address;
+  logic        clear_last;
+
+  assign clear_last = clear_address == 11'h7ff;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_address <= '0;
+    end else if (clearing) begin
+      clearing <= !clear_last;
+      clear_address <= clear_address + 11'd1;
+    end
+  end
+
   // Slot counter
   logic [2:0] slot_next;
 
   assign slot_next = (slot_cycle != 2'd3) ? slot : (slot == 3'(M - 1)) ? 3'd0 : slot + 3'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clearing) begin
       slot <= '0;
       slot_cycle <= '0;
     end else begin
@@ -67,13 +90,16 @@ module write_xbar #(
   end
 
   // Rotation one-hot per unit, over M lane places and shifted down at each
-  // slot. Each unit keeps its own copy to split the fan-out.
+  // slot. Each unit keeps its own copy to split the fan-out. It stays 0
+  // during the clear, so the pin multiplexers pass blank data and address 0.
   logic [7:0][M-1:0] rotation;
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 8; u++) begin
       if (!rst_n) begin
-        rotation[u] <= M'(1) << (u % 4);
+        rotation[u] <= '0;
+      end else if (clearing) begin
+        rotation[u] <= clear_last ? M'(1) << (u % 4) : '0;
       end else if (slot_cycle == 2'd3) begin
         rotation[u] <= {rotation[u][0], rotation[u][M-1:1]};
       end
@@ -126,9 +152,9 @@ module write_xbar #(
 
   always_comb begin
     for (int u = 0; u < 8; u++) begin
-      unit_write[u] = |select[u];
+      unit_write[u] = |select[u] || clearing;
       unit_enable[u] = unit_write[u] || read_enable[u];
-      write_address[u] = '0;
+      write_address[u] = clear_address;
       unit_even_data[u] = '0;
       unit_odd_data[u] = '0;
       for (int i = 0; i < LANES; i++) begin
@@ -153,6 +179,8 @@ module write_xbar #(
         assert ((select[u] & ~rotation[u][LANES-1:0]) == '0)
           else $error("line unit %0d written out of the rotation", u);
       end
+      assert (!(clearing && |lane_wr_valid))
+        else $error("lane write during the line buffer clear");
       for (int i = 0; i < LANES; i++) begin
         assert (!lane_wr_valid[i] || 32'(lane_wr_line[i]) == (32'(slot) + i) % M)
           else $error("lane %0d writes out of its rotation", i);
