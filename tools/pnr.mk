@@ -30,14 +30,15 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(PNR_CORES) \
 	SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
 	SDC_FILE=$(PNR_SDC_WRAPPER) \
-	DONT_USE_CELLS="$(PNR_DONT_USE)"
+	DONT_USE_CELLS="$(PNR_DONT_USE)" \
+	BLOCK_SDC=$(PNR_SDC_WRAPPER)
 
 define pnr_def
 	STAGE_ODB=$(PNR_RESULTS)/$(1).odb STAGE_DEF=$(PNR_RESULTS)/$(1).def \
 		$(PNR_ENGINE) -no_init -exit $(PNR_ROOT)/flow/write_def.tcl > $(PNR_WORK)/logs/def_$(1).log 2>&1
 endef
 
-.PHONY: floorplan place pnr-step pnr-image pnr-congestion pnr-paths check-floorplan check-scan
+.PHONY: floorplan place cts route finish pnr-step pnr-image pnr-congestion pnr-paths check-floorplan check-scan
 
 floorplan:
 	@test -x "$(PNR_ENGINE)" || { echo "pnr.mk: laypnr not found"; exit 1; }
@@ -46,7 +47,7 @@ floorplan:
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/floorplan.py --netlist $(PNR_NETLIST) --out $(PNR_WORK)/floorplan \
 		> $(PNR_WORK)/logs/floorplan_plan.log
 	cat $(PNR_WORK)/logs/floorplan_plan.log
-	printf '# Written by tools/pnr.mk\nsource $(abspath $(PNR_SDC))\n' > $(PNR_SDC_WRAPPER)
+	printf '# Written by tools/pnr.mk\nset scan_enable_free 1\nsource $(abspath $(PNR_SDC))\n' > $(PNR_SDC_WRAPPER)
 	rm -f $(PNR_RESULTS)/1_* $(PNR_RESULTS)/2_* $(PNR_RESULTS)/3_*
 	$(PNR_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	$(PNR_FLOW) do-floorplan
@@ -61,6 +62,60 @@ place:
 	$(call pnr_def,3_4_place_resized)
 	$(call pnr_def,3_place)
 	$(MAKE) -f $(PNR_MAKEFILE) pnr-image pnr-congestion pnr-paths
+
+cts:
+	@test -f $(PNR_RESULTS)/3_place.odb || { echo "pnr.mk: run the placement first"; exit 1; }
+	rm -f $(PNR_RESULTS)/4_* $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_*
+	$(PNR_FLOW) do-cts
+	$(call pnr_def,4_cts)
+
+route:
+	@test -f $(PNR_RESULTS)/4_cts.odb || { echo "pnr.mk: run the clock tree first"; exit 1; }
+	rm -f $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_*
+	$(PNR_FLOW) do-grt
+	$(call pnr_def,5_1_grt)
+	$(PNR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call pnr_def,5_route)
+
+finish:
+	@test -f $(PNR_RESULTS)/5_route.odb || { echo "pnr.mk: run the routing first"; exit 1; }
+	rm -f $(PNR_RESULTS)/6_*
+	$(PNR_FLOW) do-finish
+	$(PNR_FLOW) do-gds
+	$(call pnr_def,6_final)
+	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/final.def
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/final.gds
+	cp $(PNR_RESULTS)/6_final.v $(PNR_WORK)/final.v
+
+# Hand-off views: GDS, LEF abstract, netlist, parasitics, constraints and a timing view per corner,
+# each corner in a laypnr session of its own (flow/write_views.tcl)
+PNR_VIEWS ?= $(PNR_ROOT)/build/views
+PNR_KIT = $(PNR_PLATFORM)/lib/NLDM
+pnr_corner_libs = $(foreach vt,R L SL,\
+	$(PNR_KIT)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(PNR_KIT)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(PNR_KIT)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(PNR_KIT)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+	$(PNR_KIT)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+	$(PNR_KIT)/fakeram7_2048x39.lib $(PNR_KIT)/fakeram7_64x256.lib
+
+.PHONY: views
+views:
+	@test -f $(PNR_RESULTS)/6_final.odb || { echo "pnr.mk: run the flow to the finish first"; exit 1; }
+	rm -rf $(PNR_VIEWS)
+	mkdir -p $(PNR_VIEWS)/constraints
+	VIEW_LIBS="$(call pnr_corner_libs,SS)" VIEW_ODB=$(PNR_RESULTS)/6_final.odb VIEW_SPEF=$(PNR_RESULTS)/6_final.spef \
+	VIEW_SDC=$(PNR_ROOT)/constraints/func.sdc VIEW_LIBERTY=$(PNR_VIEWS)/scanout_assembler_slow.lib \
+	VIEW_LEF=$(PNR_VIEWS)/scanout_assembler.lef \
+		$(PNR_ENGINE) -no_init -exit $(PNR_ROOT)/flow/write_views.tcl > $(PNR_VIEWS)/views_slow.log 2>&1
+	VIEW_LIBS="$(call pnr_corner_libs,FF)" VIEW_ODB=$(PNR_RESULTS)/6_final.odb VIEW_SPEF=$(PNR_RESULTS)/6_final.spef \
+	VIEW_SDC=$(PNR_ROOT)/constraints/func.sdc VIEW_LIBERTY=$(PNR_VIEWS)/scanout_assembler_fast.lib \
+		$(PNR_ENGINE) -no_init -exit $(PNR_ROOT)/flow/write_views.tcl > $(PNR_VIEWS)/views_fast.log 2>&1
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_VIEWS)/scanout_assembler.gds
+	cp $(PNR_RESULTS)/6_final.v $(PNR_VIEWS)/scanout_assembler.v
+	cp $(PNR_RESULTS)/6_final.spef $(PNR_VIEWS)/scanout_assembler.spef
+	cp $(PNR_ROOT)/constraints/*.sdc $(PNR_ROOT)/constraints/*.tcl $(PNR_VIEWS)/constraints/
+	ls -l $(PNR_VIEWS)
 
 pnr-step:
 	$(PNR_FLOW) do-$(STEP) $(if $(filter 3_5_place_dp,$(STEP)),do-3_place do-3_place.sdc)
@@ -88,7 +143,9 @@ pnr-paths:
 
 check-floorplan:
 	$(PNR_PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/config.mk \
-		--floorplan $(PNR_RESULTS)/2_floorplan.def --placed $(PNR_RESULTS)/3_place.def
+		--floorplan $(PNR_RESULTS)/2_floorplan.def --placed $(PNR_RESULTS)/3_place.def \
+		--sources $(PNR_WORK)/floorplan/power_sources.toml \
+		--committed-sources $(PNR_ROOT)/signoff/power_sources.toml
 
 check-scan:
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/check_chains.py $(PNR_RESULTS)/3_place.def
