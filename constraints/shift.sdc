@@ -22,7 +22,11 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join $constraints grade.tcl]
 
 # Boundary drivers and loads
-source [file join $constraints drivers.tcl]
+# The timing views of the block are written with abstract_view set, without the drivers, because
+# a view would count the driver into every arc of its clock port.
+if {![info exists abstract_view]} {
+    source [file join $constraints drivers.tcl]
+}
 set_load 4 [all_outputs]
 
 # Port budgets from the registers' mean clock arrival, a fifth of the period everywhere

@@ -710,7 +710,10 @@ joins the region of most of the cells it shares nets with, first counting
 nets of up to 32 pins and then all nets, and what is left joins the largest
 region. The buffers that repair adds after placement join the region they
 stand nearest (``flow/region_members.tcl``), and they are legalized again
-before the next repair step.
+before the next repair step. The regions are dropped ahead of the clock
+tree. The legalizer keeps every cell of no region out of all regions, so the
+clock and hold buffers, which join none, would otherwise all be pushed into
+the gap round the keep-out, up to 240 um from their loads.
 
 Beats from ports 2 and 3 cross the row to the dispatcher on M7 over the
 westmost macros, whose obstructions stop at M4. Each wire has a strong driver

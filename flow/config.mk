@@ -62,3 +62,25 @@ export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_placed.tcl
+
+# Clock tree
+# Port budgets follow the built tree, so repair waits for the constraints to be read again
+# (flow/cts_repair.tcl, with BLOCK_SDC from the make include).
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
+# The tree is built of SLVT buffers. Every cell delay carries the OCV and aging derates, and the
+# registers' mean clock arrival is the reference of every port budget without pessimism removal,
+# so latency costs port paths about a sixth of itself. From the same placement, RVT buffers gave
+# 437 to 459 ps of latency and -63 ps of setup slack before repair, LVT 378 to 425 ps and -48 ps,
+# SLVT 288 to 337 ps and -34 ps. The tree's 900 or so buffers add under 1% to the SLVT share.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr full \
+	-buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+	-root_buf BUFx24_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# Hold in ps, against crosstalk and the extraction's spread from the router's estimate
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export GDS_ALLOW_EMPTY = fakeram7_.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl

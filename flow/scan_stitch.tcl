@@ -192,3 +192,18 @@ puts "Scan stitch: $total flops in $chain chains, $removed tie cells removed"
 dict for {clock flops} $domains {
     puts "Scan stitch: $clock has [llength $flops] flops in [dict get $shares $clock] chains"
 }
+
+# Scan enable tree
+# Ports get no buffer of their own (DONT_BUFFER_PORTS), and repair leaves a port's net as it is,
+# so scan_en would drive every SE pin alone. A root buffer behind the pin makes the rest an inner
+# net, which repair then buffers as a tree.
+# It joins the south region, beside the pin.
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -net scan_en -buffer_name scan_enable_root \
+    -net_name scan_enable_tree
+set south [$block findGroup south]
+if {$south ne "NULL"} {
+    foreach iterm [[$block findNet scan_en] getITerms] {
+        $south addInst [$iterm getInst]
+    }
+}
+puts "Scan stitch: scan_en drives a root buffer"

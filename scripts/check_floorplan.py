@@ -219,6 +219,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--platform", default=os.path.expandvars("$FLOW_HOME/platforms/asap7"))
+    parser.add_argument("--sources", help="feed points the floorplan wrote (power_sources.toml)")
+    parser.add_argument("--committed-sources", help="the copy that sign-off reads")
     args = parser.parse_args()
 
     for path in (args.config, args.floorplan, args.placed):
@@ -232,6 +234,19 @@ def main():
     check = Checker()
     die = placed.die
     width, height = die[2] - die[0], die[3] - die[1]
+
+    # Power feed points
+    # Sign-off reads a committed copy of the feed points, which must be those of this floorplan.
+    if args.sources or args.committed_sources:
+        texts = []
+        for path in (args.sources, args.committed_sources):
+            texts.append(Path(path).read_text() if path and Path(path).is_file() else None)
+        if None in texts:
+            misses = [f"{path} is missing" for path, text in zip((args.sources, args.committed_sources), texts)
+                      if text is None]
+        else:
+            misses = [] if texts[0] == texts[1] else [f"{args.committed_sources} differs from {args.sources}"]
+        check.expect("power feed points as committed", misses)
 
     # Routing layers
     layer = config_value(args.config, "MAX_ROUTING_LAYER")

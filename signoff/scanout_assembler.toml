@@ -1,11 +1,15 @@
 # Sign-off configuration of the scanout assembler
-include = "signoff/scanout_assembler.limits.toml"
+include = ["signoff/scanout_assembler.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+# The layout's folder; -D layout=FOLDER judges another run
+[vars]
+layout = "build/pnr"
 
 [files]
 synth = "build/synth/scanout_assembler.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes, one SDC each
 [[mode]]
@@ -31,3 +35,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and their ports are inserted after the floorplan; the RTL ties scan_out low"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.rst_n_out", "u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously at its pin and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_pix_reset_sync.rst_n_out", "u_pix_reset_sync.stage"]
+modes = ["func"]
+reason = "the pixel reset is asserted asynchronously at its pin and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.rst_n_out", "u_pix_reset_sync.rst_n_out"]
+modes = ["func"]
+reason = "each side of the pixel FIFO is reset with the other side, through a reset synchronizer of its own clock (peer reset)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_display_port.vblank", "u_pixel_fifo.read_gray", "u_pixel_fifo.write_gray"]
+reason = "the vertical blank level and the FIFO's Gray-coded pointers enter the other clock through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_fifo.memory"]
+reason = "a FIFO word is read only once the synchronized write pointer has passed it, and is held while it is read"

@@ -1,0 +1,21 @@
+# Timing repair behind the clock tree
+# The port budgets count from the registers' mean clock arrival, which exists only once the tree
+# is built, so the constraints are read again before setup and hold repair.
+
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+# The platform bars the HB delay cells with its weak cells, and repair would use them as slow
+# buffers everywhere. Hold repair gets them here: with buffers alone the die-port inputs took
+# three cells a bit (3,570 at 1,100 inputs), and the hold cells crowded the pin corners until
+# global routing failed there.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing_helper
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
