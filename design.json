@@ -16,6 +16,7 @@
     "rtl/pixel_fifo.sv",
     "rtl/receive_ram.sv",
     "rtl/request_gen.sv",
+    "rtl/reset_stage.sv",
     "rtl/reset_sync.sv",
     "rtl/scanout.sv",
     "rtl/sync_2ff.sv",

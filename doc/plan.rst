@@ -558,9 +558,12 @@ estimate, and placement shows it far too small: on the full netlist at two
 lanes the repair after placement added 47,410 cells, for 130,161 placed cells
 in all with 6,376 taps and end caps (placement run record). About 28,000 of
 them are buffers that hold the 75 ps transition limit on nets that cross the
-strips, and many more are repeaters on the one core reset flop that feeds
-2,650 synchronously reset registers. A reset register for each unit and
-fewer long cross-strip nets are the next changes to bring the count down.
+strips, and many more are repeaters on the one core reset flop that fed
+2,650 synchronously reset registers. The RTL now gives each unit a reset
+register of its own (see Clocks, resets and modes), which synthesizes to
+77,577 cells and 15,755 registers at two lanes, and placement has not been
+run with it yet. Fewer long cross-strip nets are the next change to bring
+the count down.
 Most of the hold repair is expected at the SRAM inputs, whose
 hold time is 50 ps at every corner.
 
@@ -585,9 +588,56 @@ constraints find all of these by the wrappers' names.
 
 Each domain has its own active-low reset, asserted asynchronously at the port
 and released through a ``reset_sync`` in its domain. All other flops reset
-synchronously, because no ASAP7 scan flop has an asynchronous reset. No port
-accepts a transfer while the logic behind it is in reset. The exact rules are
-in the interface specification, section Resets, and this table sums them up.
+synchronously, because no ASAP7 scan flop has an asynchronous reset.
+
+The core reset passes one more register on its way to the units. Its
+synchronizer (``u_core_reset_sync``) stands beside the ``core_rst_n`` pin in
+the south strip, because the pin is bounded to one core period without clock
+latency and its input delay leaves only about 90 ps of wire to the clear
+pins. From there one net could not reach the 2,650 synchronously reset
+registers of both strips in a cycle, since the north strip is 250 to 400 um
+away across the macro row. So every unit has its own ``reset_stage``, named
+``u_reset_stage`` inside the unit. It is one flop with an asynchronous clear
+from the synchronizer and its data tied high, like the synchronizer's last
+stage, and it drives only its own unit's resets. Scanout has a second one,
+``u_read_reset_stage``, for its read address registers in the north strip.
+A core reset is still asserted in every unit at once, and every unit leaves
+it in the same cycle, now three core cycles after ``core_rst_n`` rises
+instead of two. Nothing at the ports is counted from the pin, and the cycle
+counts in this plan and in the interface specification (the 2,048-cycle
+clear, the resync message, the credits) run from the units' release, so they
+are unchanged.
+
+.. table:: Core reset stages at LANES = 2, with the registers whose reset each drives in the synthesized netlist
+
+   ==========================================  =====  =========
+   Stage                                       Strip  Registers
+   ==========================================  =====  =========
+   ``g_lane[0].u_lane.u_reset_stage``          north  41
+   ``g_lane[1].u_lane.u_reset_stage``          north  41
+   ``g_port[0].u_die_port.u_reset_stage``      north  42
+   ``g_port[1].u_die_port.u_reset_stage``      north  42
+   ``g_port[2].u_die_port.u_reset_stage``      south  42
+   ``g_port[3].u_die_port.u_reset_stage``      south  42
+   ``u_tile_dispatch.u_reset_stage``           north  44
+   ``u_request_gen.u_reset_stage``             north  23
+   ``u_fence_ctrl.u_reset_stage``              north  1,645
+   ``u_write_xbar.u_reset_stage``              north  52
+   ``u_config_regs.u_reset_stage``             north  513
+   ``u_scanout.u_read_reset_stage``            north  96
+   ``u_scanout.u_reset_stage``                 south  43
+   ``u_pixel_fifo.u_reset_stage``              south  15
+   ==========================================  =====  =========
+
+The synchronizer then drives 18 clear pins: the 14 stages, the vertical blank
+synchronizer and the pixel FIFO's read-side peer reset. Each stage's clear
+is timed as a recovery and removal check in the core clock, and the stages
+stay out of the scan chains by their names (``*_reset_stage.*``), as the
+synchronizers do.
+
+No port accepts a transfer while the logic behind it is in reset. The exact
+rules are in the interface specification, section Resets, and this table
+sums them up.
 
 .. table:: Reset of one domain alone
 
@@ -628,7 +678,7 @@ constraints budget each chain's ports against its own clock. A domain's
 flops are ordered along a Hilbert curve and cut into chains of equal length
 within one. The ASAP7 scan flop has only an inverted output, so the data
 invert at every stage. Clock gates take ``scan_en`` on their test-enable pin,
-and the synchronizers stay out of the chains.
+and the synchronizers and the reset stages stay out of the chains.
 
 Floorplan
 ---------

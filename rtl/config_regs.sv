@@ -66,6 +66,15 @@ module config_regs #(
   input  logic [7:0]               pending_frame
 );
 
+  // Reset stage
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (unit_rst_n)
+  );
+
   // Two bands of 5-beat tiles from one die, at a lane's worst time per tile
   // or half a beat per cycle at the port, plus 2,000 cycles of round trip.
   // Five lanes take 64 cycles a tile, because their writes start in one slot
@@ -147,7 +156,7 @@ module config_regs #(
   logic        timing_refuse;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       check_valid_1 <= 1'b0;
       check_valid_2 <= 1'b0;
       check_valid_3 <= 1'b0;
@@ -197,7 +206,7 @@ module config_regs #(
   logic [7:0]  pending_deadline_line;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       pending_h_words <= 11'd1920;
       pending_v_bands <= 10'd540;
       pending_line_cycles <= 16'(RESET_LINE_CYCLES);
@@ -227,7 +236,7 @@ module config_regs #(
   logic [69:0]  pending_bands;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       pending_columns <= reset_columns();
       pending_bands <= reset_bands();
       grid_columns <= reset_columns();
@@ -248,7 +257,7 @@ module config_regs #(
 
   // Error injection
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       inject_armed <= 1'b0;
     end else if (write_inject) begin
       inject_armed <= |config_data[77:0];
@@ -284,7 +293,7 @@ module config_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       answer_set <= 1'b0;
     end else begin
       answer_set <= status_valid && !status_extra;
@@ -310,7 +319,7 @@ module config_regs #(
   logic            event_flip;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       event_late <= 1'b0;
       event_repeat <= 1'b0;
       event_dropped <= '0;
@@ -355,7 +364,7 @@ module config_regs #(
     assign sum = 17'(counter[n]) + 17'(increment[n]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         counter[n] <= '0;
       end else if (sum[16]) begin
         counter[n] <= 16'hffff;

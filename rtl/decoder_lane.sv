@@ -49,6 +49,15 @@ module decoder_lane #(
   localparam int STAGE_GROUPS = 4;
   localparam int STAGE_GROUP_BITS = 192 / STAGE_GROUPS;
 
+  // Reset stage
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (unit_rst_n)
+  );
+
   // Phases, one flag each
   logic                       idle;
   logic                       unpacking;
@@ -92,7 +101,7 @@ module decoder_lane #(
 
   lane_unpack u_unpack (
     .clk,
-    .rst_n,
+    .rst_n(unit_rst_n),
     .load(unpack_load),
     .start(take_header),
     .in_valid,
@@ -121,7 +130,7 @@ module decoder_lane #(
   logic       start_horizontal;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       aligned <= 1'b0;
     end else begin
       aligned <= slot_cycle == 2'd1 && (M == 4 || (int'(slot) + 3 + LANE) % M == 0);
@@ -138,7 +147,7 @@ module decoder_lane #(
   logic choose_horizontal;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       vertical_last <= 1'b0;
       horizontal_last <= 1'b0;
       choose_horizontal <= 1'b0;
@@ -159,7 +168,7 @@ module decoder_lane #(
   assign unpacking_next = take_header || (unpacking && !unpack_done);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       idle <= 1'b1;
       unpack_load <= 1'b1;
       unpacking <= 1'b0;
@@ -179,7 +188,7 @@ module decoder_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       step <= '0;
     end else if (unpacking) begin
       step <= '0;
@@ -264,7 +273,7 @@ module decoder_lane #(
   logic [STAGE_GROUPS-1:0] stage_fields;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       lift_read <= 1'b0;
       stage_fields <= '0;
     end else begin
@@ -327,7 +336,7 @@ module decoder_lane #(
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       pairs_group <= '0;
     end else begin
       pairs_group <= cut ? 6'b1 << cut_pair : 6'b0;
@@ -365,7 +374,7 @@ module decoder_lane #(
   logic [7:0] b_column_select;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       a_row_select <= '0;
       b_row_select <= '0;
     end else begin
@@ -480,7 +489,7 @@ module decoder_lane #(
   assign read_start = horizontal && step == 5'd7;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       read_active <= 1'b0;
     end else begin
       read_active <= horizontal && step >= 5'd7 && step <= 5'd22;
@@ -539,7 +548,7 @@ module decoder_lane #(
   logic [1:0][29:0] encode_pixels;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       encode_active <= 1'b0;
     end else begin
       encode_active <= read_active;
@@ -576,7 +585,7 @@ module decoder_lane #(
 
   // Write port registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       wr_valid <= 1'b0;
       inject_hit <= 1'b0;
     end else begin
@@ -598,7 +607,7 @@ module decoder_lane #(
   logic [15:0] pairs_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || done) begin
+    if (!unit_rst_n || done) begin
       pairs_written <= '0;
       pairs_seen <= '0;
     end else if (wr_valid) begin
@@ -608,27 +617,27 @@ module decoder_lane #(
   end
 
   property burst_without_bubble;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!unit_rst_n)
     pairs_written != 5'd0 && pairs_written != 5'd16 |-> wr_valid;
   endproperty
 
   property burst_ends;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!unit_rst_n)
     pairs_written == 5'd16 |-> !wr_valid && done;
   endproperty
 
   property pair_written_once;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!unit_rst_n)
     wr_valid |-> !pairs_seen[{wr_line, wr_address[1:0]}];
   endproperty
 
   property burst_complete;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!unit_rst_n)
     done |-> pairs_written == 5'd16 && pairs_seen == 16'hffff;
   endproperty
 
   property line_in_rotation;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!unit_rst_n)
     wr_valid |-> 32'(wr_line) == (32'(slot) + LANE) % M
                  && wr_address[10:2] == tile_column
                  && wr_buffer == tile_buffer;
@@ -651,12 +660,12 @@ module decoder_lane #(
   end
 
   property lift_targets_reached;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!unit_rst_n)
     !lift_target_outside;
   endproperty
 
   property one_store_source;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!unit_rst_n)
     pairs_group != 6'd0 |-> a_row_select == 4'd0 && b_row_select == 4'd0;
   endproperty
 

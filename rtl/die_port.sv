@@ -48,6 +48,15 @@ module die_port #(
   output logic         beat_dropped
 );
 
+  // Reset stage
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (unit_rst_n)
+  );
+
   // Request queue, with a wrap bit on each pointer
   logic [26:0] queue [8];
   logic [3:0]  queue_write;
@@ -127,7 +136,7 @@ module die_port #(
   assign take_request = load && choose_request;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       req_valid <= 1'b0;
     end else if (load) begin
       req_valid <= offer_valid;
@@ -141,7 +150,7 @@ module die_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       resync_pending <= 1'b1;
       status_pending <= 1'b0;
       release_pending <= 1'b0;
@@ -166,7 +175,7 @@ module die_port #(
 
   // Queue pointers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       queue_write <= 4'd0;
       queue_read <= 4'd0;
     end else begin
@@ -184,7 +193,7 @@ module die_port #(
   logic beats_enabled;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       resync_taken <= 1'b0;
       beats_enabled <= 1'b0;
     end else begin
@@ -229,7 +238,7 @@ module die_port #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       buffer_write <= 6'd0;
       buffer_read <= 6'd0;
       buffer_count <= 7'd0;
@@ -275,7 +284,7 @@ module die_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       prefetch_head <= 1'b0;
       prefetch_tail <= 1'b0;
       prefetch_count <= 2'd0;

@@ -76,6 +76,15 @@ module fence_ctrl #(
   output logic [7:0]             pending_frame
 );
 
+  // Reset stage
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (unit_rst_n)
+  );
+
   typedef enum logic [2:0] {
     WAIT_VBLANK,
     ENDED,
@@ -107,7 +116,7 @@ module fence_ctrl #(
   assign vblank_fall = vblank_settled && !vblank && vblank_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       vblank_settle <= '0;
       vblank_last <= 1'b1;
     end else if (!vblank_settled) begin
@@ -131,7 +140,7 @@ module fence_ctrl #(
                           || (timer_running && line_end && timer_line + 8'd1 == deadline_line);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       timer_running <= 1'b0;
       timer_cycle <= '0;
       timer_line <= '0;
@@ -178,7 +187,7 @@ module fence_ctrl #(
   logic releases_taken;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       pending_complete <= 1'b0;
       older_complete <= 1'b0;
       fence_seen <= 1'b0;
@@ -286,7 +295,7 @@ module fence_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       no_frame <= 1'b1;
       displayed_frame <= '0;
       pending_frame <= '0;
@@ -306,7 +315,7 @@ module fence_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       fence_ports <= '0;
       older_ports <= '0;
       displayed_ports <= '0;
@@ -330,7 +339,7 @@ module fence_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       fences_in <= '0;
     end else begin
       fences_in <= fence_count;
@@ -343,7 +352,7 @@ module fence_ctrl #(
   logic       vblank_fell;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       phase <= WAIT_VBLANK;
       start_kind <= START_BLANK;
     end else if (abort) begin
@@ -378,7 +387,7 @@ module fence_ctrl #(
 
   // Frame start pulses, in the START cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       frame_start <= 1'b0;
       flip <= 1'b0;
       queue_flush <= 1'b0;
@@ -437,7 +446,7 @@ module fence_ctrl #(
   assign refill = phase == ACTIVE && !abort && band_done && {1'b0, read_band} + 11'd2 < {1'b0, v_bands};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || decide_flip || decide_older || decide_deadline) begin
+    if (!unit_rst_n || decide_flip || decide_older || decide_deadline) begin
       show_band <= '0;
       read_band <= '0;
       vblank_fell <= 1'b0;
@@ -455,7 +464,7 @@ module fence_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       band_go <= 1'b0;
       late_band <= 1'b0;
     end else begin
@@ -467,7 +476,7 @@ module fence_ctrl #(
   // Buffer band table. A band takes a new epoch only after a cycle in which
   // it was not writable, so no lane of the old epoch keeps its write flag.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       band_writable <= '0;
       assigned <= '0;
       band_frame <= '0;
@@ -510,7 +519,7 @@ module fence_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       lane_dropped <= '0;
     end else begin
       lane_dropped <= lane_done & ~complete;
@@ -529,7 +538,7 @@ module fence_ctrl #(
   assign clear[1] = (phase == START) || (band_done && read_buffer);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       landing <= '0;
     end else begin
       landing <= complete;
@@ -543,7 +552,7 @@ module fence_ctrl #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (!rst_n || clear[k]) begin
+      if (!unit_rst_n || clear[k]) begin
         band_complete[k] <= '0;
       end else if (band_writable[k]) begin
         for (int i = 0; i < LANES; i++) begin
@@ -574,7 +583,7 @@ module fence_ctrl #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (!rst_n || clear[k]) begin
+      if (!unit_rst_n || clear[k]) begin
         group_full[k] <= '0;
         full[k] <= 1'b0;
       end else begin
@@ -588,7 +597,7 @@ module fence_ctrl #(
 
   // Protocol checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (unit_rst_n) begin
       assert (!(walk_start && walk_active))
         else $error("walk started while scanout is busy");
       assert (!(band_go && band_writable[!show_buffer]))

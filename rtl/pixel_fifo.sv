@@ -24,8 +24,15 @@ module pixel_fifo (
   logic [60:0] memory [16];
 
   // Write side reset
+  logic write_own_rst_n;
   logic write_peer_rst_n;
   logic write_side_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk       (write_clk),
+    .rst_n_in  (write_rst_n),
+    .rst_n_out (write_own_rst_n)
+  );
 
   reset_sync u_write_peer_reset (
     .clk       (write_clk),
@@ -33,7 +40,7 @@ module pixel_fifo (
     .rst_n_out (write_peer_rst_n)
   );
 
-  assign write_side_rst_n = write_rst_n && write_peer_rst_n;
+  assign write_side_rst_n = write_own_rst_n && write_peer_rst_n;
   assign read_reset_seen = !write_peer_rst_n;
 
   // Read pointer into the write clock. Both pointer synchronizers clear with

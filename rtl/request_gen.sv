@@ -33,6 +33,15 @@ module request_gen (
   input  logic [3:0]       request_full
 );
 
+  // Reset stage
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (unit_rst_n)
+  );
+
   logic stall;
 
   // Walk
@@ -52,7 +61,7 @@ module request_gen (
   assign last_column = walk_column == columns - 9'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!unit_rst_n || frame_start) begin
       walking <= 1'b0;
       walk_band <= '0;
       walk_column <= '0;
@@ -81,7 +90,7 @@ module request_gen (
   logic [8:0] region_column;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!unit_rst_n || frame_start) begin
       region_valid <= 1'b0;
     end else if (!stall) begin
       region_valid <= issue;
@@ -116,7 +125,7 @@ module request_gen (
   logic [5:0] die_region;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!unit_rst_n || frame_start) begin
       die_valid <= 1'b0;
     end else if (!stall) begin
       die_valid <= region_valid;
@@ -137,7 +146,7 @@ module request_gen (
   logic [1:0] push_die;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!unit_rst_n || frame_start) begin
       push_valid <= 1'b0;
     end else if (!stall) begin
       push_valid <= die_valid;

@@ -43,6 +43,15 @@ module scanout (
   output logic [1:0]       ecc_uncorrectable
 );
 
+  // Reset stage
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (unit_rst_n)
+  );
+
   // Walk control
   logic       blank;
   logic       band_active;
@@ -73,7 +82,7 @@ module scanout (
   assign band_start = walk_active && !blank && !band_active && band_grants != 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || walk_abort) begin
+    if (!unit_rst_n || walk_abort) begin
       walk_active <= 1'b0;
       band_active <= 1'b0;
       band_grants <= 2'd0;
@@ -133,7 +142,7 @@ module scanout (
   assign in_flight_idle = fifo_write ? in_flight - 4'd1 : in_flight;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || walk_abort) begin
+    if (!unit_rst_n || walk_abort) begin
       in_flight <= 4'd0;
       room <= 1'b0;
     end else begin
@@ -143,12 +152,21 @@ module scanout (
   end
 
   // Read address registers, one copy per line unit
+  // These stand in the north strip at the macros' address pins, far from the
+  // rest of scanout, so they take their reset from a stage of their own there.
   logic [7:0] unit_read;
+  logic       read_rst_n;
 
   assign unit_read = (issue && !blank) ? unit : 8'd0;
 
+  reset_stage u_read_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (read_rst_n)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!read_rst_n) begin
       read_enable <= 8'd0;
       read_address <= '0;
     end else begin
@@ -179,7 +197,7 @@ module scanout (
   logic       output_first;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || walk_abort) begin
+    if (!unit_rst_n || walk_abort) begin
       address_valid <= 1'b0;
       address_band_end <= 1'b0;
       address_walk_end <= 1'b0;
@@ -253,7 +271,7 @@ module scanout (
 
   ecc_decoder u_even_decoder (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n),
     .valid         (select_valid),
     .code          (select_data[38:0]),
     .pixel         (even_pixel),
@@ -263,7 +281,7 @@ module scanout (
 
   ecc_decoder u_odd_decoder (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n),
     .valid         (select_valid),
     .code          (select_data[77:39]),
     .pixel         (odd_pixel),
@@ -276,24 +294,24 @@ module scanout (
 
   // Read address register to FIFO write in six cycles
   write_follows_read: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!unit_rst_n)
     !fifo_write || $past(address_valid, 5)
   );
 
   read_reaches_fifo: assert property (
-    @(posedge clk) disable iff (!rst_n || walk_abort)
+    @(posedge clk) disable iff (!unit_rst_n || walk_abort)
     fifo_write
       || !$past(address_valid, 5)
-      || !$past(rst_n && !walk_abort, 1)
-      || !$past(rst_n && !walk_abort, 2)
-      || !$past(rst_n && !walk_abort, 3)
-      || !$past(rst_n && !walk_abort, 4)
-      || !$past(rst_n && !walk_abort, 5)
+      || !$past(unit_rst_n && !walk_abort, 1)
+      || !$past(unit_rst_n && !walk_abort, 2)
+      || !$past(unit_rst_n && !walk_abort, 3)
+      || !$past(unit_rst_n && !walk_abort, 4)
+      || !$past(unit_rst_n && !walk_abort, 5)
   );
 
   // Walks start only when idle
   walk_start_when_idle: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!unit_rst_n)
     !(walk_start && walk_active)
   );
 

@@ -59,7 +59,9 @@ module scanout_assembler #(
   assign scan_out = '0;
 
   // Resets. Each also clears the other domain's synchronizers asynchronously,
-  // as a reset crossing into that domain.
+  // as a reset crossing into that domain. The core reset reaches the units only
+  // through their own reset stages (u_reset_stage in each unit), which keeps
+  // this synchronizer's load small and lets it stand at the reset pin.
   // verilator lint_off SYNCASYNCNET
   logic core_reset_n;
   logic pix_reset_n;

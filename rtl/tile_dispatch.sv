@@ -57,6 +57,15 @@ module tile_dispatch #(
   localparam logic [3:0] KIND_CONFIG = 4'd3;
   localparam logic [3:0] KIND_STATUS = 4'd4;
 
+  // Reset stage
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (unit_rst_n)
+  );
+
   typedef enum logic [2:0] {
     IDLE,
     CHECK,
@@ -97,7 +106,7 @@ module tile_dispatch #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         head_valid[p] <= 1'b0;
         skid_valid[p] <= 1'b0;
       end else if (pop[p]) begin
@@ -197,7 +206,7 @@ module tile_dispatch #(
   assign complete_padded[1] = {32'hffffffff, band_complete[1]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       read_valid <= 1'b0;
       lookup_valid <= 1'b0;
       pick_pointer <= '0;
@@ -252,7 +261,7 @@ module tile_dispatch #(
   assign lookup_bind = lookup_live && !lookup_done_bit && lane_found;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       lane_pointer <= '0;
     end else if (lookup_bind) begin
       lane_pointer <= (lane_chosen == LANE_BITS'(LANES - 1)) ? '0 : lane_chosen + 1'b1;
@@ -276,7 +285,7 @@ module tile_dispatch #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       fence_pointer <= '0;
     end else if (fence_grant_valid) begin
       fence_pointer <= fence_grant + 2'd1;
@@ -303,7 +312,7 @@ module tile_dispatch #(
   // Port state machines
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         state[p] <= IDLE;
         dropped_tile[p] <= 1'b0;
         protocol_error[p] <= 1'b0;
@@ -380,7 +389,7 @@ module tile_dispatch #(
   // Lane bindings
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         bound[i] <= 1'b0;
       end else if (lookup_bind && lane_chosen == LANE_BITS'(i)) begin
         bound[i] <= 1'b1;
@@ -402,7 +411,7 @@ module tile_dispatch #(
 
   // Fence, configuration and status outputs
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       fence_valid <= 1'b0;
       config_valid <= 1'b0;
       status_valid <= 1'b0;
@@ -424,7 +433,7 @@ module tile_dispatch #(
 
   // A lane takes only beats of the port bound to it
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (unit_rst_n) begin
       for (int i = 0; i < LANES; i++) begin
         assert (!(lane_valid[i] && lane_first[i] && lane_busy[i]))
           else $error("tile header offered to busy lane %0d", i);

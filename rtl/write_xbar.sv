@@ -56,6 +56,15 @@ module write_xbar #(
 
   localparam int M = (LANES > 4) ? LANES : 4;
 
+  // Reset stage
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (unit_rst_n)
+  );
+
   // Line buffer clear, one word of every unit per cycle. The SRAMs power up
   // with random words, which a band shown before it is complete would show
   // and count as ECC errors.
@@ -65,7 +74,7 @@ module write_xbar #(
   assign clear_last = clear_address == 11'h7ff;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       clearing <= 1'b1;
       clear_address <= '0;
     end else if (clearing) begin
@@ -80,7 +89,7 @@ module write_xbar #(
   assign slot_next = (slot_cycle != 2'd3) ? slot : (slot == 3'(M - 1)) ? 3'd0 : slot + 3'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clearing) begin
+    if (!unit_rst_n || clearing) begin
       slot <= '0;
       slot_cycle <= '0;
     end else begin
@@ -96,7 +105,7 @@ module write_xbar #(
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 8; u++) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         rotation[u] <= '0;
       end else if (clearing) begin
         rotation[u] <= clear_last ? M'(1) << (u % 4) : '0;
@@ -110,7 +119,7 @@ module write_xbar #(
   logic [LANES-1:0] lane_writable;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       lane_writable <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
@@ -125,7 +134,7 @@ module write_xbar #(
   // in the cycle of its done pulse, so the flag is still the tile's there.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      if (!rst_n || !lane_busy[i]) begin
+      if (!unit_rst_n || !lane_busy[i]) begin
         lane_intact[i] <= 1'b1;
       end else if (lane_wr_valid[i] && !lane_writable[i]) begin
         lane_intact[i] <= 1'b0;
@@ -170,7 +179,7 @@ module write_xbar #(
 
   // Rotation and exclusion checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (unit_rst_n) begin
       for (int u = 0; u < 8; u++) begin
         assert ((select[u] & (select[u] - 1'b1)) == '0)
           else $error("more than one lane selects line unit %0d", u);
