@@ -47,6 +47,7 @@ package die_agent_pkg;
     int link_latency;
     bit hold_for_release;
     bit junk_in_reset;
+    bit resync_only;
     bit pause_answers;
     int hold_ready_left;
     bit check_order_after_hold;
@@ -59,6 +60,10 @@ package die_agent_pkg;
     bit in_reset;
     int own_reset_left;
     bit synced;
+    bit reset_unheard;
+    bit resync_offered;
+    int unheard_beats;
+    int last_unheard_beats;
     int syncs;
     int credits;
     longint beats_sent;
@@ -102,9 +107,11 @@ package die_agent_pkg;
     int least_credits;
     int requests_of[int];
 
-    // Beats on the link to the port
+    // Beats on the link to the port, with the beat's place in its packet
     bit link_valid[$];
     beat_t link_data[$];
+    int link_beat[$];
+    int beat_out;
 
     // Pins for the next cycle
     bit ready_out;
@@ -126,6 +133,7 @@ package die_agent_pkg;
       link_latency = 0;
       hold_for_release = 0;
       junk_in_reset = 0;
+      resync_only = 0;
       pause_answers = 0;
       hold_ready_left = 0;
       check_order_after_hold = 0;
@@ -134,6 +142,10 @@ package die_agent_pkg;
       in_reset = 1;
       own_reset_left = 0;
       synced = 0;
+      reset_unheard = 0;
+      resync_offered = 0;
+      unheard_beats = 0;
+      last_unheard_beats = 0;
       syncs = 0;
       credits = CREDITS;
       beats_sent = 0;
@@ -158,6 +170,7 @@ package die_agent_pkg;
       data_out = '0;
       pin_valid = 0;
       pin_data = '0;
+      beat_out = -1;
     endfunction
 
     function string name();
@@ -171,14 +184,22 @@ package die_agent_pkg;
 
     // One core clock edge: pins sampled before the edge, pins driven after it.
     // The beat chosen in a cycle reaches the port link_latency cycles later.
-    function void step(bit reset_n, bit req_valid, logic [63:0] req_data, bit credit);
-      decide(reset_n, req_valid, req_data, credit);
+    function void step(bit reset_n, bit req_valid, logic [63:0] req_data, bit req_ready, bit credit);
+      decide(reset_n, req_valid, req_data, req_ready, credit);
       link_valid.push_back(valid_out);
       link_data.push_back(data_out);
+      link_beat.push_back(valid_out ? beat_out : -1);
       while (link_valid.size() > link_latency) begin
         pin_valid = link_valid.pop_front();
         pin_data = link_data.pop_front();
+        void'(link_beat.pop_front());
       end
+    endfunction
+
+    function int link_beats();
+      int count = 0;
+      foreach (link_valid[i]) if (link_valid[i]) count++;
+      return count;
     endfunction
 
     function bit link_busy();
@@ -186,12 +207,27 @@ package die_agent_pkg;
       return 0;
     endfunction
 
-    function void decide(bit reset_n, bit req_valid, logic [63:0] req_data, bit credit);
+    // No beat on the link or at the port pins for the next cycle
+    function bit link_quiet();
+      return !link_busy() && !pin_valid;
+    endfunction
+
+    function void decide(bit reset_n, bit req_valid, logic [63:0] req_data, bit req_ready, bit credit);
       longint cycle = bench::core_cycles;
       bit taken;
 
-      // Block in reset
-      if (!reset_n) begin
+      // A die that learns of a core reset only from the resync message goes on
+      // sending, and its beats are ignored until it takes that message.
+      if (!reset_n && resync_only && synced) begin
+        reset_cycles++;
+        if (reset_cycles > 3 && req_valid) fail($sformatf("%s: req_valid high during core reset", name()));
+        if (reset_cycles > 3 && credit) fail($sformatf("%s: credit pulse during core reset", name()));
+        reset_unheard = 1;
+        block_in_reset = 1;
+        last_valid = 0;
+        last_taken = 0;
+        req_valid = 0;
+      end else if (!reset_n) begin
         reset_cycles++;
         if (reset_cycles > 3 && req_valid) fail($sformatf("%s: req_valid high during core reset", name()));
         if (reset_cycles > 3 && credit) fail($sformatf("%s: credit pulse during core reset", name()));
@@ -202,7 +238,7 @@ package die_agent_pkg;
         data_out = random.beat();
         return;
       end
-      if (block_in_reset) begin
+      if (block_in_reset && reset_n) begin
         block_in_reset = 0;
         reset_cycles = 0;
         own_reset_left = late_cycles;
@@ -211,7 +247,7 @@ package die_agent_pkg;
       end
 
       // Valid and data hold until taken
-      taken = req_valid && ready_out;
+      taken = req_valid && req_ready;
       if (last_valid && !last_taken) begin
         if (!req_valid) fail($sformatf("%s: req_valid dropped without a transfer", name()));
         else if (req_data != last_data)
@@ -239,9 +275,11 @@ package die_agent_pkg;
       end
 
       if (taken) handle_message(req_data);
+      resync_offered = reset_unheard && req_valid && !taken && req_data[3:0] == MESSAGE_RESYNC;
 
       if (credit) begin
-        if (!synced) fail($sformatf("%s: credit pulse before the resync message", name()));
+        if (!synced || (reset_unheard && !block_in_reset))
+          fail($sformatf("%s: credit pulse before the resync message", name()));
         credits++;
         credits_back++;
         if (credits > CREDITS) fail($sformatf("%s: credit pulse for a beat it did not send", name()));
@@ -251,7 +289,7 @@ package die_agent_pkg;
         end
       end
 
-      if (synced) begin
+      if (synced && !resync_offered) begin
         render(cycle);
         for (int i = held_fences.size() - 1; i >= 0; i--)
           if (bench::frames[held_fences[i]].held_fence_due()) begin
@@ -275,7 +313,9 @@ package die_agent_pkg;
       end
 
       // Request ready
-      if (!synced && link_busy()) begin
+      if (resync_offered) begin
+        ready_out = !link_busy();
+      end else if (!synced && link_busy()) begin
         ready_out = 0;
       end else if (hold_for_release && req_valid && req_data[3:0] == MESSAGE_RELEASE
                    && answers_owed(release_frame(int'(req_data[15:8])))) begin
@@ -321,9 +361,19 @@ package die_agent_pkg;
     function void handle_message(logic [63:0] message);
       int kind = int'(message[3:0]);
       if (order_check) check_order(message);
-      if (!synced) begin
+      if (!synced || reset_unheard) begin
         if (kind != MESSAGE_RESYNC || message[63:4] != 0)
           fail($sformatf("%s: message %h before the resync message", name(), message));
+        if (reset_unheard) begin
+          if (link_busy() || pin_valid) fail($sformatf("%s: took the resync message with beats on its link", name()));
+          $display("[%0t] %s takes the resync message, %0d beats sent after the reset were ignored", $realtime,
+                   name(), unheard_beats);
+          enter_reset();
+          in_reset = 0;
+          reset_unheard = 0;
+          last_unheard_beats = unheard_beats;
+          unheard_beats = 0;
+        end
         synced = 1;
         syncs++;
         credits = CREDITS;
@@ -497,6 +547,8 @@ package die_agent_pkg;
       held.push_back(frame);
       rendered[frame] = 1;
       if (port == 0 && bench::frames[frame].send_config) push_frame_config(frame);
+      if (port == 0 && bench::frames[frame].send_map)
+        tx.push_back(config_packet(REGISTER_MAP, bench::frames[frame].map_data()));
       push_fences(frame);
     endfunction
 
@@ -587,13 +639,15 @@ package die_agent_pkg;
       if (gap_percent > 0 && random.chance(gap_percent)) return;
       valid_out = 1;
       data_out = current.beats[beat_index];
+      beat_out = beat_index;
       credits--;
       beats_sent++;
       if (credits < least_credits) least_credits = credits;
-      if (beat_index == 0) beat_started(current);
+      if (reset_unheard) unheard_beats++;
+      else if (beat_index == 0) beat_started(current);
       beat_index++;
       if (beat_index == current.beats.size()) begin
-        if (current.kind == PACKET_TILE && current.fill) fill_last_beat.push_back(beats_sent);
+        if (current.kind == PACKET_TILE && current.fill && !reset_unheard) fill_last_beat.push_back(beats_sent);
         current = null;
       end
     endfunction

@@ -36,6 +36,8 @@ package display_agent_pkg;
     int frame;
     bit first_showing;
     int abort_grace;
+    bit held_at_reset;
+    logic [59:0] held_data;
 
     // Pins
     bit ready_out;
@@ -77,6 +79,8 @@ package display_agent_pkg;
       frame = -1;
       first_showing = 0;
       abort_grace = 0;
+      held_at_reset = 0;
+      held_data = '0;
       ready_out = 0;
       vsync_out = 0;
       vblank_out = 0;
@@ -98,10 +102,13 @@ package display_agent_pkg;
       return $sformatf("frame %0d, line %0d, pixels %0d and %0d", frame, line, 2 * words, 2 * words + 1);
     endfunction
 
-    // A reset of either domain cuts the frame on screen
+    // A reset of either domain cuts the frame on screen. A word that waits
+    // for disp_ready when the core is reset stays valid until it is taken.
     function void abort();
       if (mode == MODE_FRAME) mode = MODE_ABORTED;
       abort_grace = 8;
+      held_at_reset = last_valid && !last_taken;
+      held_data = last_data;
     endfunction
 
     function void step(bit reset_n, bit valid, logic [59:0] data, bit first);
@@ -110,6 +117,7 @@ package display_agent_pkg;
         reset_cycles++;
         if (reset_cycles > 3 && valid) fail("disp_valid high during pixel reset");
         was_in_reset = 1;
+        held_at_reset = 0;
         last_valid = 0;
         last_taken = 0;
         advance();
@@ -144,8 +152,11 @@ package display_agent_pkg;
       bit first_expected;
       if (mode == MODE_NONE)
         fail($sformatf("word %h taken outside any frame, at raster line %0d, word %0d", data, line, words));
-      if (mode == MODE_ABORTED && abort_grace == 0)
-        fail($sformatf("word %h taken after a reset, before the next frame start, at raster line %0d", data, line));
+      if (mode == MODE_ABORTED && abort_grace == 0) begin
+        if (!held_at_reset || data != held_data)
+          fail($sformatf("word %h taken after a reset, before the next frame start, at raster line %0d", data, line));
+        held_at_reset = 0;
+      end
       if (in_vblank || !active) fail($sformatf("word %h taken in blanking", data));
       first_expected = line == 0 && words == 0;
       if (first != first_expected)
@@ -188,6 +199,13 @@ package display_agent_pkg;
       end
     endfunction
 
+    // Start the raster in vertical blank, with no disp_vsync of its own
+    function void start_in_blank(int pixel_cycles);
+      in_vblank = 1;
+      active = 0;
+      vblank_left = pixel_cycles;
+    endfunction
+
     function void next_line();
       line++;
       if (line >= bench::active_lines()) begin
@@ -197,8 +215,12 @@ package display_agent_pkg;
         vblank_left = bench::run_timing.vblank_lines * bench::h_total + stretch;
         stretch = 0;
         vsync_pending = 1;
-        bench::vblank_rises++;
-        bench::vblank_rise_time = $realtime;
+        if (was_in_reset) begin
+          $display("[%0t] vertical blank starts in a pixel reset and is not counted", $realtime);
+        end else begin
+          bench::vblank_rises++;
+          bench::vblank_rise_time = $realtime;
+        end
       end else begin
         active = 1;
         words = 0;
@@ -215,6 +237,7 @@ package display_agent_pkg;
       words = 0;
       active_cycles = 0;
       bench::take_expectation(kind, frame);
+      held_at_reset = 0;
       mode = kind == SHOW_NONE ? MODE_NONE : MODE_FRAME;
       first_showing = bench::display_first_showing;
       bench::display_line = 0;

@@ -84,15 +84,28 @@ module scanout_assembler_tb;
   int start_line;
   realtime watchdog_ns;
 
+  // A die sees the resync message in the cycle it is offered and keeps ready
+  // low for it until its link is empty. Other messages take the ready chosen
+  // at the clock edge.
+  logic die_ready_chosen[DIES];
+  logic die_link_quiet[DIES];
+
+  always_comb
+    for (int p = 0; p < DIES; p++)
+      die_req_ready[p] = die_ready_chosen[p]
+                         && !(die_req_valid[p] && die_req_data[p][3:0] == 4'(MESSAGE_RESYNC) && !die_link_quiet[p]);
+
   // Port models, one step per clock edge
   always @(posedge core_clk) begin
     bench::core_cycles++;
-    for (int p = 0; p < DIES; p++) dies[p].step(core_rst_n, die_req_valid[p], die_req_data[p], die_tile_credit[p]);
+    for (int p = 0; p < DIES; p++)
+      dies[p].step(core_rst_n, die_req_valid[p], die_req_data[p], die_req_ready[p], die_tile_credit[p]);
     bench::decision_step();
     for (int p = 0; p < DIES; p++) begin
-      die_req_ready[p] <= dies[p].ready_out;
-      die_tile_valid[p] <= dies[p].valid_out;
-      die_tile_data[p] <= dies[p].data_out;
+      die_ready_chosen[p] <= dies[p].ready_out;
+      die_link_quiet[p] <= dies[p].link_quiet();
+      die_tile_valid[p] <= dies[p].pin_valid;
+      die_tile_data[p] <= dies[p].pin_data;
     end
   end
 
@@ -205,13 +218,27 @@ module scanout_assembler_tb;
       if (entry_beats(entry) != ENTRY_BEATS) fail($sformatf("tile store entry %0d is not a 5-beat tile", entry));
   endfunction
 
+  // Most regions to one die, and at least one to every other die
+  function automatic void favour_die(frame_plan plan, int die, int percent);
+    for (int r = 0; r < REGIONS; r++) if (plan_random.chance(percent)) plan.map[r] = 2'(die);
+    for (int p = 0; p < DIES; p++) if (plan.regions_of(p) == 0) plan.map[9 * p] = 2'(p);
+  endfunction
+
+  function automatic int region_of_die(int frame, int die);
+    for (int r = 0; r < REGIONS; r++) if (bench::frames[frame].map[r] == die) return r;
+    fail($sformatf("bench setup: die %0d renders no region of frame %0d", die, frame));
+    return 0;
+  endfunction
+
   function automatic void configure();
     timing_t timing;
     timing_t refused;
     int first = 1;
+    int line_pixels = 96;
     case (test)
       "workload": begin
         timing = make_timing(1920, 4, 2200, 0, 0);
+        line_pixels = 2200;
         showings = 3;
         start_line = 15;
       end
@@ -221,26 +248,41 @@ module scanout_assembler_tb;
           showings = 7;
         end else begin
           timing = make_timing(256, 4, 288, 4, 0);
+          line_pixels = 288;
           showings = 5;
           first = 250;
         end
         start_line = 0;
       end
-      "deadline": begin
+      "first_flip": begin
         timing = make_timing(1920, 2, 2200, 1, 0);
-        showings = 3;
+        line_pixels = 2200;
+        showings = 5;
         start_line = 7;
       end
-      "repeat", "core_reset", "pixel_reset", "status": begin
+      "reset_inflight", "map_move": begin
+        timing = make_timing(256, 4, 288, 4, 0);
+        line_pixels = 288;
+        showings = test == "reset_inflight" ? 4 : 7;
+        if (test == "map_move") first = 250;
+        start_line = 0;
+      end
+      "repeat", "core_reset", "pixel_reset", "status", "fence_reposts", "release_lost", "pixel_reset_deadline": begin
         timing = make_timing(64, 4, 96, 3, 2);
-        showings = test == "repeat" ? 8 : test == "core_reset" ? 6 : test == "pixel_reset" ? 5 : 6;
+        case (test)
+          "repeat": showings = 8;
+          "pixel_reset": showings = 5;
+          "pixel_reset_deadline": showings = 4;
+          "release_lost": showings = 7;
+          "fence_reposts": showings = 8;
+          default: showings = 6;
+        endcase
         start_line = 0;
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (!timing_legal(timing, lanes)) fail($sformatf("bench setup: the TIMING of test %s is not legal", test));
-    bench::start(test, lanes, core_period, pix_period, timing,
-                 test == "workload" || test == "deadline" ? 2200 : test == "stress" && seed % 2 == 0 ? 288 : 96, first);
+    bench::start(test, lanes, core_period, pix_period, timing, line_pixels, first);
 
     foreach (dies[p]) dies[p] = new(p, seed);
     display = new(seed, start_line);
@@ -263,18 +305,6 @@ module scanout_assembler_tb;
         display.stall_permille = 3;
         display.stall_min = 200;
         display.stall_max = 1500;
-        watchdog_ns = 2_000_000;
-      end
-      "deadline": begin
-        require_worst_case_store();
-        plan_frames(1, 2, STYLE_DEFAULT, WORST_CASE_ENTRIES);
-        set_dies(6, 20, 100, 0, 0);
-        bench::frames[2].fence_gate[0] = 2;
-        refused = timing;
-        refused.deadline_line++;
-        dies[0].first_sync_packets.push_back(config_packet(REGISTER_TIMING, timing_data(refused)));
-        refused.deadline_line = refused.vblank_lines;
-        dies[0].first_sync_packets.push_back(config_packet(REGISTER_TIMING, timing_data(refused)));
         watchdog_ns = 2_000_000;
       end
       "repeat": begin
@@ -324,8 +354,97 @@ module scanout_assembler_tb;
         configure_ecc();
         watchdog_ns = 1_000_000;
       end
+      "reset_inflight": begin
+        plan_frames(1, 8, STYLE_MAPS, ENTRIES);
+        for (int n = 1; n <= 8; n++) favour_die(bench::frames[n], 2, 75);
+        set_dies(8, 40, 100, 0, 200);
+        foreach (dies[p]) begin
+          dies[p].resync_only = 1;
+          dies[p].link_latency = plan_random.range(4, 20);
+        end
+        dies[0].link_latency = 30;
+        dies[2].link_latency = 80;
+        dies[0].reads_after_sync = '{STATUS_PROTOCOL_ERRORS, STATUS_CONFIG_REFUSED, STATUS_DROPPED_TILES, STATUS_STATE};
+        watchdog_ns = 2_000_000;
+      end
+      "fence_reposts": begin
+        plan_frames(1, 10, STYLE_MAPS, ENTRIES);
+        whole_map(6, 1);
+        for (int n = 7; n <= 8; n++)
+          for (int r = 0; r < REGIONS; r++) if (bench::frames[n].map[r] == 0) bench::frames[n].map[r] = 1;
+        set_dies(8, 60, 90, 10, 300);
+        watchdog_ns = 2_000_000;
+      end
+      "map_move": begin
+        plan_frames(first, showings + 1, STYLE_SPREAD, ENTRIES);
+        foreach (bench::frames[n]) bench::frames[n].send_map = 1;
+        whole_map(first, 1);
+        whole_map(first + 1, 0);
+        whole_map(first + 2, 1);
+        whole_map(first + 5, 3);
+        set_dies(4, 160, 70, 25, 2000);
+        foreach (dies[p]) begin
+          dies[p].link_latency = plan_random.range(0, 3);
+          dies[p].hold_for_release = plan_random.chance(50);
+        end
+        dies[0].link_latency = 40;
+        display.ready_percent = 70;
+        display.stall_permille = 3;
+        display.stall_min = 200;
+        display.stall_max = 1500;
+        watchdog_ns = 2_000_000;
+      end
+      "release_lost": begin
+        plan_frames(1, 8, STYLE_MAPS, ENTRIES);
+        set_dies(8, 60, 90, 10, 300);
+        foreach (dies[p]) dies[p].link_latency = plan_random.range(0, 12);
+        watchdog_ns = 2_000_000;
+      end
+      "pixel_reset_deadline": begin
+        plan_frames(1, 8, STYLE_MAPS, ENTRIES);
+        set_dies(8, 60, 90, 10, 300);
+        bench::frames[3].held_region = region_of_die(3, 1);
+        bench::frames[3].held_region_gate = 3;
+        watchdog_ns = 1_000_000;
+      end
+      "first_flip": begin
+        require_worst_case_store();
+        plan_frames(1, 7, STYLE_DEFAULT, WORST_CASE_ENTRIES);
+        set_dies(6, 20, 100, 0, 0);
+        bench::frames[1].held_region = 63;
+        bench::frames[1].held_region_gate = 1_000_000;
+
+        // Frame 2 is rendered only after the second decision, so frame 1 is
+        // repeated and the fill starts at the latest legal deadline
+        bench::frames[2].fence_gate[0] = 2;
+        refused = timing;
+        refused.deadline_line++;
+        dies[0].first_sync_packets.push_back(config_packet(REGISTER_TIMING, timing_data(refused)));
+        refused.deadline_line = refused.vblank_lines;
+        dies[0].first_sync_packets.push_back(config_packet(REGISTER_TIMING, timing_data(refused)));
+
+        // A late tile in the first frame after power-up and after a core
+        // reset shows blank pixels
+        add_special(SPECIAL_LATE, 1, 0, 5, '0, 0);
+        bench::tile_overrides.push_back('{frame: 1, band: 0, column: 5, source_band: -1, either: 0});
+        add_special(SPECIAL_LATE, 3, 0, 7, '0, 0);
+        bench::tile_overrides.push_back('{frame: 3, band: 0, column: 7, source_band: -1, either: 0});
+        display.start_in_blank(int'(3000 * core_period / pix_period));
+        dies[0].reads_after_sync = '{STATUS_CONFIG_REFUSED, STATUS_ECC_CORRECTED, STATUS_ECC_UNCORRECTABLE, STATUS_STATE};
+        watchdog_ns = 3_000_000;
+      end
       default: ;
     endcase
+  endfunction
+
+  // Every region of a frame to one die, with the reset grid
+  function automatic void whole_map(int frame, int die);
+    for (int r = 0; r < REGIONS; r++) bench::frames[frame].map[r] = 2'(die);
+    bench::frames[frame].send_config = 0;
+    for (int k = 0; k < 7; k++) begin
+      bench::frames[frame].column_bound[k] = 60 * (k + 1);
+      bench::frames[frame].band_bound[k] = 68 * (k + 1);
+    end
   endfunction
 
   // ECC errors injected through die 0, each ahead of the tile it hits. The
@@ -587,7 +706,205 @@ module scanout_assembler_tb;
     if (dies[0].tx.size() > 0 || dies[0].current != null)
       fail("die 0 could not send its packets while req_ready was held low: credits did not come back");
     dies[0].pause_answers = 0;
+
+    // The refused status read is counted, then dies 1 to 3, which render
+    // nothing, send configuration packets until protocol_errors saturates
+    read_status('{STATUS_PROTOCOL_ERRORS});
+    for (int p = 1; p < DIES; p++)
+      for (int k = 0; k < 65536 / 3 + 2; k++) dies[p].tx.push_back(config_packet(REGISTER_TIMING, '0));
   endtask
+
+  // Waits for a line of the next raster frame that shows a frame
+  task automatic wait_next_line(int line);
+    int raster = bench::raster_frames;
+    while (!(bench::raster_frames > raster && display.mode == MODE_FRAME && bench::display_line >= line))
+      @(negedge core_clk);
+  endtask
+
+  // A core reset while a die streams tiles, timed so that beat 4 of a tile is
+  // among the first to reach the port after the reset. Die 0 writes
+  // ECC_INJECT as the reset starts, and that write must be ignored as well.
+  task automatic reset_in_stream(int die, realtime extra_ns);
+    int length = -1;
+    int limit = 0;
+    logic [77:0] mask = '0;
+    while (length < 0) begin
+      @(negedge core_clk);
+      if (++limit > 200000) fail($sformatf("bench setup: die %0d never had a full link", die));
+      if (dies[die].link_beats() >= 32)
+        for (int k = 10; k < 16; k++)
+          if (length < 0 && dies[die].link_beat[k] == 3) length = k + 1;
+    end
+    mask[3] = 1;
+    mask[17] = 1;
+    dies[0].tx.push_front(config_packet(REGISTER_ECC_INJECT, ecc_inject_data(mask, 0, 0, 0)));
+    $display("[%0t] core reset of %0d cycles, %0d beats of die %0d on its link", $realtime, length,
+             dies[die].link_beats(), die);
+    core_reset(length * core_period + extra_ns);
+    if (dies[die].link_beats() < 20)
+      fail($sformatf("bench setup: only %0d beats of die %0d on the link after the reset", dies[die].link_beats(), die));
+    while (dies[die].reset_unheard || dies[0].reset_unheard) @(negedge core_clk);
+    if (dies[0].last_unheard_beats == 0) fail("bench setup: die 0 sent nothing between the reset and the resync");
+  endtask
+
+  task automatic run_reset_inflight();
+    // While bands 0 and 1 of the first frame are filled in vertical blank
+    while (bench::decisions < 1) @(negedge core_clk);
+    reset_in_stream(2, 0.17);
+
+    // In mid-frame, while bands 2 and 3 are filled
+    wait_next_line(2);
+    reset_in_stream(2, 0.31);
+  endtask
+
+  // Fences of two frames re-posted after a core reset. First die 1 is late and
+  // frame 3 lacks one fence, so frame 2 flips in from the older candidate and
+  // frame 3 must still follow. Then die 0 is late and frame 5 is complete, so
+  // it flips in directly.
+  task automatic run_fence_reposts();
+    wait_line(2, 2);
+    if (bench::frames[3].fenced_count != REGIONS) fail("bench setup: frame 3 is not complete before the first reset");
+    bench::frames[3].held_region = region_of_die(3, 1);
+    bench::frames[3].held_region_gate = bench::decisions + 1;
+    dies[1].late_cycles = 1000;
+    wait_line(2, 3);
+    #(0.291);
+    core_reset(10.3);
+    wait_cycles(1500);
+    dies[1].late_cycles = 0;
+
+    wait_line(4, 2);
+    if (bench::frames[5].fenced_count != REGIONS) fail("bench setup: frame 5 is not complete before the second reset");
+    dies[0].late_cycles = 1000;
+    wait_line(4, 3);
+    #(0.113);
+    core_reset(8.9);
+    wait_cycles(1500);
+    dies[0].late_cycles = 0;
+
+    // Fences for the displayed frame and the one before it are ignored
+    wait_line(5, 4);
+    dies[3].tx.push_back(fence_packet(5, region_of_die(5, 3)));
+    dies[3].tx.push_back(fence_packet(4, region_of_die(4, 3)));
+
+    // Die 1 renders all of frame 6 and loses its release in a core reset, and
+    // dies 2 and 3 leave reset only after the next vertical blank. Frame 6
+    // flips in first on die 1's fences alone, and the fences of dies 2 and 3
+    // for frames 7 and 8 must then carry the display through 7 to 8.
+    wait_line(6, 1);
+    dies[2].late_until_raster = bench::raster_frames + 2;
+    dies[3].late_until_raster = bench::raster_frames + 2;
+    lose_release(1, 6);
+  endtask
+
+  // A release that a die has not taken when the core is reset. The other
+  // dies have freed the frame and rendered the next one, which this die
+  // cannot render until the first flip after the reset releases it again.
+  task automatic lose_release(int die, int frame);
+    int limit = 0;
+    bit ready;
+    wait_line(frame, bench::active_lines() - 3);
+    dies[die].hold_ready_left = 1_000_000;
+    while (bench::displayed != frame + 1) @(negedge core_clk);
+    do begin
+      @(negedge core_clk);
+      if (++limit > 50000) fail($sformatf("bench setup: the other dies never rendered frame %0d", frame + 2));
+      ready = 1;
+      foreach (dies[p])
+        if (p != die && (dies[p].held.size() == 0 || dies[p].held[dies[p].held.size() - 1] != frame + 2)) ready = 0;
+    end while (!ready);
+    if (dies[die].held.size() != 2 || dies[die].held[0] != frame || bench::max_release[die] >= frame)
+      fail($sformatf("bench setup: die %0d does not hold frames %0d and %0d without their release", die, frame, frame + 1));
+    #(0.377);
+    core_reset(12.1);
+  endtask
+
+  task automatic run_release_lost();
+    lose_release(3, 2);
+    wait_line(3, 2);
+    lose_release(0, 4);
+  endtask
+
+  // Pixel resets from the display of band 2 until just after the frame
+  // deadline. The vertical blank that starts in the reset is not counted, so
+  // the next frame starts in the following one, from band 0: first a repeat,
+  // because the next frame is one fence short, then a flip.
+  task automatic pixel_reset_past_deadline(int frame, bit next_complete);
+    int decisions;
+    wait_line(frame, 8);
+    if ((bench::frames[frame + 1].complete_time() >= 0) != next_complete)
+      fail($sformatf("bench setup: frame %0d is %0scomplete at the pixel reset", frame + 1, next_complete ? "not " : ""));
+    #(0.433);
+    pixel_reset_assert();
+    while (!(display.in_vblank
+             && display.vblank_left < (bench::run_timing.vblank_lines - bench::run_timing.deadline_line - 1) * bench::h_total))
+      @(negedge pix_clk);
+    #(0.219);
+    pix_rst_n = 1;
+    if ((bench::frames[frame + 1].complete_time() >= 0) != next_complete)
+      fail($sformatf("bench setup: frame %0d changed state in the pixel reset", frame + 1));
+
+    // The decision after the reset, as the status registers see it
+    decisions = bench::decisions;
+    while (bench::decisions == decisions) @(negedge core_clk);
+    wait_cycles(200);
+    read_status('{STATUS_REPEATED_FRAMES, STATUS_FLIPS, STATUS_STATE});
+  endtask
+
+  task automatic run_pixel_reset_deadline();
+    pixel_reset_past_deadline(2, 0);
+    pixel_reset_past_deadline(3, 1);
+  endtask
+
+  // First flips after power-up and after core resets. The vertical blank after
+  // each reset lasts the reset TIMING's 90 lines.
+  task automatic run_first_flip();
+    int stretch = (RESET_VBLANK_LINES - bench::run_timing.vblank_lines) * bench::h_total;
+    if (bench::run_timing.line_cycles != RESET_LINE_CYCLES) fail("bench setup: the line is not the reset TIMING's");
+
+    // Power-up in vertical blank, the last fence 300 cycles before the first
+    // active line: the block must not flip before the next vertical blank
+    while (display.in_vblank && display.vblank_left * pix_period > 320 * core_period) @(negedge core_clk);
+    if (!display.in_vblank) fail("bench setup: the first active line came before the last fence");
+    bench::frames[1].held_region_gate = 0;
+
+    // Last fence 400 cycles before the reset deadline, one die, 5-beat tiles
+    wait_line(2, 1);
+    read_status('{STATUS_LATE_BANDS, STATUS_DROPPED_TILES, STATUS_REPEATED_FRAMES, STATUS_CONFIG_REFUSED});
+    hold_fences(2, 3);
+    display.stretch = stretch;
+    #(0.137);
+    core_reset(9.1);
+    while (!bench::deciding) @(negedge core_clk);
+    while ($realtime < bench::deadline_time - 400 * core_period) @(negedge core_clk);
+    bench::frames[3].held_region_gate = 0;
+
+    // Last fence after the reset deadline, 300 cycles before the first
+    // active line: a blank frame, then the flip
+    wait_line(3, 3);
+    read_status('{STATUS_LATE_BANDS, STATUS_DROPPED_TILES, STATUS_ECC_CORRECTED, STATUS_ECC_UNCORRECTABLE});
+    hold_fences(3, 4);
+    display.stretch = stretch;
+    #(0.251);
+    core_reset(7.7);
+    while (!bench::deciding) @(negedge core_clk);
+    while ($realtime < bench::rise_time + (RESET_VBLANK_LINES * RESET_LINE_CYCLES - 320) * core_period)
+      @(negedge core_clk);
+    if (!display.in_vblank) fail("bench setup: the vertical blank after the reset ended early");
+    bench::frames[4].held_region_gate = 0;
+  endtask
+
+  task automatic read_status(int indexes[$]);
+    foreach (indexes[i]) dies[0].reads.push_back(indexes[i]);
+    while (dies[0].reads.size() > 0 || dies[0].read_queued || dies[0].read_outstanding) @(negedge core_clk);
+  endtask
+
+  function automatic void hold_fences(int older, int newer);
+    bench::frames[older].held_region = 62;
+    bench::frames[older].held_region_gate = 1_000_000;
+    bench::frames[newer].held_region = 61;
+    bench::frames[newer].held_region_gate = 1_000_000;
+  endfunction
 
   // Figures and checks of what the run exercised
   task automatic finish();
@@ -607,11 +924,14 @@ module scanout_assembler_tb;
 
     case (test)
       "repeat": if (bench::repeats_seen != 2) fail($sformatf("%0d repeats, expected 2", bench::repeats_seen));
-      "deadline": if (bench::repeats_seen != 1) fail($sformatf("%0d repeats, expected 1", bench::repeats_seen));
       "pixel_reset": if (bench::repeats_seen != 3) fail($sformatf("%0d repeats, expected 3", bench::repeats_seen));
       "core_reset": if (bench::blanks_seen != 1 || bench::core_resets != 2 || bench::repeats_seen != 0)
         fail($sformatf("%0d blank frames and %0d repeats after %0d core resets, expected 1, 0 and 2",
                        bench::blanks_seen, bench::repeats_seen, bench::core_resets));
+      "first_flip": if (bench::blanks_seen != 1 || bench::core_resets != 2 || bench::repeats_seen != 1)
+        fail($sformatf("%0d blank frames and %0d repeats after %0d core resets, expected 1, 1 and 2",
+                       bench::blanks_seen, bench::repeats_seen, bench::core_resets));
+      "pixel_reset_deadline": if (bench::repeats_seen != 1) fail($sformatf("%0d repeats, expected 1", bench::repeats_seen));
       default: if (bench::repeats_seen != 0) fail($sformatf("%0d repeats, expected none", bench::repeats_seen));
     endcase
     foreach (dies[p]) if (dies[p].late.size() > 0) fail($sformatf("die %0d still holds a late tile", p));
@@ -653,7 +973,8 @@ module scanout_assembler_tb;
     disp_vsync = 0;
     disp_vblank = 0;
     for (int p = 0; p < DIES; p++) begin
-      die_req_ready[p] = 0;
+      die_ready_chosen[p] = 0;
+      die_link_quiet[p] = 1;
       die_tile_valid[p] = 0;
       die_tile_data[p] = '0;
     end
@@ -695,6 +1016,11 @@ module scanout_assembler_tb;
         "core_reset": run_core_reset();
         "pixel_reset": run_pixel_reset();
         "status": run_status();
+        "reset_inflight": run_reset_inflight();
+        "fence_reposts": run_fence_reposts();
+        "release_lost": run_release_lost();
+        "pixel_reset_deadline": run_pixel_reset_deadline();
+        "first_flip": run_first_flip();
         default: ;
       endcase
     join_none

@@ -282,6 +282,7 @@ package scanout_tb_pkg;
     int unsigned seed;
     int entries;
     bit send_config;
+    bit send_map;
     int fence_gate[DIES];
     int held_region;
     int held_region_gate;
@@ -295,6 +296,7 @@ package scanout_tb_pkg;
     function new(int frame_number);
       number = frame_number;
       entries = ENTRIES;
+      send_map = 0;
       seed = mix(frame_number * 32'h9e37_79b1 + 7);
       for (int r = 0; r < REGIONS; r++) map[r] = 0;
       for (int k = 0; k < 7; k++) begin
@@ -385,8 +387,9 @@ package scanout_tb_pkg;
     logic [59:0] flip;
   } word_override_t;
 
-  // A late tile's column shows an older band. Where the tile may land just
-  // before the band is shown, each word may show either band.
+  // A late tile's column shows an older band, or blank pixels for a source
+  // band of -1. Where the tile may land just before the band is shown, each
+  // word may show either band.
   typedef struct {
     int frame;
     int band;
@@ -418,12 +421,14 @@ package scanout_tb_pkg;
     static int repeats_seen;
     static int blanks_seen;
     static bit armed;
+    static bit rise_seen;
     static bit deciding;
     static int seen_rises;
     static realtime rise_time;
     static realtime deadline_time;
     static int latched;
     static realtime latched_time;
+    static realtime latched_complete;
     static int requests_since[int];
     static int owed_frame[$];
     static int owed_decision[$];
@@ -482,6 +487,7 @@ package scanout_tb_pkg;
       decisions = 0;
       foreach (max_release[p]) max_release[p] = -1;
       armed = 0;
+      rise_seen = 0;
       deciding = 0;
       seen_rises = 0;
       next_ready = 0;
@@ -534,6 +540,7 @@ package scanout_tb_pkg;
 
     static function void core_reset_released();
       armed = 1;
+      rise_seen = 0;
       seen_rises = vblank_rises;
     endfunction
 
@@ -590,6 +597,7 @@ package scanout_tb_pkg;
     // before the last flip if it waited at the port since before that flip.
     static function bit request_plausible(int frame, realtime waiting_since);
       if (!no_frame && frame == displayed) return 1;
+      if (no_frame && !rise_seen) return 0;
       if (frame == previous_displayed && waiting_since <= last_flip) return 1;
       if (deciding && latched >= 0) return frame == latched;
       return frame == candidate() && candidate_complete_time() >= 0;
@@ -605,6 +613,7 @@ package scanout_tb_pkg;
         seen_rises = vblank_rises;
         if (armed) begin
           deciding = 1;
+          rise_seen = 1;
           latched = -1;
           rise_time = vblank_rise_time;
           deadline_time = rise_time + live.deadline_line * live.line_cycles * core_period;
@@ -615,10 +624,11 @@ package scanout_tb_pkg;
         complete = candidate_complete_time();
         if (complete >= 0) begin
           latched = candidate();
+          latched_complete = complete;
           latched_time = complete > rise_time ? complete : rise_time;
         end
       end
-      if (latched >= 0 && latched_time < deadline_time - guard) begin
+      if (latched >= 0 && latched_complete < deadline_time - guard) begin
         if (now >= latched_time + guard) resolve(DECIDE_FLIP, latched);
       end else if (now >= deadline_time + guard) begin
         if (latched >= 0 && latched_time <= deadline_time && requests_since.exists(latched))
@@ -733,6 +743,7 @@ package scanout_tb_pkg;
           2: if (alternative) source_band = older;
           default: ;
         endcase
+      if (source_band < 0) return '0;
       entry = frames[frame].entry(source_band, column);
       value[29:0] = tile_pixels[entry * TILE_PIXELS + row * 8 + 2 * pair];
       value[59:30] = tile_pixels[entry * TILE_PIXELS + row * 8 + 2 * pair + 1];
