@@ -99,7 +99,7 @@ passes.
      - The flip happens as soon as the fences are in and the frame has ended.
        The latest legal deadline is derived for each ``LANES`` value and a later
        one is refused.
-     - bench runs ``deadline`` (latest legal line, one die, worst-case tiles)
+     - bench runs ``first_flip`` (latest legal line, one die, worst-case tiles)
        and ``repeat`` (an illegal deadline refused)
    * - DR-11
      - Die-port pins spread along the whole west edge would face the macro row,
@@ -203,8 +203,9 @@ Status
 ------
 
 A row is closed when its test or run exists and passes on the committed
-design. The function rows rest on the testbench runs of commit ``c041913``,
-the lane unit test, the protocol models and the RTL assertions. The layout
+design. The function rows rest on the twelve testbench runs, which pass on
+the RTL of commit ``207d7f6`` (sign-off's bench check, 16 of 16 items), the
+lane unit test, the protocol models and the RTL assertions. The layout
 rows wait for the clock tree, routing and the first whole sign-off run.
 
 .. list-table::
@@ -226,5 +227,5 @@ rows wait for the clock tree, routing and the first whole sign-off run.
    * - DR-12, DR-13, DR-14
      - open until sign-off's ``ir``, ``electrical`` and ``clocks`` checks run
    * - DR-15 to DR-20
-     - open until their bench runs exist and pass; the committed runs pass
-       with the fixes of DR-16 and DR-20
+     - closed by the named bench runs, which pass; ``fence_reposts`` and
+       ``first_flip`` failed on the RTL before the fixes of DR-16 and DR-20

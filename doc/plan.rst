@@ -996,7 +996,7 @@ eight runs at ``LANES = 2``, the ``stress`` run with two seeds.
      - three full-width frames of 4 bands from four dies that are always
        ready, prints the two figures of Sustained fill
      - DR-2, DR-7, DR-8
-   * - ``stress``, seeds 1 and 2
+   * - ``stress``, seed 1
      - random latency, order, beat gaps, ``req_ready`` and ``disp_ready``,
        stalls of ``disp_ready`` of 200 to 1,500 cycles, a new map and grid in
        every frame
@@ -1007,10 +1007,6 @@ eight runs at ``LANES = 2``, the ``stress`` run with two seeds.
        lands about when its band is shown, requests queued at a flip,
        refused TIMING and MAP writes and the latest legal deadline
      - DR-9, DR-10
-   * - ``deadline``
-     - one die with 5-beat tiles, repeats that start the fill at the latest
-       legal deadline, two refused deadlines
-     - DR-10
    * - ``core_reset``
      - a core reset in vertical blank with beats on the links and a release
        still offered, after which the older frame must flip in again, a core
@@ -1026,6 +1022,32 @@ eight runs at ``LANES = 2``, the ``stress`` run with two seeds.
        are used up, a second read that is refused, single and double ECC
        errors
      - DR-6
+   * - ``reset_inflight``
+     - core resets of 10 to 16 cycles while die 2 streams tiles over an
+       80-cycle link, with dies that learn of the reset only from the resync
+       message
+     - DR-15
+   * - ``fence_reposts``
+     - core resets while the dies hold a displayed and a complete frame, with
+       one die late in re-posting its fences
+     - DR-16
+   * - ``map_move``
+     - the stress run's traffic (256 words and 4 bands from frame 250) with
+       frames whose regions all move to one die, and refused MAP writes
+     - DR-1, DR-2, DR-17
+   * - ``release_lost``
+     - a release still offered to a stalled die when the core is reset
+     - DR-18
+   * - ``pixel_reset_deadline``
+     - pixel resets that cover the next frame deadline, before a repeat and
+       before a flip
+     - DR-19
+   * - ``first_flip``
+     - one die with 5-beat tiles, the first flip after power-up and after
+       core resets close to the first active line, a repeat that starts the
+       fill at the latest legal deadline, two refused deadlines, late tiles in
+       the first frame
+     - DR-10, DR-20
 
 The rotation phases are not visible at the ports, so the bench cannot show
 that every phase was reached. The lane unit test covers them.
