@@ -2,6 +2,8 @@
 # The port budgets count from the registers' mean clock arrival, which exists only once the tree
 # is built, so the constraints are read again before setup and hold repair.
 
+source [file join [file dirname [info script]] cts_macro_leaves.tcl]
+
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 estimate_parasitics -placement
