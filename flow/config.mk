@@ -37,9 +37,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Scan swap
-# Synchronizer and reset synchronizer instances are named u_*_sync and u_*_peer_reset in the RTL.
+# Synchronizer, reset synchronizer and reset stage instances are named u_*_sync, u_*_peer_reset
+# and u_*reset_stage in the RTL.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export SCAN_EXCLUDE = *_sync.* *_peer_reset.*
+export SCAN_EXCLUDE = *_sync.* *_peer_reset.* *_reset_stage.*
 
 # Placement
 export IO_PLACER_H = M4 M6

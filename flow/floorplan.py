@@ -64,15 +64,19 @@ RECEIVE_PORTS = {"north": (0, 1), "south": (2, 3)}
 # 17 gates of fence control, the vertical blank and the FIFO write side's peer reset, go north:
 # in the pixel region their paths to fence control ran 300 to 500 um. Scanout's read address
 # registers go north too: each drives its unit's address pins at the top of the macro, and driven
-# up the channel from the south it would break the slew limit.
+# up the channel from the south it would break the slew limit, and so does the reset stage of those
+# registers. The core reset synchronizer stays south beside its pin, because the reset input has
+# only about 90 ps for its wire; its output reaches the units' own reset stages with a whole cycle.
 REGIONS = [
     ("north", ["g_lane[*].u_lane.*", "u_tile_dispatch.*", "u_request_gen.*", "u_fence_ctrl.*",
                "u_write_xbar.*", "u_config_regs.*", "u_scanout.read_address[*", "u_scanout.read_enable[*",
+               "u_scanout.u_read_reset_stage.*",
                "u_display_port.u_vblank_sync.*", "u_pixel_fifo.u_write_peer_reset.*",
                "g_port[0].u_die_port.*", "g_port[1].u_die_port.*"]),
     ("pixel", ["u_display_port.*", "u_pix_reset_sync.*", "u_pixel_fifo.read_*", "u_pixel_fifo.u_read_peer_reset.*",
                "u_pixel_fifo.u_write_pointer_sync.*"]),
-    ("south", ["g_port[2].u_die_port.*", "g_port[3].u_die_port.*", "u_scanout.*", "u_pixel_fifo.*"]),
+    ("south", ["g_port[2].u_die_port.*", "g_port[3].u_die_port.*", "u_scanout.*", "u_pixel_fifo.*",
+               "u_core_reset_sync.*"]),
 ]
 PIXEL_REGION = 50.0
 MOUTH_BAND = 8.0
@@ -97,11 +101,16 @@ RAIL_PITCH = 2 * ROW_HEIGHT
 STRAP = {
     "M5": {"width": 0.12, "spacing": 0.072, "pitch": 5.4},
     "M6": {"width": 0.288, "spacing": 0.096, "pitch": 10.8},
-    "M7": {"width": 0.544, "spacing": 0.096, "pitch": 16.2},
+    "M7": {"width": 0.544, "spacing": 0.096, "pitch": 10.8},
     "M8": {"width": 1.6},
     "M9": {"width": 1.6},
 }
-M8_PITCHES = [25.0, 20.0, 16.0, 12.5, 10.0, 8.0, 6.4, 5.0]
+# The estimate takes a periodic cell of the bump array, so it leaves out the die's edges, which lie
+# up to 43 um from a feed point of their rail, and the receive buffers' 6 mW at one spot. The first
+# sign-off run, with M8 at 16 um in the south strip (two straps) and M7 at 16.2 um, measured 4.8%
+# on VSS at the south receive buffers and 4.3% in the cells of the south-west corner, against the
+# estimate's 1.8%. M8 carries nothing else, so it starts at 6.4 um everywhere.
+M8_PITCHES = [6.4, 5.0]
 M9_DIVISIONS = [3, 5, 7, 9]
 V6_CUT_PITCH = 0.078
 V8_CUT_PITCH = 0.114

@@ -3,3 +3,24 @@
 # signals use M2 to M7, and M8 and M9 carry only the supply mesh.
 
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+# Nets across the macro row
+# A net whose pins lie in both strips crosses 167 um of macros with no row for a buffer. Routed
+# on M4 and M5 such wires reached 230 to 280 ps of transition at sign-off against the 75 ps
+# limit, so they keep to M6 and M7, apart from their pin access.
+set block [ord::get_db_block]
+set span [expr {150 * [$block getDbUnitsPerMicron]}]
+set crossing {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set box [$net getTermBBox]
+    if {[$box yMax] - [$box yMin] > $span} {
+        lappend crossing [$net getName]
+    }
+}
+if {[llength $crossing]} {
+    set_net_routing -layers M6-M7 [get_nets $crossing]
+}
+puts "Nets across the macro row on M6 and M7: [llength $crossing]"

@@ -207,3 +207,5 @@ if {$south ne "NULL"} {
     }
 }
 puts "Scan stitch: scan_en drives a root buffer"
+
+source [file join [file dirname [info script]] port_buffers.tcl]
