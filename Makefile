@@ -45,6 +45,20 @@ own-checks:
 	-$(MAKE) cell-mix CHECKS_STAGE=6_final
 	-$(MAKE) clock-layers
 
+# Detailed routing's violations, and the same check on a report with two
+ROUTE_DRC = build/pnr/reports/asap7/scanout_assembler/base/5_route_drc.rpt
+.PHONY: route-check route-check-fault
+route-check:
+	python3 scripts/route_check.py $(ROUTE_DRC)
+
+route-check-fault:
+	mkdir -p build/checks_faults
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1.0, 2.0) - (1.1, 2.1) on Layer M7\nviolation type: Metal Spacing\n\tsrcs: net:a net:c\n\tbbox = (3.0, 2.0) - (3.1, 2.1) on Layer M2\n' \
+		> build/checks_faults/route_drc.rpt
+	! python3 scripts/route_check.py build/checks_faults/route_drc.rpt > build/checks_faults/route_check.log
+	grep -q '^FAIL routing: 2 violations (Short 1, Metal Spacing 1' build/checks_faults/route_check.log
+	cat build/checks_faults/route_check.log
+
 signoff: layout
 	$(MAKE) own-checks 2>&1 | tee build/own_checks.log
 	signoff run signoff/scanout_assembler.toml -j $(SIGNOFF_CORES)

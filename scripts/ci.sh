@@ -1,10 +1,12 @@
 #!/bin/bash
-# Every check of a landing: sign-off function checks, project tests, flow through placement
+# Every check of a landing: sign-off function checks, project tests, the flow through detailed
+# routing and the project's own checks of the routed netlist and layout
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 config=signoff/scanout_assembler.toml
 placed=build/pnr/results/asap7/scanout_assembler/base/3_place.def
+routed=build/pnr/results/asap7/scanout_assembler/base/5_route.odb
 passed=0
 failed=0
 
@@ -25,7 +27,7 @@ step() {
 
 # Sign-off's function checks run beside the flow
 signoff_function() {
-    signoff run $config --only lock,design,bench,mutants --out build/signoff/function -j 6
+    signoff run $config --only lock,design,bench,mutants,coverage --out build/signoff/function -j 6
 }
 signoff_function > build/ci/signoff_function.log 2>&1 &
 function_job=$!
@@ -42,6 +44,18 @@ step floorplan make floorplan
 step placement make place
 step early_signoff signoff run $config --early $placed --out build/signoff/early
 step floorplan_check make check-floorplan
+step clock_tree make cts
+step routing make route
+step route_check make route-check
+step route_check_fault make route-check-fault
+
+# Own checks of the routed netlist and layout, each also on an input with a known fault
+step equivalence make eqcheck CHECKS_STAGE=5_route
+step scan_shift make scan-shift CHECKS_STAGE=5_route
+step reset_check make reset-check CHECKS_STAGE=5_route
+step cell_mix make cell-mix CHECKS_STAGE=5_route
+step clock_layers make clock-layers CHECKS_ROUTED=$routed
+step checks_faults make checks-faults CHECKS_STAGE=5_route
 
 # Sign-off's verdict is its last line
 if wait $function_job && tail -1 build/ci/signoff_function.log | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)'; then
