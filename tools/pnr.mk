@@ -8,7 +8,7 @@ PNR_NETLIST ?= $(PNR_ROOT)/build/synth/scanout_assembler.v
 PNR_SDC ?= $(PNR_ROOT)/constraints/func.sdc
 PNR_WORK ?= $(PNR_ROOT)/build/pnr
 PNR_PYTHON ?= python3
-PNR_PICTURE_PYTHON ?= $(PYTHON_EXE)
+PNR_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PNR_IMAGE ?= $(PNR_ROOT)/runs/placement.png
 
 PNR_RESULTS = $(PNR_WORK)/results/asap7/scanout_assembler/base
