@@ -18,7 +18,8 @@ GAP = (25.0, 28.0)
 ROW_EDGE_MARGIN = 4.0
 LINE_RAM = "fakeram7_2048x39"
 RECEIVE_RAM = "fakeram7_64x256"
-RECEIVE_WEST = (4.0, 16.0)
+# The column west of the receive buffers holds two ports' pin registers and their hold cells (18 um).
+RECEIVE_WEST = (4.0, 20.0)
 RECEIVE_GAP = 40.0
 DIE_PORT_LAYERS = {"M4", "M6"}
 SOUTH_PORTS = re.compile(r"(core_clk|pix_clk|core_rst_n|pix_rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])")
@@ -31,6 +32,8 @@ SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 # clock that feed fence control stand beside it.
 UNIT_STRIPS = [
     (r"u_scanout\.read_(address|enable)\[", "north"),
+    (r"u_scanout\.u_read_reset_stage\.", "north"),
+    (r"u_core_reset_sync\.", "south"),
     (r"u_display_port\.u_vblank_sync\.", "north"),
     (r"u_pixel_fifo\.u_write_peer_reset\.", "north"),
     (r"g_lane\[\d+\]\.u_lane\.", "north"),
