@@ -50,7 +50,7 @@ step route_check make route-check
 step route_check_fault make route-check-fault
 
 # Own checks of the routed netlist and layout, each also on an input with a known fault
-step equivalence make eqcheck CHECKS_STAGE=5_route
+step equivalence make checks-netlist eqcheck CHECKS_STAGE=5_route
 step scan_shift make scan-shift CHECKS_STAGE=5_route
 step reset_check make reset-check CHECKS_STAGE=5_route
 step cell_mix make cell-mix CHECKS_STAGE=5_route

@@ -6,6 +6,9 @@ import re
 import sys
 from pathlib import Path
 
+# Output pins of the kit's cells
+OUTPUT_PINS = "Y|Q|QN|CON|SN"
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -28,6 +31,8 @@ def main():
         text, count = re.subn(rf"(\(|,)\s*{name}\s*(,|\))", lambda m: m[1] if m[2] == "," else m[2], text, count=1)
         if not count:
             sys.exit(f"remove_ports.py: {port} is not in the port list of {path}")
+        # A cell that drives the port (a hold buffer, say) keeps its output pin, left open
+        text = re.sub(rf"\.({OUTPUT_PINS})\(\s*{name}(\[\d+\])?\s*\)", r".\1()", text)
         if re.search(rf"[\s(.]{name}\b(?!\s*\.)", text):
             sys.exit(f"remove_ports.py: {port} is still used inside {path}")
     Path(args.output).write_text(text)
