@@ -3,7 +3,7 @@
 PNR_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
 PNR_ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(PNR_MAKEFILE)))))
 PNR_ENGINE ?= $(shell command -v laypnr)
-PNR_CORES ?= 4
+PNR_CORES ?= 8
 PNR_NETLIST ?= $(PNR_ROOT)/build/synth/scanout_assembler.v
 PNR_SDC ?= $(PNR_ROOT)/constraints/func.sdc
 PNR_WORK ?= $(PNR_ROOT)/build/pnr
@@ -38,7 +38,7 @@ define pnr_def
 		$(PNR_ENGINE) -no_init -exit $(PNR_ROOT)/flow/write_def.tcl > $(PNR_WORK)/logs/def_$(1).log 2>&1
 endef
 
-.PHONY: floorplan place cts route finish pnr-step pnr-image pnr-congestion pnr-paths check-floorplan check-scan
+.PHONY: floorplan place cts route eco finish pnr-step pnr-image pnr-congestion pnr-paths check-floorplan check-scan
 
 floorplan:
 	@test -x "$(PNR_ENGINE)" || { echo "pnr.mk: laypnr not found"; exit 1; }
@@ -76,6 +76,14 @@ route:
 	$(call pnr_def,5_1_grt)
 	$(PNR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call pnr_def,5_route)
+
+# Timing ECO on the routed database (flow/eco.tcl), then the finishing steps again
+eco:
+	@test -f $(PNR_RESULTS)/5_route.odb || { echo "pnr.mk: run the routing first"; exit 1; }
+	cp $(PNR_RESULTS)/5_route.odb $(PNR_RESULTS)/5_route_before_eco.odb
+	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call pnr_def,5_route)
+	$(MAKE) -f $(PNR_MAKEFILE) finish
 
 finish:
 	@test -f $(PNR_RESULTS)/5_route.odb || { echo "pnr.mk: run the routing first"; exit 1; }
