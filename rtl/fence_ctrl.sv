@@ -210,7 +210,13 @@ module fence_ctrl #(
 
   logic decide;
 
-  assign abort = pixel_in_reset;
+  // The pixel reset is registered beside its loads, so the long wire from the FIFO's
+  // synchronizer gets a whole cycle. The FIFO's write side sees the reset a cycle earlier and
+  // drops what scanout writes meanwhile, so this acts like a pixel reset one core cycle later.
+  always_ff @(posedge clk) begin
+    abort <= pixel_in_reset;
+  end
+
   assign decide = phase == ENDED && !abort && !fence_seen && !clearing;
   assign decide_flip = decide && releases_taken && pending_complete;
   assign decide_older = decide && releases_taken && !pending_complete && older_complete;
@@ -227,8 +233,34 @@ module fence_ctrl #(
   logic [63:0]      next_older;
   logic [63:0][1:0] next_older_ports;
   logic [63:0][1:0] next_displayed_ports;
-  logic [7:0]       fence_ahead;
+  logic [1:0][7:0]  fence_ahead;
+  logic [1:0]       fence_at_after;
+  logic [1:0]       fence_next_after;
+  logic [1:0]       fence_before_after;
+  logic [1:0]       fence_forward_after;
+  logic             fence_at;
+  logic             fence_next;
+  logic             fence_before;
+  logic             fence_forward;
   logic             fence_moves;
+
+  // Fence tag against the pending tag, without and with a flip in this cycle
+  // A flip moves the pending tag on by one. Both cases are compared from flops, and the
+  // decision only picks one, so it stays off the subtraction.
+  always_comb begin
+    for (int flipped = 0; flipped < 2; flipped++) begin
+      fence_ahead[flipped] = fence_frame - pending_frame - 8'(flipped);
+      fence_at_after[flipped] = fence_ahead[flipped] == 8'd0;
+      fence_next_after[flipped] = fence_ahead[flipped] == 8'd1;
+      fence_before_after[flipped] = fence_ahead[flipped] == 8'hff;
+      fence_forward_after[flipped] = fence_ahead[flipped] != 8'd0 && !fence_ahead[flipped][7];
+    end
+  end
+
+  assign fence_at = fence_at_after[decide_flip];
+  assign fence_next = fence_next_after[decide_flip];
+  assign fence_before = fence_before_after[decide_flip];
+  assign fence_forward = fence_forward_after[decide_flip];
 
   always_comb begin
     next_no_frame = no_frame;
@@ -262,23 +294,22 @@ module fence_ctrl #(
     // The pending tag follows the newest fence. With a frame shown it may
     // only move to the second frame after the displayed one, which a die
     // that missed a release in a core reset can already have rendered.
-    fence_ahead = fence_frame - next_pending;
     if (next_no_frame) begin
-      fence_moves = !next_pending_valid || (fence_ahead != 8'd0 && !fence_ahead[7]);
+      fence_moves = !next_pending_valid || fence_forward;
     end else begin
-      fence_moves = fence_ahead == 8'd1 && !next_older_open;
+      fence_moves = fence_next && !next_older_open;
     end
 
     if (fence_valid) begin
-      if (next_pending_valid && fence_ahead == 8'd0) begin
+      if (next_pending_valid && fence_at) begin
         next_fences[fence_region] = 1'b1;
         next_fence_ports[fence_region] = fence_port;
-      end else if (next_older_open && fence_ahead == 8'hff) begin
+      end else if (next_older_open && fence_before) begin
         next_older[fence_region] = 1'b1;
         next_older_ports[fence_region] = fence_port;
       end else if (fence_moves) begin
         // A step of one keeps the frame before as the older candidate
-        if (next_pending_valid && fence_ahead == 8'd1) begin
+        if (next_pending_valid && fence_next) begin
           next_older = next_fences;
           next_older_ports = next_fence_ports;
         end else begin
@@ -328,14 +359,31 @@ module fence_ctrl #(
 
   assign map = displayed_ports;
 
-  // Fences in for the status register
-  logic [6:0] fence_count;
+  // Fences in for the status register, counted by an adder tree
+  logic [31:0][1:0] fence_pairs;
+  logic [15:0][2:0] fence_quads;
+  logic [7:0][3:0]  fence_octets;
+  logic [3:0][4:0]  fence_sixteens;
+  logic [1:0][5:0]  fence_halves;
+  logic [6:0]       fence_count;
 
   always_comb begin
-    fence_count = '0;
-    for (int r = 0; r < 64; r++) begin
-      fence_count = fence_count + 7'(fences[r]);
+    for (int n = 0; n < 32; n++) begin
+      fence_pairs[n] = 2'(fences[2*n]) + 2'(fences[2*n + 1]);
     end
+    for (int n = 0; n < 16; n++) begin
+      fence_quads[n] = 3'(fence_pairs[2*n]) + 3'(fence_pairs[2*n + 1]);
+    end
+    for (int n = 0; n < 8; n++) begin
+      fence_octets[n] = 4'(fence_quads[2*n]) + 4'(fence_quads[2*n + 1]);
+    end
+    for (int n = 0; n < 4; n++) begin
+      fence_sixteens[n] = 5'(fence_octets[2*n]) + 5'(fence_octets[2*n + 1]);
+    end
+    for (int n = 0; n < 2; n++) begin
+      fence_halves[n] = 6'(fence_sixteens[2*n]) + 6'(fence_sixteens[2*n + 1]);
+    end
+    fence_count = 7'(fence_halves[0]) + 7'(fence_halves[1]);
   end
 
   always_ff @(posedge clk) begin
