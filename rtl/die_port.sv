@@ -266,36 +266,35 @@ module die_port #(
   end
 
   // Prefetch FIFO of two beats
-  logic [255:0] prefetch [2];
-  logic         prefetch_head;
-  logic         prefetch_tail;
+  // The head beat and its valid come straight from registers, because they drive the long
+  // wires to the dispatcher. A returning read lands in the head register when the head is
+  // empty or taken in the same cycle, and behind it otherwise.
+  logic [255:0] prefetch_next;
   logic [1:0]   prefetch_count;
   logic         pop;
+  logic         head_load;
 
   assign prefetch_room = prefetch_count == 2'd0 || (prefetch_count == 2'd1 && !read_pending);
-  assign beat_valid = prefetch_count != 2'd0;
-  assign beat_data = prefetch_head ? prefetch[1] : prefetch[0];
   assign pop = beat_valid && beat_ready;
+  assign head_load = pop ? (prefetch_count[1] || read_pending)
+                         : (prefetch_count == 2'd0 && read_pending);
 
   always_ff @(posedge clk) begin
-    if (read_pending) begin
-      prefetch[prefetch_tail] <= buffer_data;
+    if (head_load) begin
+      beat_data <= prefetch_count[1] ? prefetch_next : buffer_data;
+    end
+    if (read_pending && prefetch_count[0] && !pop) begin
+      prefetch_next <= buffer_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
-      prefetch_head <= 1'b0;
-      prefetch_tail <= 1'b0;
       prefetch_count <= 2'd0;
+      beat_valid <= 1'b0;
     end else begin
-      if (read_pending) begin
-        prefetch_tail <= !prefetch_tail;
-      end
-      if (pop) begin
-        prefetch_head <= !prefetch_head;
-      end
       prefetch_count <= prefetch_count + {1'b0, read_pending} - {1'b0, pop};
+      beat_valid <= prefetch_count + {1'b0, read_pending} - {1'b0, pop} != 2'd0;
     end
   end
 

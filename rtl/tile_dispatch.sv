@@ -83,8 +83,9 @@ module tile_dispatch #(
   logic [3:0][7:0]         frame;
   logic [3:0][9:0]         band;
   logic [3:0][8:0]         column;
-  logic [3:0][2:0][5:0]    width_sum;
+  logic [3:0][5:0][4:0]    width_sum;
   logic [3:0]              widths_ok;
+  logic [3:0]              tile_legal;
   logic [3:0][2:0]         beats_left;
   logic [3:0]              first_pending;
   logic [3:0][LANE_BITS-1:0] port_lane;
@@ -132,9 +133,10 @@ module tile_dispatch #(
     end
   end
 
-  // Header checks. The widths are summed in groups of four as the header is
-  // taken, and the groups are added in the next cycle.
-  logic [3:0][2:0][5:0] head_sum;
+  // Header checks. The widths are summed in pairs as the header is taken. In
+  // the next cycle the pairs are added and the length check is registered, so
+  // every tile enters WAIT, and a malformed one leaves it for DROP at once.
+  logic [3:0][5:0][4:0] head_sum;
   logic [3:0]           head_widths_ok;
   logic [3:0]           legal_tile;
   logic [3:0]           single_beat;
@@ -144,18 +146,24 @@ module tile_dispatch #(
       logic [7:0] total;
       logic [2:0] expected_last;
 
-      head_sum[p] = '0;
       head_widths_ok[p] = 1'b1;
       for (int g = 0; g < 12; g++) begin
-        head_sum[p][g/4] = head_sum[p][g/4] + 6'(head_data[p][64 + 4*g +: 4]);
         head_widths_ok[p] = head_widths_ok[p] && head_data[p][64 + 4*g +: 4] <= 4'd12;
       end
-      total = 8'(width_sum[p][0]) + 8'(width_sum[p][1]) + 8'(width_sum[p][2]);
+      for (int n = 0; n < 6; n++) begin
+        head_sum[p][n] = 5'(head_data[p][64 + 8*n +: 4]) + 5'(head_data[p][68 + 8*n +: 4]);
+      end
+      total = 8'(width_sum[p][0]) + 8'(width_sum[p][1]) + 8'(width_sum[p][2])
+              + 8'(width_sum[p][3]) + 8'(width_sum[p][4]) + 8'(width_sum[p][5]);
       // ceil((112 + 8 * sum) / 256) beats, less one
       expected_last = 3'((11'({total, 3'd0}) + 11'd111) >> 8);
       legal_tile[p] = widths_ok[p] && expected_last == last_beat[p];
       single_beat[p] = last_beat[p] == 3'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tile_legal <= legal_tile;
   end
 
   // Epoch check, registered every cycle from the held header
@@ -169,38 +177,57 @@ module tile_dispatch #(
   end
 
   // Shared lookup, one waiting port per cycle in round robin. The pick reads
-  // the completion bit into a register, and the next cycle decides.
+  // the completion bit into a register, and the next cycle decides. The pick
+  // is a one-hot grant, so the column comes through an AND-OR, and the ports
+  // in the lookup are held one-hot too, so leaving them out takes one gate.
   logic                 read_valid;
   logic [1:0]           read_port;
+  logic [3:0]           read_grant;
   logic                 read_buffer;
   logic [8:0]           read_column;
   logic                 lookup_valid;
   logic [1:0]           lookup_port;
+  logic [3:0]           lookup_grant;
   logic                 lookup_done_bit;
   logic [1:0]           pick_pointer;
   logic [3:0]           pick_request;
+  logic [3:0]           pick_grant;
   logic                 pick_valid;
   logic [1:0]           pick_port;
+  logic                 pick_buffer;
+  logic [8:0]           pick_column;
 
+  // A port wins unless a port between the pointer and it also asks
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       pick_request[p] = state[p] == WAIT
+                        && tile_legal[p]
                         && epoch_ok[p]
-                        && !(read_valid && read_port == 2'(p))
-                        && !(lookup_valid && lookup_port == 2'(p));
+                        && !read_grant[p]
+                        && !lookup_grant[p];
     end
-    pick_valid = 1'b0;
-    pick_port = '0;
-    for (int n = 3; n >= 0; n--) begin
-      if (pick_request[2'(pick_pointer + 2'(n))]) begin
-        pick_valid = 1'b1;
-        pick_port = 2'(pick_pointer + 2'(n));
+    for (int p = 0; p < 4; p++) begin
+      pick_grant[p] = pick_request[p];
+      for (int m = 1; m < 4; m++) begin
+        if (m <= (p + 4 - int'(pick_pointer)) % 4) begin
+          pick_grant[p] = pick_grant[p] && !pick_request[(p + 4 - m) % 4];
+        end
       end
+    end
+    pick_valid = |pick_request;
+    pick_port = '0;
+    pick_buffer = 1'b0;
+    pick_column = '0;
+    for (int p = 0; p < 4; p++) begin
+      pick_port |= {2{pick_grant[p]}} & 2'(p);
+      pick_buffer |= pick_grant[p] & band[p][0];
+      pick_column |= {9{pick_grant[p]}} & column[p];
     end
   end
 
   // Columns past the end of the band read as complete
   logic [1:0][511:0] complete_padded;
+  logic [1:0]        read_done_bits;
 
   assign complete_padded[0] = {32'hffffffff, band_complete[0]};
   assign complete_padded[1] = {32'hffffffff, band_complete[1]};
@@ -208,23 +235,34 @@ module tile_dispatch #(
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       read_valid <= 1'b0;
+      read_grant <= '0;
       lookup_valid <= 1'b0;
+      lookup_grant <= '0;
       pick_pointer <= '0;
     end else begin
       read_valid <= pick_valid;
+      read_grant <= pick_grant;
       lookup_valid <= read_valid;
+      lookup_grant <= read_grant;
       if (pick_valid) begin
         pick_pointer <= pick_port + 2'd1;
       end
     end
   end
 
+  // Both bands are read at the column, and the buffer picks one last
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      read_done_bits[k] = complete_padded[k][read_column];
+    end
+  end
+
   always_ff @(posedge clk) begin
     read_port <= pick_port;
-    read_buffer <= band[pick_port][0];
-    read_column <= column[pick_port];
+    read_buffer <= pick_buffer;
+    read_column <= pick_column;
     lookup_port <= read_port;
-    lookup_done_bit <= complete_padded[read_buffer][read_column];
+    lookup_done_bit <= read_done_bits[read_buffer];
   end
 
   // Lane choice, round robin over the free lanes
@@ -326,7 +364,7 @@ module tile_dispatch #(
             end
           end
           CHECK: begin
-            if (kind[p] == KIND_TILE && legal_tile[p]) begin
+            if (kind[p] == KIND_TILE) begin
               state[p] <= WAIT;
             end else if (kind[p] == KIND_FENCE && single_beat[p]) begin
               state[p] <= FENCE;
@@ -340,10 +378,13 @@ module tile_dispatch #(
             end
           end
           WAIT: begin
-            if (!epoch_ok[p] || (lookup_drop && lookup_port == 2'(p))) begin
+            if (!tile_legal[p]) begin
+              state[p] <= DROP;
+              protocol_error[p] <= 1'b1;
+            end else if (!epoch_ok[p] || (lookup_drop && lookup_grant[p])) begin
               state[p] <= DROP;
               dropped_tile[p] <= 1'b1;
-            end else if (lookup_bind && lookup_port == 2'(p)) begin
+            end else if (lookup_bind && lookup_grant[p]) begin
               state[p] <= STREAM;
             end
           end
@@ -400,12 +441,46 @@ module tile_dispatch #(
     end
   end
 
+  // Lane input selects
+  // Each lane holds its bound port one-hot, in one copy for its controls and one for each
+  // quarter of the beat, so that no select bit drives more than 64 bits of the lane mux. The
+  // copies are kept apart, since synthesis would merge equal registers.
+  localparam int SELECT_COPIES = 4;
+  localparam int COPY_BITS = 256 / SELECT_COPIES;
+
+  (* keep *) logic [LANES-1:0][3:0]                    control_select;
+  (* keep *) logic [LANES-1:0][SELECT_COPIES-1:0][3:0] data_select;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (lookup_bind && lane_chosen == LANE_BITS'(i)) begin
+        control_select[i] <= lookup_grant;
+        data_select[i] <= {SELECT_COPIES{lookup_grant}};
+      end
+    end
+  end
+
+  logic [3:0] streaming;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      streaming[p] = state[p] == STREAM && head_valid[p];
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_valid[i] = bound[i] && state[bound_port[i]] == STREAM && head_valid[bound_port[i]];
-      lane_data[i] = head_data[bound_port[i]];
-      lane_first[i] = first_pending[bound_port[i]];
-      lane_buffer[i] = band[bound_port[i]][0];
+      lane_valid[i] = bound[i] && |(control_select[i] & streaming);
+      lane_first[i] = |(control_select[i] & first_pending);
+      lane_buffer[i] = 1'b0;
+      lane_data[i] = '0;
+      for (int p = 0; p < 4; p++) begin
+        lane_buffer[i] |= control_select[i][p] & band[p][0];
+        for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+          lane_data[i][COPY_BITS*copy +: COPY_BITS] |= {COPY_BITS{data_select[i][copy][p]}}
+                                                       & head_data[p][COPY_BITS*copy +: COPY_BITS];
+        end
+      end
     end
   end
 
