@@ -127,12 +127,15 @@ module config_regs #(
                          && !write_inject;
 
   // TIMING check pipeline
+  // The margin is taken as the write arrives, the product in 2-bit slices of the margin in the
+  // next cycle, and their sum is compared in the third, so the outcome is a flop.
   logic        check_valid_1;
   logic [10:0] check_h_words_1;
   logic [9:0]  check_v_bands_1;
   logic [15:0] check_line_cycles_1;
-  logic [7:0]  check_vblank_1;
   logic [7:0]  check_deadline_1;
+  logic        check_fields_1;
+  logic [7:0]  check_margin_1;
 
   logic        check_valid_2;
   logic [10:0] check_h_words_2;
@@ -140,20 +143,27 @@ module config_regs #(
   logic [15:0] check_line_cycles_2;
   logic [7:0]  check_deadline_2;
   logic        check_fields_2;
-  logic [7:0]  check_margin_2;
+  logic [3:0][17:0] check_slices_2;
 
   logic        check_valid_3;
   logic [10:0] check_h_words_3;
   logic [9:0]  check_v_bands_3;
   logic [15:0] check_line_cycles_3;
   logic [7:0]  check_deadline_3;
-  logic        check_fields_3;
-  logic [19:0] check_product_low_3;
-  logic [19:0] check_product_high_3;
+  logic        check_legal_3;
 
+  logic [10:0] write_h_words;
+  logic [9:0]  write_v_bands;
+  logic [7:0]  write_vblank;
+  logic [7:0]  write_deadline;
   logic [23:0] check_product;
   logic        timing_accept;
   logic        timing_refuse;
+
+  assign write_h_words = config_data[10:0];
+  assign write_v_bands = config_data[25:16];
+  assign write_vblank = config_data[55:48];
+  assign write_deadline = config_data[63:56];
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
@@ -167,37 +177,44 @@ module config_regs #(
     end
   end
 
+  always_comb begin
+    check_product = '0;
+    for (int k = 0; k < 4; k++) begin
+      check_product = check_product + (24'(check_slices_2[k]) << (2 * k));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    check_h_words_1 <= config_data[10:0];
-    check_v_bands_1 <= config_data[25:16];
+    check_h_words_1 <= write_h_words;
+    check_v_bands_1 <= write_v_bands;
     check_line_cycles_1 <= config_data[47:32];
-    check_vblank_1 <= config_data[55:48];
-    check_deadline_1 <= config_data[63:56];
+    check_deadline_1 <= write_deadline;
+    check_fields_1 <= write_h_words[1:0] == 2'd0
+                      && write_h_words >= 11'd4
+                      && write_h_words <= 11'd1920
+                      && write_v_bands >= 10'd2
+                      && write_v_bands <= 10'd540
+                      && write_deadline < write_vblank;
+    check_margin_1 <= write_vblank - write_deadline;
 
     check_h_words_2 <= check_h_words_1;
     check_v_bands_2 <= check_v_bands_1;
     check_line_cycles_2 <= check_line_cycles_1;
     check_deadline_2 <= check_deadline_1;
-    check_fields_2 <= check_h_words_1[1:0] == 2'd0
-                      && check_h_words_1 >= 11'd4
-                      && check_h_words_1 <= 11'd1920
-                      && check_v_bands_1 >= 10'd2
-                      && check_v_bands_1 <= 10'd540
-                      && check_deadline_1 < check_vblank_1;
-    check_margin_2 <= check_vblank_1 - check_deadline_1;
+    check_fields_2 <= check_fields_1;
+    for (int k = 0; k < 4; k++) begin
+      check_slices_2[k] <= 18'(check_margin_1[2*k +: 2]) * 18'(check_line_cycles_1);
+    end
 
     check_h_words_3 <= check_h_words_2;
     check_v_bands_3 <= check_v_bands_2;
     check_line_cycles_3 <= check_line_cycles_2;
     check_deadline_3 <= check_deadline_2;
-    check_fields_3 <= check_fields_2;
-    check_product_low_3 <= 20'(check_margin_2[3:0]) * 20'(check_line_cycles_2);
-    check_product_high_3 <= 20'(check_margin_2[7:4]) * 20'(check_line_cycles_2);
+    check_legal_3 <= check_fields_2 && check_product >= 24'(FILL_CYCLES);
   end
 
-  assign check_product = 24'(check_product_low_3) + {check_product_high_3, 4'd0};
-  assign timing_accept = check_valid_3 && check_fields_3 && check_product >= 24'(FILL_CYCLES);
-  assign timing_refuse = check_valid_3 && !timing_accept;
+  assign timing_accept = check_valid_3 && check_legal_3;
+  assign timing_refuse = check_valid_3 && !check_legal_3;
 
   // Pending and live TIMING
   logic [10:0] pending_h_words;

@@ -84,10 +84,15 @@ module request_gen (
   end
 
   // Region stage
+  // The grid boundaries are compared as the walk position is registered, and the region stage
+  // only counts the boundaries passed. The grid changes only at a flip, while the pipeline is
+  // empty.
   logic       region_valid;
   logic [7:0] region_tag;
   logic [9:0] region_band;
   logic [8:0] region_column;
+  logic [6:0] region_band_passed;
+  logic [6:0] region_column_passed;
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n || frame_start) begin
@@ -102,6 +107,10 @@ module request_gen (
       region_tag <= band_frame[walk_buffer];
       region_band <= walk_band;
       region_column <= walk_column;
+      for (int k = 0; k < 7; k++) begin
+        region_band_passed[k] <= walk_band >= grid_bands[10*k +: 10];
+        region_column_passed[k] <= walk_column >= grid_columns[9*k +: 9];
+      end
     end
   end
 
@@ -112,8 +121,8 @@ module request_gen (
     grid_row = '0;
     grid_column = '0;
     for (int k = 0; k < 7; k++) begin
-      grid_row = grid_row + 3'(region_band >= grid_bands[10*k +: 10]);
-      grid_column = grid_column + 3'(region_column >= grid_columns[9*k +: 9]);
+      grid_row = grid_row + 3'(region_band_passed[k]);
+      grid_column = grid_column + 3'(region_column_passed[k]);
     end
   end
 
