@@ -91,18 +91,23 @@ skid register. The ready to the die port comes from a flop and every beat
 lands in a register, because the beats of ports 2 and 3 come from the south
 strip, cross the macro row and must land in a register on the far side (see
 Floorplan). The packet at the head is parsed in order. Its header is held
-while the packet is handled, the width fields are summed in groups of four
-as the header is taken, and the groups are added in the next cycle. The
-epoch check of the held header is registered every cycle.
+while the packet is handled, the width fields are summed in pairs as the
+header is taken, and in the next cycle the pairs are added and the length
+check is registered. A tile therefore always enters ``WAIT``, and a
+malformed one leaves it for ``DROP`` in its first cycle there, before any
+lookup. The epoch check of the held header is registered every cycle.
 
 A legal tile of a writable buffer band waits at the head of its port for a
 lane. One shared lookup serves a waiting port per cycle, in round robin over
 the ports. It reads the column's completion bit into a register, and in the
 next cycle it binds a free lane (round robin over the free lanes) or drops
 the tile if the bit is already set. The bound port then streams its beats
-into the lane. Everything that is not passed on is read out by its length
-field and dropped. Fences go to fence control one per cycle, in round robin
-over the ports, so a fence never waits for a lane.
+into the lane. Each lane holds its bound port one-hot, in one register copy
+for its controls and one for each 64-bit quarter of the beat, so no select
+bit of the lane multiplexer drives more than 64 bits. Everything that is not
+passed on is read out by its length field and dropped. Fences go to fence
+control one per cycle, in round robin over the ports, so a fence never waits
+for a lane.
 
 The dispatcher is 10,884 cells and 2,467 flops at two lanes, 2,048 of the
 flops in the port buffers (synthesis run record, Synthesis and the choice of
@@ -656,9 +661,14 @@ sums them up.
                                                             ``disp_vsync``
    ==============  =======================================  ========================================
 
-The pixel FIFO is held empty while either domain is in reset. How fence
-control leaves the no-frame state is described under Fence control, section
-After a core reset.
+The pixel FIFO is held empty while either domain is in reset. Fence control
+registers the pixel reset from the write side's synchronizer once more, beside
+its own loads, so it ends the frame one core cycle after the write side is
+held empty and leaves the reset one cycle after it. What scanout writes in the
+first of those cycles goes into the held FIFO, and scanout is still stopped
+when the write side is released, so this looks at the ports like a pixel reset
+one core cycle later. How fence control leaves the no-frame state is described
+under Fence control, section After a core reset.
 
 .. table:: Modes
 
@@ -768,7 +778,9 @@ the gap round the keep-out, up to 240 um from their loads.
 Beats from ports 2 and 3 cross the row to the dispatcher on M7 over the
 westmost macros, whose obstructions stop at M4. Each wire has a strong driver
 after the port's prefetch register on the south side and lands in the
-dispatcher's port buffer on the north side (DR-13). The ready back to the port
+dispatcher's port buffer on the north side (DR-13). The prefetch FIFO keeps
+its head beat and the beat valid in registers of their own, so nothing but
+the driver stands between the flop and the wire. The ready back to the port
 comes from a flop in the same buffer. The receive buffers stand one register
 column in from the west edge and 50 um apart, which also spreads their 6 mW
 each.
