@@ -830,6 +830,14 @@ A pin is 25 fF, so each gets its own leaf buffer at its mouth, balanced to
 the registers that write it (DR-14). The pixel tree is small and stays in the
 east end of the south strip.
 
+The tree builder would put the 20 macro clock pins on a tree of their own,
+which on a trial run clocked them about 130 ps after the registers. So the
+pins are taken off before the tree is built, and afterwards each gets a copy
+of the nearest register leaf buffer, placed at its mouth and fed from that
+leaf's input, so the macro is clocked at the same level as the registers
+around it. The tree is built of SLVT buffers, which shortened its latency by
+about 90 ps against LVT at a cost of under 1% of the SLVT share.
+
 Timing budgets
 --------------
 
@@ -908,8 +916,8 @@ row.
    M1, M2  rails along the cell rows                    0.018
    M5      straps joining the rails and the macros' M4  0.12 every 5.4
            supply stripes
-   M6, M7  sparse straps carrying the supply up         0.288 every 10.8, 0.544 every 16.2
-   M8      mesh, denser where the logic is              1.6 every 12.5 (north), 25 (row), 16 (south)
+   M6, M7  sparse straps carrying the supply up         0.288 every 10.8, 0.544 every 10.8
+   M8      mesh                                         1.6 every 6.4
    M9      mesh under the bump array                    1.6 every 7.143
    ======  ===========================================  ============================================
 
@@ -926,10 +934,17 @@ region's drop with a resistive model of the straps, rails and vias.
    ===========  ===============  =============  ===============
    Region       Density (W/mm2)  M8 pitch (um)  Drop
    ===========  ===============  =============  ===============
-   North strip  3.48             12.5           13.9 mV (1.98%)
-   South strip  2.94             16             12.8 mV (1.83%)
-   Macro row    1.18             25             6.5 mV (0.93%)
+   North strip  3.44             6.4            10.3 mV (1.48%)
+   South strip  2.94             6.4            8.8 mV (1.26%)
+   Macro row    1.18             6.4            3.6 mV (0.51%)
    ===========  ===============  =============  ===============
+
+The estimate takes a periodic cell of the bump array. The first sign-off run,
+with M8 at 12.5 to 25 um and M7 at 16.2 um, measured 4.8% on VSS at the south
+receive buffers and 4.3% in the south-west corner, against an estimate of
+1.8%, because the die's edges lie up to 43 um from a feed point of their rail
+and a receive buffer draws its 6 mW at one spot. M8 carries nothing else, so
+it now runs at 6.4 um everywhere and M7 at 10.8 um.
 
 Verification
 ------------
