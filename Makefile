@@ -43,6 +43,7 @@ own-checks:
 	-$(MAKE) scan-shift CHECKS_STAGE=6_final
 	-$(MAKE) reset-check CHECKS_STAGE=6_final
 	-$(MAKE) cell-mix CHECKS_STAGE=6_final
+	-$(MAKE) write-path CHECKS_STAGE=6_final
 	-$(MAKE) clock-layers
 
 # Detailed routing's violations, and the same check on a report with two

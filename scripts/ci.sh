@@ -54,6 +54,7 @@ step equivalence make checks-netlist eqcheck CHECKS_STAGE=5_route
 step scan_shift make scan-shift CHECKS_STAGE=5_route
 step reset_check make reset-check CHECKS_STAGE=5_route
 step cell_mix make cell-mix CHECKS_STAGE=5_route
+step write_path make write-path CHECKS_STAGE=5_route
 step clock_layers make clock-layers CHECKS_ROUTED=$routed
 step checks_faults make checks-faults CHECKS_STAGE=5_route
 

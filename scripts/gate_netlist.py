@@ -228,16 +228,21 @@ class Netlist:
             else:
                 self.loads.setdefault(net, []).append(("port", bit))
         for instance in self.instances.values():
-            pins = self.directions[instance.master]
             for pin, bits in instance.pins.items():
+                output = self.pin_direction(instance.master, pin) == "OUTPUT"
                 for bit in bits:
                     if bit.startswith("'"):
                         continue
                     net = self._find(bit)
-                    if pins.get(pin) == "OUTPUT":
+                    if output:
                         self.drivers.setdefault(net, []).append((instance.name, pin))
                     else:
                         self.loads.setdefault(net, []).append((instance.name, pin))
+
+    def pin_direction(self, master, pin):
+        """LEF direction of a pin; a macro's bus (rd_out) is listed in LEF by its bits."""
+        pins = self.directions[master]
+        return pins.get(pin) or pins.get(f"{pin}[0]")
 
     def pin_net(self, instance, pin):
         bits = self.instances[instance].pins.get(pin, [])

@@ -12,6 +12,7 @@ FAULTS = {
     "swap": "CHAIN: two neighbouring scan flops of the chain trade places, same length and polarity",
     "unreset": "PORT: the register that drives the output takes its own output as data",
     "undrive": "PORT: the cell that drives the output drives a new unused net instead",
+    "stage": "MACRO: a new register and inverter on a lane clock between the write crossbar and one wd_in pin",
 }
 
 
@@ -50,8 +51,9 @@ def main():
                                      epilog="\n".join(f"{name} {text}" for name, text in FAULTS.items()))
     parser.add_argument("netlist")
     parser.add_argument("fault", choices=list(FAULTS))
-    parser.add_argument("target", help="chain number or output port")
-    parser.add_argument("--position", type=int, help="flop of the chain, counted from scan_in (default the middle)")
+    parser.add_argument("target", help="chain number, output port or line buffer macro")
+    parser.add_argument("--position", type=int,
+                        help="flop of the chain, counted from scan_in, or bit of wd_in (default the middle)")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -78,6 +80,29 @@ def main():
                 edits.append((*netlist.instances[first].spans["SI"], into_after))
                 edits.append((*netlist.instances[after].spans["SI"], into_second))
                 note = f"chain {args.target}: flops {position} and {position + 1} ({first}, {second}) swapped"
+        elif args.fault == "stage":
+            macro = netlist.instances.get(args.target)
+            if macro is None or "wd_in" not in macro.pins:
+                raise NetlistError(f"{args.target} is not a line buffer macro")
+            bits = macro.pins["wd_in"]
+            bit = len(bits) // 2 if args.position is None else args.position
+            if not 0 <= bit < len(bits) or bits[len(bits) - 1 - bit].startswith("'"):
+                raise NetlistError(f"{args.target} has no driven wd_in[{bit}]")
+            drivers = netlist.drivers.get(netlist.net(bits[len(bits) - 1 - bit]), [])
+            if len(drivers) != 1 or drivers[0][0] == "port":
+                raise NetlistError(f"{args.target} wd_in[{bit}] has no single cell driver")
+            owner, pin = drivers[0]
+            lane = next((name for name in netlist.instances if name.startswith("g_lane[0].u_lane.wr_data[")), None)
+            if lane is None:
+                raise NetlistError("no write port register of lane 0")
+
+            # The inverter keeps the pin's polarity, because the kit's plain flop has only QN.
+            edits.append((*netlist.instances[owner].spans[pin], "write_stage_d"))
+            added += ["  wire write_stage_d;", "  wire write_stage_qn;",
+                      f"  DFFHQNx1_ASAP7_75t_R write_stage_flop (.CLK({pin_text(netlist, lane, 'CLK')}),"
+                      " .D(write_stage_d), .QN(write_stage_qn));",
+                      f"  INVx1_ASAP7_75t_R write_stage_inv (.A(write_stage_qn), .Y({pin_text(netlist, owner, pin)}));"]
+            note = f"{args.target} wd_in[{bit}]: {owner} feeds a new register on the clock of {lane}"
         else:
             path = port_driver(netlist, args.target)
             owner, pin = path[-1]
