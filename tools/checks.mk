@@ -21,9 +21,9 @@ CHECKS_FAULTS = $(CHECKS_ROOT)/build/checks_faults
 CHECKS_GCD = $(CHECKS_ROOT)/build/checks_gcd
 
 .PHONY: checks checks-netlist scan-shift reset-check reset-check-rtl reset-check-netlist cell-mix \
-	clock-layers clock-layers-gcd checks-faults
+	write-path clock-layers clock-layers-gcd checks-faults
 
-checks: scan-shift reset-check cell-mix
+checks: scan-shift reset-check cell-mix write-path
 
 checks-netlist: $(CHECKS_NETLIST)
 
@@ -56,6 +56,10 @@ reset-check-netlist: $(CHECKS_NETLIST)
 # Threshold mix and cell kinds
 cell-mix: $(CHECKS_NETLIST)
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/cell_mix.py $(CHECKS_DEF)
+
+# Line buffer inputs traced back to the lane write port registers
+write-path: $(CHECKS_NETLIST)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/write_path.py $(CHECKS_NETLIST)
 
 # Layers of the clock trees' non-leaf nets, on the routed database
 clock-layers:
@@ -110,6 +114,7 @@ checks-faults: $(CHECKS_NETLIST) clock-layers-gcd
 	$(CHECKS_FAULT) swap 9 -o $(CHECKS_FAULTS)/swap.v
 	$(CHECKS_FAULT) unreset die0_req_valid -o $(CHECKS_FAULTS)/unreset.v
 	$(CHECKS_FAULT) undrive disp_valid -o $(CHECKS_FAULTS)/undrive.v
+	$(CHECKS_FAULT) stage 'g_band[0].g_line[1].u_even.u_sram' --position 19 -o $(CHECKS_FAULTS)/stage.v
 	head -c 2000000 $(CHECKS_DEF) > $(CHECKS_FAULTS)/cut_short.def
 	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(CHECKS_DEF) > $(CHECKS_FAULTS)/slvt.def
 	$(call expect,scan_shift_cut,FAIL chain 5 core_clk ,\
@@ -130,3 +135,5 @@ checks-faults: $(CHECKS_NETLIST) clock-layers-gcd
 		$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/cell_mix.py $(CHECKS_FAULTS)/slvt.def,1)
 	$(call expect,cell_mix_missing,^FAIL cell mix: ,\
 		$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/cell_mix.py $(CHECKS_FAULTS)/missing.def,1)
+	$(call expect,write_path_stage,^FAIL write path: 1 of .*/wd_in.19. <- .* write_stage_flop,\
+		$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/write_path.py $(CHECKS_FAULTS)/stage.v,1)
