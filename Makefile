@@ -37,7 +37,7 @@ layout:
 	$(MAKE) place
 	$(MAKE) cts
 	$(MAKE) route
-	$(MAKE) finish
+	$(MAKE) eco
 
 own-checks:
 	-$(MAKE) scan-shift CHECKS_STAGE=6_final
