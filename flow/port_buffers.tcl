@@ -1,7 +1,7 @@
 # Input buffers
 # Ports get no buffer by default (DONT_BUFFER_PORTS), since each die-port and display pin has its
-# register. An input that meets logic instead (the two kinds of ready, the resets) gets a buffer,
-# which joins the region of its loads.
+# register. An input that meets logic instead (the two kinds of ready, the resets, also where
+# they go straight to a synchronizer's reset pins) gets a buffer, which joins the region of its loads.
 
 set block [ord::get_db_block]
 set count 0
@@ -19,6 +19,10 @@ foreach port [$block getBTerms] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {![$master isSequential] && ![regexp {^(BUF|INV)} [$master getName]]} {
+            set logic 1
+        }
+        # An asynchronous set or reset pin counts as logic too
+        if {[$master isSequential] && [regexp {^(RESETN|SETN)$} [[$iterm getMTerm] getName]]} {
             set logic 1
         }
         set group [$inst getGroup]
