@@ -75,3 +75,37 @@ Scan
 Scan shift uses ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``. Each
 chain stays within one clock domain. There is no capture mode of the block's
 own. The chain lengths and their domains are listed in the block's run record.
+
+Views
+-----
+
+``make views`` writes the block's hand-off views to ``build/views`` from the
+final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``scanout_assembler.gds``
+     - the merged layout; the SRAMs stay black boxes to be filled from their
+       own GDS at the top
+   * - ``scanout_assembler.lef``
+     - the abstract: outline, pins, and obstructions on every routing layer
+   * - ``scanout_assembler_slow.lib``, ``scanout_assembler_fast.lib``
+     - timing views at SS and at FF, each written in a session with only its
+       own corner loaded, with the parasitics of the routed block
+   * - ``scanout_assembler.v``
+     - the final netlist, without fill and tap cells
+   * - ``scanout_assembler.spef``
+     - the extracted parasitics
+   * - ``constraints/``
+     - ``func.sdc``, ``shift.sdc`` and the grade set-up (``grade.tcl``, the
+       derates and transition limits), ``drivers.tcl`` and ``crossings.tcl``
+
+The timing views are written from the ``func`` constraints without the
+boundary driving cells, since a driving cell would be counted into every arc
+and the top would read hold on the block's inputs too optimistic. The top
+sources ``grade.tcl`` for the same derates. The SRAM views are typical only,
+so every path through an SRAM is an estimate, with 10% more spread in the
+grade set-up.
