@@ -13,7 +13,8 @@ load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 
-set hold_margin 3.0
+# On these inputs sign-off read hold 5 ps worse and setup 9 ps better than the flow's extraction
+set hold_margin 6.0
 set setup_margin 1.0
 
 # Extracted wires, as the final report reads them
