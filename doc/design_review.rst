@@ -204,9 +204,9 @@ Status
 
 A row is closed when its test or run exists and passes on the committed
 design. The function rows rest on the twelve testbench runs, which pass on
-the RTL of commit ``207d7f6`` (sign-off's bench check, 16 of 16 items), the
+the RTL of commit ``6186e11`` (sign-off's bench check, 16 of 16 items), the
 lane unit test, the protocol models and the RTL assertions. The layout
-rows wait for the clock tree, routing and the first whole sign-off run.
+rows rest on the routed block and its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -222,10 +222,19 @@ rows wait for the clock tree, routing and the first whole sign-off run.
      - closed by the lane's no-bubble assertion, the fill figure of the
        workload run and the plan's cycle table
    * - DR-11
-     - placement: the floorplan check passes on the placed design; the
-       routed port timing is still to come
-   * - DR-12, DR-13, DR-14
-     - open until sign-off's ``ir``, ``electrical`` and ``clocks`` checks run
+     - closed: the floorplan check passes on the placed design, the die-port
+       pins keep their sides, and sign-off's setup and hold on the port paths
+       pass
+   * - DR-12
+     - closed: sign-off's ``ir`` check, fed at the 120 bump points of each
+       rail, measures 2.25% on VDD and 2.68% on VSS against the 3% limit (run
+       record Sign-off)
+   * - DR-13
+     - closed: the clock-layer report gives 99.2% of the non-leaf clock wire
+       on M6 and M7, and sign-off's ``clocks`` check passes
+   * - DR-14
+     - closed: each macro clock pin has its own leaf buffer, and sign-off's
+       ``clocks`` check passes
    * - DR-15 to DR-20
      - closed by the named bench runs, which pass; ``fence_reposts`` and
        ``first_flip`` failed on the RTL before the fixes of DR-16 and DR-20

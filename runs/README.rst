@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something, failed ones included. Timing is
 at the slow corner (SS) in functional mode with the grade derates and the
 setup uncertainty; before the clock tree the clocks are ideal. Hold is judged
-only once the tree is built, and DRC only after detailed routing, so those
-columns are empty so far.
+only once the tree is built, and DRC only after detailed routing, so earlier
+rows leave those columns empty. Where sign-off ran, its figures are given
+beside the flow's own.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +66,59 @@ columns are empty so far.
      - 130,161
      - 62.8% utilization at the floorplan, 66% placed
      - Placement run
+   * - first routed run
+     - RTL ``7ce8cb4``, flow ``f711c97``
+     - GDS, sign-off
+     - -38.6 (final report), -28.9 (sign-off)
+     - -2.05, -1.58 (sign-off)
+     - +4.7
+     - 487 tracks over the adjusted capacity on 481 edges, all with free
+       tracks
+     - 0
+     - 129,258 routed nets
+     - 77,433 with macros
+     - First routed run and sign-off
+   * - repeater islands in the channels
+     - not committed
+     - placement
+     - -338 to -713
+     - -313 to -566
+     -
+     -
+     -
+     -
+     -
+     - Repeaters across the macro row
+   * - timing RTL
+     - ``4182c47``
+     - GDS, sign-off
+     - 0 (final report), -6.6 (sign-off)
+     - -0.135 (sign-off)
+     - -0.7 (sign-off, one die-port input)
+     - 460 tracks, all with free tracks
+     - 0
+     - 128,446 standard cells
+     - 77,451 with macros
+     - Sign-off
+   * - ECO of delay cells on die-port inputs
+     - ``35d3e3b``
+     - GDS, sign-off
+     - -11.0 (flow's extraction), met (sign-off)
+     - 0 (sign-off)
+     - -0.6 (sign-off, the same input)
+     -
+     - 0
+     - 253 cells changed
+     - 77,447 with macros
+     - Sign-off
+   * - final, port buffer on ``pix_rst_n``, 6 ps ECO hold margin
+     - ``f94ec4d``
+     - GDS, sign-off
+     - -4.1 (flow's extraction), +0.15 (sign-off)
+     - 0 (sign-off)
+     - +6.2 (sign-off, FF)
+     - 461 tracks on 454 edges, all with free tracks
+     - 0
+     - 129,163 standard cells, 6,396 taps
+     - 77,492 with macros
+     - Sign-off
