@@ -79,3 +79,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_scanout_gpixels_per_s"
 min = 1.188
+
+# Outline frozen with the RTL: 421.47 x 281.88 um, 1.5:1 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 118700
+max = 118900
