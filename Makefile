@@ -60,6 +60,37 @@ route-check-fault:
 	grep -q '^FAIL routing: 2 violations (Short 1, Metal Spacing 1' build/checks_faults/route_check.log
 	cat build/checks_faults/route_check.log
 
+# Setup and hold in the flow's final report, against the pending list, and the same check on
+# copies with a known hold miss and pending lists that must or must not cover it
+SLACK_REPORT ?= build/pnr/reports/asap7/scanout_assembler/base/6_finish.rpt
+SLACK_PENDING ?= signoff/pending
+SLACK_FAULTS = build/checks_faults/slack
+.PHONY: slack-check slack-check-fault
+slack-check:
+	python3 scripts/slack_check.py $(SLACK_REPORT) --pending $(SLACK_PENDING)
+
+slack-check-fault:
+	mkdir -p $(SLACK_FAULTS)
+	python3 scripts/slack_fault.py $(SLACK_REPORT) --hold -3 -o $(SLACK_FAULTS)/hold.rpt
+	head -n 16 $(SLACK_REPORT) > $(SLACK_FAULTS)/short.rpt
+	grep -v '^flow:slack:' $(SLACK_PENDING) > $(SLACK_FAULTS)/unlisted
+	printf 'flow:slack:hold/*/*  -1 ps, narrower than the miss\n' > $(SLACK_FAULTS)/narrow
+	printf 'flow:slack:hold/*/*  -5 ps, wide enough\n' > $(SLACK_FAULTS)/wide
+	printf 'flow:slack:hold/*/*  -5 ps, wide enough\nflow:slack:setup/*/*  -5 ps, with nothing to cover\n' > $(SLACK_FAULTS)/stale
+	printf 'flow:slack:hold/*/*  a reason without a figure\n' > $(SLACK_FAULTS)/bare
+	! python3 scripts/slack_check.py $(SLACK_FAULTS)/hold.rpt --pending $(SLACK_FAULTS)/unlisted > $(SLACK_FAULTS)/unlisted.log
+	grep '^FAIL slack: hold/[^ ]* -3.00 ps .* is not on the pending list' $(SLACK_FAULTS)/unlisted.log
+	! python3 scripts/slack_check.py $(SLACK_FAULTS)/hold.rpt --pending $(SLACK_FAULTS)/narrow > $(SLACK_FAULTS)/narrow.log
+	grep "^FAIL slack: hold/[^ ]* -3.00 ps .* is below the pending row's -1 ps" $(SLACK_FAULTS)/narrow.log
+	! python3 scripts/slack_check.py $(SLACK_FAULTS)/hold.rpt --pending $(SLACK_FAULTS)/stale > $(SLACK_FAULTS)/stale.log
+	grep '^FAIL slack: pending row flow:slack:setup/\*/\* covers no negative slack' $(SLACK_FAULTS)/stale.log
+	! python3 scripts/slack_check.py $(SLACK_FAULTS)/hold.rpt --pending $(SLACK_FAULTS)/bare > $(SLACK_FAULTS)/bare.log
+	grep '^FAIL slack: .* does not open its reason with a slack in ps' $(SLACK_FAULTS)/bare.log
+	! python3 scripts/slack_check.py $(SLACK_FAULTS)/short.rpt --pending $(SLACK_FAULTS)/unlisted > $(SLACK_FAULTS)/short.log
+	grep '^FAIL slack: no .report_checks -path_delay max. section' $(SLACK_FAULTS)/short.log
+	python3 scripts/slack_check.py $(SLACK_FAULTS)/hold.rpt --pending $(SLACK_FAULTS)/wide > $(SLACK_FAULTS)/wide.log
+	grep '^OPEN slack: hold/[^ ]* -3.00 ps .* pending down to -5 ps' $(SLACK_FAULTS)/wide.log
+
 signoff: layout
 	$(MAKE) own-checks 2>&1 | tee build/own_checks.log
 	signoff run signoff/scanout_assembler.toml -j $(SIGNOFF_CORES)
