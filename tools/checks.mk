@@ -137,3 +137,85 @@ checks-faults: $(CHECKS_NETLIST) clock-layers-gcd
 		$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/cell_mix.py $(CHECKS_FAULTS)/missing.def,1)
 	$(call expect,write_path_stage,^FAIL write path: 1 of .*/wd_in.19. <- .* write_stage_flop,\
 		$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/write_path.py $(CHECKS_FAULTS)/stage.v,1)
+
+# Final layout: routed nets, supply connections and macros, read from the routed database
+# (CHECKS_ROUTED) by laypnr. check_wiring is laypnr's own wiring check; it returns its fault count.
+CHECKS_WIRING = check_wiring
+CHECKS_MACROS ?= 20
+CHECKS_SUPPLY = $(CHECKS_ROOT)/build/checks_supply
+
+.PHONY: routed-nets supply-check macro-check layout-checks routed-nets-fault supply-check-fault \
+	macro-check-fault layout-faults
+
+layout-checks: routed-nets supply-check macro-check
+
+layout-faults: routed-nets-fault supply-check-fault macro-check-fault
+
+routed-nets:
+	@test -x "$(CHECKS_ENGINE)" || { echo "checks.mk: laypnr not found"; exit 1; }
+	ROUTED_DB=$(CHECKS_ROUTED) ROUTED_WIRING_CHECK="$(CHECKS_WIRING)" \
+		$(CHECKS_ENGINE) -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/routed_nets.tcl
+
+supply-check:
+	@test -x "$(CHECKS_ENGINE)" || { echo "checks.mk: laypnr not found"; exit 1; }
+	SUPPLY_DB=$(CHECKS_ROUTED) SUPPLY_WORK=$(CHECKS_SUPPLY) \
+		$(CHECKS_ENGINE) -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/supply_check.tcl
+
+macro-check:
+	@test -x "$(CHECKS_ENGINE)" || { echo "checks.mk: laypnr not found"; exit 1; }
+	MACRO_DB=$(CHECKS_ROUTED) MACRO_COUNT=$(CHECKS_MACROS) \
+		$(CHECKS_ENGINE) -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/macro_check.tcl
+
+# $(1) name of a run of expect, $(2) a further line that its log must hold
+define expect_also
+	@if grep -q -e '$(2)' $(CHECKS_FAULTS)/$(1).log; then \
+		grep -m 1 -e '$(2)' $(CHECKS_FAULTS)/$(1).log | sed 's/^/    /'; \
+	else \
+		echo "FAIL $(1): no line '$(2)' in $(CHECKS_FAULTS)/$(1).log"; exit 1; \
+	fi
+endef
+
+# A copy of the routed database with the faults of scripts/layout_fault.tcl for one check
+# $(1) routing, supply or macros
+define layout_fault
+	@test -f $(CHECKS_ROUTED) || { echo "FAIL $(1) fault: no routed database $(CHECKS_ROUTED)"; exit 1; }
+	mkdir -p $(CHECKS_FAULTS)
+	FAULT_DB=$(CHECKS_ROUTED) FAULT_OUT=$(CHECKS_FAULTS)/$(1).odb FAULT=$(1) \
+		$(CHECKS_ENGINE) -no_init -exit $(CHECKS_ROOT)/scripts/layout_fault.tcl > $(CHECKS_FAULTS)/$(1)_fault.log 2>&1 \
+		|| { tail -5 $(CHECKS_FAULTS)/$(1)_fault.log; exit 1; }
+	grep -v -E '^(read|generated-by|\[INFO)' $(CHECKS_FAULTS)/$(1)_fault.log | sed 's/^/    /'
+endef
+
+routed-nets-fault:
+	$(call layout_fault,routing)
+	$(call expect,routed_nets_fault,^FAIL routed nets: 1 signal nets with pins have no wires,\
+		env ROUTED_DB=$(CHECKS_FAULTS)/routing.odb ROUTED_WIRING_CHECK="$(CHECKS_WIRING)" \
+		$(CHECKS_ENGINE) -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/routed_nets.tcl,1)
+	$(call expect_also,routed_nets_fault,^FAIL routed nets: the router.s wiring check found [1-9])
+	$(call expect,routed_nets_no_check,^FAIL routed nets: no wiring check given,\
+		env ROUTED_DB=$(CHECKS_FAULTS)/routing.odb ROUTED_WIRING_CHECK= \
+		$(CHECKS_ENGINE) -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/routed_nets.tcl,1)
+	rm -f $(CHECKS_FAULTS)/routing.odb
+
+supply-check-fault:
+	$(call layout_fault,supply)
+	$(call expect,supply_check_fault,^FAIL supply: 2 supply pins are not on their net: .*/VDD on no net.*/VSS on VDD,\
+		env SUPPLY_DB=$(CHECKS_FAULTS)/supply.odb SUPPLY_WORK=$(CHECKS_FAULTS)/supply \
+		$(CHECKS_ENGINE) -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/supply_check.tcl,1)
+	$(call expect_also,supply_check_fault,^FAIL supply: 2 rows lack a rail of each net)
+	$(call expect_also,supply_check_fault,^FAIL supply: VDD does not reach these macros: g_port.0..u_die_port.u_receive_ram.u_sram)
+	$(call expect_also,supply_check_fault,^FAIL supply: VSS grid: .* unconnected instances)
+	rm -f $(CHECKS_FAULTS)/supply.odb
+
+macro-check-fault:
+	$(call layout_fault,macros)
+	$(call expect,macro_check_fault,^FAIL macros: g_band.0..g_line.0..u_even.u_sram is PLACED,\
+		env MACRO_DB=$(CHECKS_FAULTS)/macros.odb MACRO_COUNT=$(CHECKS_MACROS) \
+		$(CHECKS_ENGINE) -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/macro_check.tcl,1)
+	$(call expect_also,macro_check_fault,^FAIL macros: g_port.0..u_die_port.u_receive_ram.u_sram .* leaves the core)
+	$(call expect_also,macro_check_fault,^FAIL macros: g_port.1..u_die_port.u_receive_ram.u_sram orientation R90 is not allowed)
+	$(call expect_also,macro_check_fault,^FAIL macros: g_port.2..u_die_port.u_receive_ram.u_sram has .* pins off their tracks)
+	$(call expect_also,macro_check_fault,^FAIL macros: g_band.1..g_line.3..u_even.u_sram overlaps g_band.1..g_line.3..u_odd.u_sram)
+	$(call expect_also,macro_check_fault,^FAIL macros: g_port.3..u_die_port.u_receive_ram.u_sram overlaps the blockage .242.892 130.950)
+	$(call expect_also,macro_check_fault,^FAIL macros: g_port.3..u_die_port.u_receive_ram.u_sram overlaps the obstruction .* on M1)
+	rm -f $(CHECKS_FAULTS)/macros.odb
