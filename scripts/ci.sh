@@ -1,6 +1,6 @@
 #!/bin/bash
-# Every check of a landing: sign-off function checks, project tests, the flow through detailed
-# routing and the project's own checks of the routed netlist and layout
+# Every check of a landing: sign-off function checks, project tests, the flow through the ECO and
+# the final report, and the project's own checks of the routed netlist, layout and timing
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -57,6 +57,16 @@ step cell_mix make cell-mix CHECKS_STAGE=5_route
 step write_path make write-path CHECKS_STAGE=5_route
 step clock_layers make clock-layers CHECKS_ROUTED=$routed
 step checks_faults make checks-faults CHECKS_STAGE=5_route
+
+# ECO and finishing steps, then the final layout and the flow's final report
+step eco make eco
+step eco_route_check make route-check ROUTE_DRC=build/pnr/reports/asap7/scanout_assembler/base/5_eco_drc.rpt
+step slack make slack-check
+step slack_fault make slack-check-fault
+step routed_nets make routed-nets
+step supply make supply-check
+step macros make macro-check
+step layout_faults make layout-faults
 
 # Sign-off's verdict is its last line
 if wait $function_job && tail -1 build/ci/signoff_function.log | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)'; then
