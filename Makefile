@@ -91,6 +91,12 @@ slack-check-fault:
 	python3 scripts/slack_check.py $(SLACK_FAULTS)/hold.rpt --pending $(SLACK_FAULTS)/wide > $(SLACK_FAULTS)/wide.log
 	grep '^OPEN slack: hold/[^ ]* -3.00 ps .* pending down to -5 ps' $(SLACK_FAULTS)/wide.log
 
+# Placed or routed cells by origin and unit, and the nets behind the largest repair buffer groups
+CELL_ORIGINS_DEF ?= build/pnr/results/asap7/scanout_assembler/base/6_final.def
+.PHONY: cell-origins
+cell-origins:
+	python3 scripts/cell_origins.py $(CELL_ORIGINS_DEF)
+
 signoff: layout
 	$(MAKE) own-checks 2>&1 | tee build/own_checks.log
 	signoff run signoff/scanout_assembler.toml -j $(SIGNOFF_CORES)
