@@ -95,9 +95,17 @@ finish:
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/final.gds
 	cp $(PNR_RESULTS)/6_final.v $(PNR_WORK)/final.v
 
-# Hand-off views: GDS, LEF abstract, netlist, parasitics, constraints and a timing view per corner,
-# each corner in a laypnr session of its own (flow/write_views.tcl)
+# Hand-off views: GDS, LEF abstract, netlist, parasitics, a timing view per corner and a
+# stand-alone SDC per mode and corner. OpenROAD extracts the parasitics (flow/extract_views.tcl),
+# since laypnr's own extraction differs from sign-off's by more than the block's setup margin.
+# laypnr writes the timing views, each corner in a session of its own (flow/write_views.tcl),
+# and the SDC files (flow/write_sdc.tcl).
 PNR_VIEWS ?= $(PNR_ROOT)/build/views
+PNR_VIEW_GDS ?= $(PNR_RESULTS)/6_final.gds
+PNR_VIEW_MODES ?= func shift
+PNR_VIEW_CORNERS ?= SS TT FF
+PNR_EXTRACTOR ?= $(shell command -v openroad)
+PNR_VIEW_THREADS ?= 4
 PNR_KIT = $(PNR_PLATFORM)/lib/NLDM
 pnr_corner_libs = $(foreach vt,R L SL,\
 	$(PNR_KIT)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -106,24 +114,36 @@ pnr_corner_libs = $(foreach vt,R L SL,\
 	$(PNR_KIT)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
 	$(PNR_KIT)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
 	$(PNR_KIT)/fakeram7_2048x39.lib $(PNR_KIT)/fakeram7_64x256.lib
+PNR_VIEW_SPEF = $(PNR_VIEWS)/scanout_assembler.spef
 
 .PHONY: views
 views:
 	@test -f $(PNR_RESULTS)/6_final.odb || { echo "pnr.mk: run the flow to the finish first"; exit 1; }
+	@test -f $(PNR_RESULTS)/6_final.def || { echo "pnr.mk: no final DEF in $(PNR_RESULTS)"; exit 1; }
+	@test -f $(PNR_VIEW_GDS) || { echo "pnr.mk: no GDS $(PNR_VIEW_GDS)"; exit 1; }
+	@test -x "$(PNR_EXTRACTOR)" || { echo "pnr.mk: openroad not found"; exit 1; }
 	rm -rf $(PNR_VIEWS)
 	mkdir -p $(PNR_VIEWS)/constraints
-	VIEW_LIBS="$(call pnr_corner_libs,SS)" VIEW_ODB=$(PNR_RESULTS)/6_final.odb VIEW_SPEF=$(PNR_RESULTS)/6_final.spef \
+	EXTRACT_DEF=$(PNR_RESULTS)/6_final.def EXTRACT_SPEF=$(PNR_VIEW_SPEF) \
+		$(PNR_EXTRACTOR) -no_splash -no_init -threads $(PNR_VIEW_THREADS) -exit $(PNR_ROOT)/flow/extract_views.tcl > $(PNR_VIEWS)/extract.log 2>&1
+	VIEW_LIBS="$(call pnr_corner_libs,SS)" VIEW_ODB=$(PNR_RESULTS)/6_final.odb VIEW_SPEF=$(PNR_VIEW_SPEF) \
 	VIEW_SDC=$(PNR_ROOT)/constraints/func.sdc VIEW_LIBERTY=$(PNR_VIEWS)/scanout_assembler_slow.lib \
 	VIEW_LEF=$(PNR_VIEWS)/scanout_assembler.lef \
 		$(PNR_ENGINE) -no_init -exit $(PNR_ROOT)/flow/write_views.tcl > $(PNR_VIEWS)/views_slow.log 2>&1
-	VIEW_LIBS="$(call pnr_corner_libs,FF)" VIEW_ODB=$(PNR_RESULTS)/6_final.odb VIEW_SPEF=$(PNR_RESULTS)/6_final.spef \
+	VIEW_LIBS="$(call pnr_corner_libs,FF)" VIEW_ODB=$(PNR_RESULTS)/6_final.odb VIEW_SPEF=$(PNR_VIEW_SPEF) \
 	VIEW_SDC=$(PNR_ROOT)/constraints/func.sdc VIEW_LIBERTY=$(PNR_VIEWS)/scanout_assembler_fast.lib \
 		$(PNR_ENGINE) -no_init -exit $(PNR_ROOT)/flow/write_views.tcl > $(PNR_VIEWS)/views_fast.log 2>&1
-	cp $(PNR_RESULTS)/6_final.gds $(PNR_VIEWS)/scanout_assembler.gds
+	for mode in $(PNR_VIEW_MODES); do for corner in $(PNR_VIEW_CORNERS); do \
+		SDC_LIBS="$$(echo '$(call pnr_corner_libs,CORNER)' | sed "s/_CORNER_/_$${corner}_/g")" \
+		SDC_ODB=$(PNR_RESULTS)/6_final.odb SDC_SPEF=$(PNR_VIEW_SPEF) SDC_SOURCE=$(PNR_ROOT)/constraints/$$mode.sdc \
+		SDC_MODE=$$mode SDC_CORNER=$$corner SDC_OUT=$(PNR_VIEWS)/constraints/$${mode}_$$corner.sdc \
+			$(PNR_ENGINE) -no_init -threads $(PNR_VIEW_THREADS) -exit $(PNR_ROOT)/flow/write_sdc.tcl \
+			> $(PNR_VIEWS)/sdc_$${mode}_$$corner.log 2>&1 || { tail -5 $(PNR_VIEWS)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cp $(PNR_VIEW_GDS) $(PNR_VIEWS)/scanout_assembler.gds
 	cp $(PNR_RESULTS)/6_final.v $(PNR_VIEWS)/scanout_assembler.v
-	cp $(PNR_RESULTS)/6_final.spef $(PNR_VIEWS)/scanout_assembler.spef
-	cp $(PNR_ROOT)/constraints/*.sdc $(PNR_ROOT)/constraints/*.tcl $(PNR_VIEWS)/constraints/
-	ls -l $(PNR_VIEWS)
+	cp $(PNR_ROOT)/constraints/grade.tcl $(PNR_VIEWS)/constraints/
+	ls -l $(PNR_VIEWS) $(PNR_VIEWS)/constraints
 
 pnr-step:
 	$(PNR_FLOW) do-$(STEP) $(if $(filter 3_5_place_dp,$(STEP)),do-3_place do-3_place.sdc)
