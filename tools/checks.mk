@@ -219,3 +219,82 @@ macro-check-fault:
 	$(call expect_also,macro_check_fault,^FAIL macros: g_port.3..u_die_port.u_receive_ram.u_sram overlaps the blockage .242.892 130.950)
 	$(call expect_also,macro_check_fault,^FAIL macros: g_port.3..u_die_port.u_receive_ram.u_sram overlaps the obstruction .* on M1)
 	rm -f $(CHECKS_FAULTS)/macros.odb
+
+# Hand-off views: the abstract's pins against the final DEF, each timing view against the block's
+# own timing from the netlist and parasitics of the views, and the stand-alone SDC files against
+# sign-off's worst slacks. laypnr times, one corner a session (scripts/views_timing.tcl), and
+# scripts/views_check.py compares. VIEWS_SIGNOFF is sign-off's report of the same layout.
+VIEWS_DIR ?= $(CHECKS_ROOT)/build/views
+VIEWS_DEF ?= $(CHECKS_RESULTS)/6_final.def
+VIEWS_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/scanout_assembler/report.json
+VIEWS_MODES ?= func shift
+VIEWS_CORNERS ?= SS TT FF
+VIEWS_WORK = $(CHECKS_ROOT)/build/checks_views
+VIEWS_CHECK = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/views_check.py
+
+# $(1) ports or slack, $(2) SDC, $(3) corner, $(4) table written
+define views_timing
+	VIEW_KIND=$(1) VIEW_LIBS="$$(echo '$(call pnr_corner_libs,CORNER)' | sed "s/_CORNER_/_$(3)_/g")" \
+	VIEW_NETLIST=$(VIEWS_DIR)/scanout_assembler.v VIEW_SPEF=$(VIEWS_DIR)/scanout_assembler.spef \
+	VIEW_SDC=$(2) VIEW_OUT=$(4) $(CHECKS_ENGINE) -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/views_timing.tcl \
+		> $(4).log 2>&1 || { tail -5 $(4).log; exit 1; }
+endef
+
+# $(1) mode, $(2) corner, one session a line
+define views_slack
+$(call views_timing,slack,$(VIEWS_DIR)/constraints/$(1)_$(2).sdc,$(2),$(VIEWS_WORK)/slack_$(1)_$(2).tsv)
+
+endef
+
+.PHONY: views-check views-check-pins views-check-liberty views-check-slack views-check-fault
+
+views-check:
+	$(MAKE) --no-print-directory -k views-check-pins views-check-liberty views-check-slack
+
+views-check-pins:
+	$(VIEWS_CHECK) pins --lef $(VIEWS_DIR)/scanout_assembler.lef --def $(VIEWS_DEF)
+
+views-check-liberty:
+	@test -x "$(CHECKS_ENGINE)" || { echo "FAIL liberty: laypnr not found"; exit 1; }
+	mkdir -p $(VIEWS_WORK)
+	$(call views_timing,ports,$(VIEWS_DIR)/constraints/func_SS.sdc,SS,$(VIEWS_WORK)/ports_SS.tsv)
+	$(call views_timing,ports,$(VIEWS_DIR)/constraints/func_FF.sdc,FF,$(VIEWS_WORK)/ports_FF.tsv)
+	status=0; \
+	$(VIEWS_CHECK) liberty --lib $(VIEWS_DIR)/scanout_assembler_slow.lib --own $(VIEWS_WORK)/ports_SS.tsv \
+		--sdc $(VIEWS_DIR)/constraints/func_SS.sdc --corner SS || status=1; \
+	$(VIEWS_CHECK) liberty --lib $(VIEWS_DIR)/scanout_assembler_fast.lib --own $(VIEWS_WORK)/ports_FF.tsv \
+		--sdc $(VIEWS_DIR)/constraints/func_FF.sdc --corner FF || status=1; \
+	exit $$status
+
+views-check-slack:
+	@test -x "$(CHECKS_ENGINE)" || { echo "FAIL slack: laypnr not found"; exit 1; }
+	mkdir -p $(VIEWS_WORK)
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_slack,$(mode),$(corner))))
+	$(VIEWS_CHECK) slack --report $(VIEWS_SIGNOFF) \
+		$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/slack_$(mode)_$(corner).tsv))
+
+# Each part on a view with a known fault: two pins swapped in the abstract, 2 ps more on one
+# setup arc of the slow timing view, 2 ps more on the late input delay of the die ports
+VIEWS_FAULTS = $(CHECKS_FAULTS)/views
+
+views-check-fault:
+	@test -x "$(CHECKS_ENGINE)" || { echo "FAIL views faults: laypnr not found"; exit 1; }
+	mkdir -p $(VIEWS_FAULTS)
+	sed -E -e 's/^(\s*(PIN|END) die0_tile_data)\[0\]$$/\1[swap]/' -e 's/^(\s*(PIN|END) die0_tile_data)\[1\]$$/\1[0]/' \
+		-e 's/^(\s*(PIN|END) die0_tile_data)\[swap\]$$/\1[1]/' $(VIEWS_DIR)/scanout_assembler.lef > $(VIEWS_FAULTS)/swapped.lef
+	awk '/pin\("die0_req_ready"\)/ { armed = 1 } armed && /timing_type : setup_rising/ { setup = 1 } \
+		setup && match($$0, /values\("-?[0-9.]+/) { value = substr($$0, RSTART + 8, RLENGTH - 8); \
+		$$0 = substr($$0, 1, RSTART + 7) (value + 2) substr($$0, RSTART + RLENGTH); armed = setup = 0 } { print }' \
+		$(VIEWS_DIR)/scanout_assembler_slow.lib > $(VIEWS_FAULTS)/setup.lib
+	mkdir -p $(VIEWS_FAULTS)/sdc
+	awk '!done && /^set_input_delay -clock core_clk -max / { $$5 = $$5 + 2; done = 1 } { print }' \
+		$(VIEWS_DIR)/constraints/func_SS.sdc > $(VIEWS_FAULTS)/sdc/func_SS.sdc
+	test -f $(VIEWS_WORK)/ports_SS.tsv || { $(call views_timing,ports,$(VIEWS_DIR)/constraints/func_SS.sdc,SS,$(VIEWS_WORK)/ports_SS.tsv); }
+	$(call views_timing,slack,$(VIEWS_FAULTS)/sdc/func_SS.sdc,SS,$(VIEWS_FAULTS)/slack_func_SS.tsv)
+	$(call expect,views_pins_swapped,^FAIL pins: west edge order differs,\
+		$(VIEWS_CHECK) pins --lef $(VIEWS_FAULTS)/swapped.lef --def $(VIEWS_DEF),1)
+	$(call expect,views_liberty_setup,^FAIL liberty SS: die0_req_ready setup_rising,\
+		$(VIEWS_CHECK) liberty --lib $(VIEWS_FAULTS)/setup.lib --own $(VIEWS_WORK)/ports_SS.tsv \
+		--sdc $(VIEWS_DIR)/constraints/func_SS.sdc --corner SS,1)
+	$(call expect,views_slack_delay,^FAIL slack: setup/func/SS,\
+		$(VIEWS_CHECK) slack --report $(VIEWS_SIGNOFF) $(VIEWS_FAULTS)/slack_func_SS.tsv,1)
