@@ -29,8 +29,8 @@ Keep-out
 The block reserves a 20 x 20 um keep-out for the chip safety system's thermal
 and process monitor, centered 60% of the block width in from the west edge, at
 mid-height. It holds no cells and no wires on M1 to M7. The block's power mesh
-on M8 and M9 passes over it. The top places the monitor there, and the
-block's abstract shows the keep-out as an obstruction on M1 to M7 only.
+on M8 and M9 passes over it. The top places the monitor there. The
+block's abstract does not show the keep-out on its own (see Views).
 
 Power
 -----
@@ -80,32 +80,139 @@ Views
 -----
 
 ``make views`` writes the block's hand-off views to ``build/views`` from the
-final database:
+final database of the layout. Every file is written again from each new
+layout, so none of them is edited by hand.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Contents
+     - Holds
+     - Leaves out
    * - ``scanout_assembler.gds``
-     - the merged layout; the SRAMs stay black boxes to be filled from their
-       own GDS at the top
+     - the merged layout
+     - the SRAMs, which stay black boxes to be filled from their own GDS at
+       the top
    * - ``scanout_assembler.lef``
-     - the abstract: outline, pins, and obstructions on every routing layer
+     - the outline, the signal pins, the supply pins on M9, and obstructions
+       over the whole outline on every layer from M1 to M9
+     - the keep-out, which lies under the obstructions like the rest of the
+       block
    * - ``scanout_assembler_slow.lib``, ``scanout_assembler_fast.lib``
-     - timing views at SS and at FF, each written in a session with only its
-       own corner loaded, with the parasitics of the routed block
+     - one cell for the block at SS and at FF: setup and hold of each input,
+       clock-to-output delays, clock tree delays, pin loads and limits
+     - power, the bounds on the reset inputs, and the paths that end inside
+       the block
    * - ``scanout_assembler.v``
-     - the final netlist, without fill and tap cells
+     - the final netlist
+     - fill and tap cells
    * - ``scanout_assembler.spef``
-     - the extracted parasitics
-   * - ``constraints/``
-     - ``func.sdc``, ``shift.sdc`` and the grade set-up (``grade.tcl``, the
-       derates and transition limits), ``drivers.tcl`` and ``crossings.tcl``
+     - the parasitics, extracted as sign-off extracts them
+     -
+   * - ``constraints/MODE_CORNER.sdc``
+     - the stand-alone constraints of ``func`` and ``shift`` at SS, TT and
+       FF
+     -
+   * - ``constraints/grade.tcl``
+     - the grade set-up, as the block's own constraints source it
+     -
 
-The timing views are written from the ``func`` constraints without the
-boundary driving cells, since a driving cell would be counted into every arc
-and the top would read hold on the block's inputs too optimistic. The top
-sources ``grade.tcl`` for the same derates. The SRAM views are typical only,
-so every path through an SRAM is an estimate, with 10% more spread in the
-grade set-up.
+The SRAMs have typical views only, so every path through an SRAM is an
+estimate at SS and FF. The grade set-up gives them 10% more spread on both
+sides for that reason. They carry no power of their own either, and the
+block's power was signed off with a fixed power for each SRAM, which the
+specification's limits give. The timing views hold no power at all.
+
+The abstract covers the keep-out with the same obstructions as the rest of
+the outline. Before it places the thermal monitor there, the top must open
+the keep-out in its copy of the abstract, on M1 to M7, or allow the monitor
+to overlap the block.
+
+The parasitics come from the same extractor, rules and via resistances as
+sign-off's, and the timing views and the constraints are written from them.
+The flow's own final SPEF comes from another extractor and is not handed
+over, since it differs from sign-off's by more than the block's setup margin
+at SS.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is written in a session with only its own corner loaded,
+from the ``func`` constraints without the boundary drivers, since a driver on
+the clock port would be counted into every arc. Their delay arcs (clock to
+output, clock tree) are written without the grade derates, so that the top's
+derates apply to them as to any other cell. The setup and hold arcs of the
+inputs carry the block's derates already, and the top's cell derates leave
+timing checks alone. The top's late cell derate also reaches the block's
+wire delays, which the block derates less, so a late output reads a little
+pessimistic at the top (0.2 to 1.3% at SS on the reference layout). Clock
+uncertainty is the top's own.
+
+The reset inputs are bounded by a maximum delay that ignores clock latency,
+and have no hold check. Their setup arcs stand for that bound in a form of
+the view's own, and the views check does not compare them with the block's
+timing.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``constraints/func_SS.sdc`` and the others are written from the block's own
+SDC of each mode, read as sign-off reads it against the routed clock trees.
+Each holds the clocks and their uncertainties, the case analysis of its mode,
+the grade derates and transition limits, the boundary drivers and loads, every
+port delay, every exception with the reason written above it, and propagated
+clocks. Nothing in them sources another file or reads the environment.
+
+The block's port budgets count from the mean clock arrival of its registers.
+That arrival differs from corner to corner, so each port delay is written as
+a number for one corner: the budget with the arrival, at that corner, of the
+register clock pin nearest the mean. The file names that pin and its
+arrivals in its first lines. The top therefore reads the file of the corner
+that it times, one corner a session. With the netlist and the SPEF of the
+views, each file is to give sign-off's worst setup and hold slack of its mode
+and corner within 1 ps, which ``make views-check`` checks.
+
+The SDC keeps the boundary drivers (``BUFx4_ASAP7_75t_R`` on every input)
+and the 4 fF loads that sign-off times the block with. They stand for the
+top's drivers and loads when the block is timed alone, and are of no use once
+the top times it in place.
+
+Grade set-up
+~~~~~~~~~~~~
+
+Each stand-alone SDC holds the values of the grade set-up written out, so it
+needs ``grade.tcl`` neither beside it nor before it. ``grade.tcl`` is handed
+over as it is, for the top's own constraints. The top sources it in every
+one of its modes, after its clocks, with ``FLOW_HOME`` set so that it finds
+the kit's libraries. It then applies, in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - late cell derate
+     - 5% OCV and 6% end-of-life aging
+   * - early cell derate, late and early net derates
+     - 5% OCV
+   * - SRAM cells
+     - 10% more on both sides, for their typical-only views
+   * - maximum transition on data
+     - 75 ps
+   * - maximum transition on clock paths
+     - 50 ps
+
+The transition limits only tighten the kit: ``grade.tcl`` reads the
+``default_max_transition`` of every library in use and keeps the smaller
+value, so a library with a tighter limit keeps its own.
+
+Checks
+~~~~~~
+
+``make views-check`` checks the views against the layout they came from:
+the abstract's pins against the final DEF's edge, layer and order, each arc
+of the timing views at SS and FF against the block's own timing from the
+views' netlist and SPEF (within 1 ps), and the stand-alone SDC files against
+sign-off's worst slacks (within 1 ps). ``make views-check-fault`` shows each
+part failing on a view with a known fault. The tool notes say which tool
+runs each step.
