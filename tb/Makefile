@@ -15,9 +15,9 @@ BINARY := $(BUILD)/Vscanout_assembler_tb
 # Runs, as plusargs with commas for spaces
 RUNS := test=workload test=stress,seed=1 test=repeat test=core_reset test=pixel_reset test=status \
         test=reset_inflight test=fence_reposts test=map_move test=release_lost test=pixel_reset_deadline \
-        test=first_flip
+        test=first_flip test=lock_edge
 
-.PHONY: all build run
+.PHONY: all build run lock-edge-fault
 all: run
 
 build: $(BINARY)
@@ -40,3 +40,25 @@ run: $(BINARY)
 	  grep -q 'BENCH FAIL' $$log && failed=1; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
+
+# The lock_edge run on a copy of the RTL whose completion check ignores the band's writable
+# bit in one lane, lane 0 and then lane 1. A tile of that lane whose 16th pair comes in the lock
+# cycle or the one after is then not counted as dropped, and the run must fail on dropped_tiles.
+FAULT := $(dir $(BUILD))lock_edge_fault
+FAULT_TERM := band_writable\[lane_tile_buffer\[i\]\]
+
+lock-edge-fault: lock-edge-fault-0 lock-edge-fault-1
+
+lock-edge-fault-%:
+	rm -rf $(FAULT)$*
+	mkdir -p $(FAULT)$*
+	cp -r $(RTL_DIR)/rtl $(RTL_DIR)/macros $(FAULT)$*/
+	sed -i 's/&& $(FAULT_TERM)$$/\&\& (\0 || i == $*)/; s/(&& /(/' $(FAULT)$*/rtl/fence_ctrl.sv
+	test "$$(diff $(RTL_DIR)/rtl/fence_ctrl.sv $(FAULT)$*/rtl/fence_ctrl.sv | grep -c '^>')" = 1
+	diff $(RTL_DIR)/rtl/fence_ctrl.sv $(FAULT)$*/rtl/fence_ctrl.sv | grep '^>'
+	$(MAKE) build BUILD=$(FAULT)$*/sim RTL_DIR=$(FAULT)$*
+	cd $(ROOT) && $(FAULT)$*/sim/Vscanout_assembler_tb +test=lock_edge +lanes=$(LANES) +cases=$(CASES) \
+	  +period_ns=$(PERIOD_NS) > $(FAULT)$*/lock_edge.log 2>&1 || true
+	! grep -q '^BENCH PASS' $(FAULT)$*/lock_edge.log
+	grep -q '^BENCH FAIL die 0: status register 2 reads' $(FAULT)$*/lock_edge.log
+	grep -E 'edge tiles|BENCH' $(FAULT)$*/lock_edge.log

@@ -17,6 +17,7 @@ package die_agent_pkg;
   localparam int SPECIAL_DUPLICATE = 3;
   localparam int SPECIAL_STALE = 4;
   localparam int SPECIAL_EDGE = 5;
+  localparam int SPECIAL_TIMED = 6;
 
   typedef struct {
     int action;
@@ -438,10 +439,12 @@ package die_agent_pkg;
       foreach (specials[i])
         if (!specials[i].used && specials[i].frame == frame && specials[i].band == band
             && specials[i].column == column) begin
-          if (specials[i].action == SPECIAL_LATE || specials[i].action == SPECIAL_EDGE) begin
+          if (specials[i].action == SPECIAL_LATE || specials[i].action == SPECIAL_EDGE
+              || specials[i].action == SPECIAL_TIMED) begin
             specials[i].used = 1;
             request.action = specials[i].action;
             request.delay = specials[i].delay;
+            if (request.action == SPECIAL_TIMED) request.due = -1;
             late.push_back(request);
             return;
           end
@@ -552,12 +555,39 @@ package die_agent_pkg;
       push_fences(frame);
     endfunction
 
+    // Cycle in which a held timed tile is sent
+    function void time_tile(int frame, int band, int column, longint cycle);
+      foreach (late[i])
+        if (late[i].action == SPECIAL_TIMED && late[i].frame == frame && late[i].band == band
+            && late[i].column == column) begin
+          late[i].due = cycle;
+          return;
+        end
+      fail($sformatf("bench setup: %s holds no timed tile of frame %0d, band %0d, column %0d", name(), frame, band,
+                     column));
+    endfunction
+
     // A tile held back until its band is on screen and then dropped by the
-    // block, or until the band is about to be shown, when it may land or not
+    // block, or until the band is about to be shown, when it may land or not.
+    // A timed tile goes out in the cycle the run names so that its lane's
+    // writes fall on a known cycle, and the run decides whether it counts.
+    // A band 0 tile needs the whole port idle, with every credit back.
     function void release_late_tiles();
       packet item;
       bit due;
       for (int i = late.size() - 1; i >= 0; i--) begin
+        if (late[i].action == SPECIAL_TIMED) begin
+          if (late[i].due < 0 || bench::core_cycles < late[i].due) continue;
+          if (bench::core_cycles != late[i].due || current != null || tx.size() > 0
+              || credits < (late[i].band == 0 ? CREDITS : ENTRY_BEATS))
+            fail($sformatf("bench setup: %s is not idle in cycle %0d for its timed tile", name(), late[i].due));
+          item = tile_packet(bench::frames[late[i].frame].entry(late[i].band, late[i].column),
+                             late[i].frame, late[i].band, late[i].column);
+          item.note = "timed";
+          tx.push_front(item);
+          late.delete(i);
+          continue;
+        end
         if (bench::display_frame != late[i].frame || !bench::display_first_showing) continue;
         if (late[i].action == SPECIAL_LATE) due = bench::display_line >= 4 * late[i].band + 2;
         else due = bench::display_line > 4 * late[i].band - 1

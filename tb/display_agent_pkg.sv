@@ -166,6 +166,7 @@ package display_agent_pkg;
       if (data != expected && data != bench::source_word(kind, frame, first_showing, line, words, 1))
         fail($sformatf("%s: shown %h %h, expected %h %h", where(), data[29:0], data[59:30],
                        expected[29:0], expected[59:30]));
+      bench::edge_word(kind, frame, first_showing, line, words, data);
       words++;
       words_checked++;
       bench::display_word = words;

@@ -5,6 +5,14 @@ module scanout_assembler_tb;
   import die_agent_pkg::*;
   import display_agent_pkg::*;
 
+  // Edge tiles of the lock_edge run: frames planned, the tile, the first
+  // column of die 1, and the first target's lead before the end of the
+  // vertical blank in core cycles
+  localparam int LOCK_EDGE_FRAMES = 10;
+  localparam int LOCK_EDGE_ENTRY = 3;
+  localparam int LOCK_EDGE_SPLIT = 8;
+  localparam int LOCK_EDGE_LEAD = 52;
+
   // Frame plan styles
   localparam int STYLE_DEFAULT = 0;
   localparam int STYLE_SPREAD = 1;
@@ -267,6 +275,11 @@ module scanout_assembler_tb;
         if (test == "map_move") first = 250;
         start_line = 0;
       end
+      "lock_edge": begin
+        timing = make_timing(64, 2, 96, 3, 2);
+        showings = 6;
+        start_line = 0;
+      end
       "repeat", "core_reset", "pixel_reset", "status", "fence_reposts", "release_lost", "pixel_reset_deadline": begin
         timing = make_timing(64, 4, 96, 3, 2);
         case (test)
@@ -405,6 +418,12 @@ module scanout_assembler_tb;
         set_dies(8, 60, 90, 10, 300);
         bench::frames[3].held_region = region_of_die(3, 1);
         bench::frames[3].held_region_gate = 3;
+        watchdog_ns = 1_000_000;
+      end
+      "lock_edge": begin
+        plan_frames(1, LOCK_EDGE_FRAMES, STYLE_DEFAULT, ENTRIES);
+        for (int n = 1; n <= LOCK_EDGE_FRAMES; n++) split_columns(bench::frames[n]);
+        for (int n = 1; n <= showings; n++) pin_edge_tiles(n);
         watchdog_ns = 1_000_000;
       end
       "first_flip": begin
@@ -894,6 +913,212 @@ module scanout_assembler_tb;
     bench::frames[4].held_region_gate = 0;
   endtask
 
+  // Band 0 of each frame waits for two tiles, always the same 5-beat entry:
+  // the target from die 0 and a witness from die 1. Each sits in a column whose
+  // words all differ from what the buffer band holds from the frame before,
+  // blank words for frame 1, so that every word shows whether its pair landed.
+  // Two tiles of band 1 from die 0 wait as well, to steer the lane choice.
+  function automatic void pin_edge_tiles(int frame);
+    logic [29:0] older[2];
+    bit differs;
+    int found;
+    if (entry_beats(LOCK_EDGE_ENTRY) != ENTRY_BEATS) fail("bench setup: the edge tile is not a 5-beat tile");
+    bench::frames[frame].pinned_entry = LOCK_EDGE_ENTRY;
+    for (int die = 0; die < 2; die++) begin
+      found = 0;
+      for (int step = 0; step < LOCK_EDGE_SPLIT && !found; step++) begin
+        int column = LOCK_EDGE_SPLIT * die + (3 * frame + step) % LOCK_EDGE_SPLIT;
+        if (frame > 1 && column inside {bench::frames[frame - 1].pinned_columns}) continue;
+        differs = 1;
+        for (int pixel = 0; pixel < TILE_PIXELS; pixel += 2) begin
+          foreach (older[k])
+            older[k] = frame > 1 ? tile_pixels[bench::frames[frame - 1].entry(0, column) * TILE_PIXELS + pixel + k] : '0;
+          if (tile_pixels[LOCK_EDGE_ENTRY * TILE_PIXELS + pixel] == older[0]
+              && tile_pixels[LOCK_EDGE_ENTRY * TILE_PIXELS + pixel + 1] == older[1])
+            differs = 0;
+        end
+        if (differs) begin
+          found = 1;
+          bench::frames[frame].pinned_columns.push_back(column);
+          bench::edge_tiles.push_back('{frame: frame, column: column, older_frame: frame - 1, fresh_words: 0,
+                                        older_pairs: '0});
+          add_special(SPECIAL_TIMED, frame, 0, column, '0, 0);
+        end
+      end
+      if (!found) fail($sformatf("bench setup: no column of die %0d in frame %0d differs from frame %0d in every word",
+                                 die, frame, frame - 1));
+    end
+    for (int k = 0; k < 2; k++) add_special(SPECIAL_TIMED, frame, 1, k, '0, 0);
+  endfunction
+
+  // Regions: columns from LOCK_EDGE_SPLIT on to die 1, the rest to die 0
+  function automatic void split_columns(frame_plan plan);
+    plan.send_config = 1;
+    for (int k = 0; k < 7; k++) plan.column_bound[k] = k == 0 ? LOCK_EDGE_SPLIT : bench::columns();
+    for (int r = 0; r < REGIONS; r++) plan.map[r] = r == 1 ? 2'd1 : 2'd0;
+  endfunction
+
+  // Core cycle in which the core clock first samples the display port's
+  // vblank flop after the vertical blank ends, for a blank that ends
+  // blank_left pixel clocks after the last pixel clock edge.
+  function automatic longint vblank_end_cycle(realtime last_pixel_edge, int blank_left);
+    realtime sampled = last_pixel_edge + (blank_left + 1) * pix_period;
+    return longint'($floor(sampled / core_period + 0.5)) + 1;
+  endfunction
+
+  // One lock of band 0. The target goes out lead cycles before the vertical
+  // blank ends and the witness 4 cycles after it, through the other lane. The
+  // blank is stretched by up to 7 pixel clocks so that its end cycle has the
+  // given value modulo 4 (any for -1). With flip, one band 1 tile goes ahead
+  // of the target and one after it, else both ahead, so the lane that the
+  // target takes changes with flip.
+  typedef struct {
+    int frame;
+    longint end_cycle;
+    int target;
+    int witness;
+  } lock_event_t;
+
+  task automatic edge_event(int frame, int residue, int lead, bit flip, output lock_event_t result);
+    int stretch = 0;
+    longint send;
+    while (!(bench::displayed == frame && display.in_vblank && display.vblank_left < 400)) @(negedge pix_clk);
+    if (display.vblank_left < 300) fail("bench setup: the vertical blank ended before the edge tiles were planned");
+    result.frame = frame;
+    result.end_cycle = vblank_end_cycle($realtime - pix_period / 2, display.vblank_left);
+    while (residue >= 0 && result.end_cycle % 4 != residue) begin
+      if (++stretch > 7) fail("bench setup: no stretch of the blank gives the end cycle");
+      result.end_cycle = vblank_end_cycle($realtime - pix_period / 2, display.vblank_left + stretch);
+    end
+    display.vblank_left += stretch;
+    send = result.end_cycle - lead;
+    dies[0].time_tile(frame, 1, 0, send - 300);
+    dies[0].time_tile(frame, 1, 1, flip ? send + 20 : send - 200);
+    dies[0].time_tile(frame, 0, bench::frames[frame].pinned_columns[0], send);
+    dies[1].time_tile(frame, 0, bench::frames[frame].pinned_columns[1], send + 4);
+    while (display.in_vblank) @(negedge pix_clk);
+    @(posedge pix_clk);
+    if (bench::core_cycles + 1 != result.end_cycle)
+      fail($sformatf("bench setup: the blank ended before core cycle %0d, expected %0d", bench::core_cycles + 1,
+                     result.end_cycle));
+
+    // Pairs shown, once band 0 is on screen
+    wait_line(frame, 4);
+    foreach (bench::edge_tiles[i])
+      if (bench::edge_tiles[i].frame == frame) begin
+        if (bench::edge_tiles[i].fresh_words + $countones(bench::edge_tiles[i].older_pairs) != 16)
+          fail($sformatf("bench setup: %0d words of the edge tile in column %0d of frame %0d were seen",
+                         bench::edge_tiles[i].fresh_words + $countones(bench::edge_tiles[i].older_pairs),
+                         bench::edge_tiles[i].column, frame));
+        if (bench::edge_tiles[i].column == bench::frames[frame].pinned_columns[0]) result.target = i;
+        else result.witness = i;
+      end
+  endtask
+
+  // Row of the witness whose pairs were cut, the line of its lane's last slot
+  function automatic int cut_row(lock_event_t item);
+    logic [15:0] cut = bench::edge_tiles[item.witness].older_pairs;
+    for (int row = 0; row < 4; row++)
+      if (cut[4 * row +: 4] != 0) begin
+        if ((cut & ~(16'hf << 4 * row)) != 0) fail($sformatf("bench setup: the witness of frame %0d lost pairs in two rows", item.frame));
+        return row;
+      end
+    fail($sformatf("bench setup: the witness of frame %0d lost no pair", item.frame));
+    return 0;
+  endfunction
+
+  // A tile whose 16th pair is written in the cycle of its band's lock and in
+  // the cycle after, through each lane, and one in the cycle before. The lock
+  // is band 0's deadline, the end of vertical blank. Lanes start a tile's
+  // writes only at a slot of 4 cycles, so the first target is sent to land
+  // across the lock, and the pairs it shows place its 16th pair: pairs land up
+  // to the cycle after the lock (Scanout assembler plan, Completion and band
+  // locks), so with n pairs shown it came 17 - n cycles after the lock. Later
+  // targets are sent a multiple of 4 cycles from the first, and the blank's
+  // end is moved by whole pixel clocks to put the 16th pair on the cycle
+  // wanted. Each witness lands 4 cycles after its target and loses pairs of
+  // the row that its lane writes in its last slot, which tells the lanes apart.
+  task automatic run_lock_edge();
+    int frame = 1;
+    int lead = LOCK_EDGE_LEAD;
+    int pairs;
+    int witness_pairs;
+    int after_lock;
+    longint first_end;
+    lock_event_t item;
+    lock_event_t events[$];
+    int offsets[$] = '{1, 1, 0, 0, -1};
+    bit flips[$] = '{0, 1, 0, 1, 0};
+    int lane_of[$];
+    int tries = 0;
+    if (lanes > 4) fail("bench setup: with more than 4 lanes a lane starts its writes in one slot of LANES");
+
+    // First target, across the lock
+    forever begin
+      edge_event(frame, -1, lead, 0, item);
+      pairs = bench::edge_tiles[item.target].fresh_words;
+      witness_pairs = bench::edge_tiles[item.witness].fresh_words;
+      $display("[%0t] edge tiles of frame %0d, target sent in cycle %0d, %0d before the blank ended: %0d and %0d of 16 pairs shown",
+               $realtime, frame, item.end_cycle - lead, lead, pairs, witness_pairs);
+
+      // A tile still in a lane when its band is shown is dropped and counted,
+      // and the band is late (Scanout assembler interface, Where requests meet
+      // and Frame sequence)
+      if (pairs < 16) begin
+        bench::expected[STATUS_DROPPED_TILES] += 2;
+        bench::expected[STATUS_LATE_BANDS]++;
+        if (witness_pairs != (pairs > 4 ? pairs - 4 : 0))
+          fail($sformatf("bench setup: the witness of frame %0d showed %0d pairs, expected 4 fewer than its target",
+                         frame, witness_pairs));
+      end else begin
+        bench::slack[STATUS_DROPPED_TILES] += 2;
+        bench::slack[STATUS_LATE_BANDS]++;
+      end
+      read_status('{STATUS_LATE_BANDS, STATUS_DROPPED_TILES});
+      frame++;
+      if (pairs > 0 && pairs < 16) break;
+      if (++tries == 3) fail("bench setup: no edge tile landed across the lock");
+      lead += pairs == 16 ? -8 : 8;
+      showings++;
+      pin_edge_tiles(showings);
+      split_columns(bench::frames[showings]);
+    end
+    after_lock = 17 - pairs;
+    first_end = item.end_cycle;
+
+    foreach (offsets[i]) begin
+      int offset = offsets[i];
+
+      // The lane pulses done the cycle after the 16th pair, so from a 16th pair
+      // in the lock cycle on the target is still in its lane at the lock:
+      // dropped, and the band late. A target out of its lane in the lock cycle
+      // is kept. The witness is always cut short, dropped, and makes the band late.
+      bench::expected[STATUS_DROPPED_TILES] += offset >= 0 ? 2 : 1;
+      bench::expected[STATUS_LATE_BANDS]++;
+      edge_event(frame, int'((first_end + after_lock - offset) % 4), lead + after_lock - offset, flips[i], item);
+      pairs = bench::edge_tiles[item.target].fresh_words;
+      witness_pairs = bench::edge_tiles[item.witness].fresh_words;
+      events.push_back(item);
+      lane_of.push_back(int'((cut_row(item) - (item.end_cycle + offset - events[0].end_cycle - offsets[0]) / 4) % 4 + 4) % 4);
+      $display("[%0t] edge tiles of frame %0d, target sent in cycle %0d: 16th pair %0d cycles after the lock, %0d and %0d of 16 pairs shown, witness cut in row %0d",
+               $realtime, frame, item.end_cycle - (lead + after_lock - offset), offset, pairs, witness_pairs,
+               cut_row(item));
+      if (pairs != 16 || witness_pairs != 13 - offset)
+        fail($sformatf("bench setup: %0d and %0d pairs of the edge tiles of frame %0d shown, expected 16 and %0d for a 16th pair %0d cycles after the lock",
+                       pairs, witness_pairs, frame, 13 - offset, offset));
+      read_status('{STATUS_LATE_BANDS, STATUS_DROPPED_TILES});
+      frame++;
+    end
+
+    // Lanes, relative to the first event's witness: two values one apart, and
+    // the targets at lock + 1 and at the lock each through both lanes
+    foreach (lane_of[i])
+      if (lane_of[i] != lane_of[0] && lane_of[i] != (lane_of[0] + 1) % 4 && lane_of[i] != (lane_of[0] + 3) % 4)
+        fail("bench setup: the witnesses' rows fit no two lanes");
+    if (lane_of[0] == lane_of[1] || lane_of[2] == lane_of[3])
+      fail("bench setup: the targets at one offset from the lock went through one lane");
+  endtask
+
   task automatic read_status(int indexes[$]);
     foreach (indexes[i]) dies[0].reads.push_back(indexes[i]);
     while (dies[0].reads.size() > 0 || dies[0].read_queued || dies[0].read_outstanding) @(negedge core_clk);
@@ -1021,6 +1246,7 @@ module scanout_assembler_tb;
         "release_lost": run_release_lost();
         "pixel_reset_deadline": run_pixel_reset_deadline();
         "first_flip": run_first_flip();
+        "lock_edge": run_lock_edge();
         default: ;
       endcase
     join_none

@@ -287,6 +287,8 @@ package scanout_tb_pkg;
     int held_region;
     int held_region_gate;
     bit held_region_to_blank;
+    int pinned_columns[$];
+    int pinned_entry;
 
     // Fences sent since the last core reset
     bit fenced[REGIONS];
@@ -307,6 +309,7 @@ package scanout_tb_pkg;
       held_region = -1;
       held_region_gate = 0;
       held_region_to_blank = 0;
+      pinned_entry = 0;
       clear_fences();
     endfunction
 
@@ -342,6 +345,8 @@ package scanout_tb_pkg;
     endfunction
 
     function int entry(int band, int column);
+      if (band == 0)
+        foreach (pinned_columns[i]) if (pinned_columns[i] == column) return pinned_entry;
       return int'(mix(seed ^ mix(band * 32'h0001_0193 + column * 32'h0100_0000 + 1)) % entries);
     endfunction
 
@@ -397,6 +402,17 @@ package scanout_tb_pkg;
     int source_band;
     bit either;
   } tile_override_t;
+
+  // A tile of band 0 whose last pairs meet its band's lock. Each word shows
+  // either the tile or what the buffer band held from the frame before, the
+  // blank word after a core reset for an older frame of 0.
+  typedef struct {
+    int frame;
+    int column;
+    int older_frame;
+    int fresh_words;
+    logic [15:0] older_pairs;
+  } edge_tile_t;
 
   // Frame scoreboard, kept from port events and the bench's own plan
   class bench;
@@ -460,6 +476,7 @@ package scanout_tb_pkg;
     // Overrides of the source image
     static word_override_t word_overrides[$];
     static tile_override_t tile_overrides[$];
+    static edge_tile_t edge_tiles[$];
 
     // Fill rate measured at frame starts
     static bit fill_open;
@@ -745,6 +762,11 @@ package scanout_tb_pkg;
         endcase
       if (source_band < 0) return '0;
       entry = frames[frame].entry(source_band, column);
+      if (first_showing && alternative && band == 0)
+        foreach (edge_tiles[i])
+          if (edge_tiles[i].frame == frame && edge_tiles[i].column == column)
+            if (edge_tiles[i].older_frame < 1) return '0;
+            else entry = frames[edge_tiles[i].older_frame].entry(0, column);
       value[29:0] = tile_pixels[entry * TILE_PIXELS + row * 8 + 2 * pair];
       value[59:30] = tile_pixels[entry * TILE_PIXELS + row * 8 + 2 * pair + 1];
       if (first_showing)
@@ -752,6 +774,16 @@ package scanout_tb_pkg;
           if (word_overrides[i].frame == frame && word_overrides[i].line == line && word_overrides[i].word == word)
             value ^= word_overrides[i].flip;
       return value;
+    endfunction
+
+    // Words of an edge tile, counted as the tile's or as the older ones
+    static function void edge_word(int kind, int frame, bit first_showing, int line, int word, logic [59:0] data);
+      if (kind != SHOW_FRAME || !first_showing || line >= 4) return;
+      foreach (edge_tiles[i])
+        if (edge_tiles[i].frame == frame && edge_tiles[i].column == word / 4) begin
+          if (data == source_word(kind, frame, first_showing, line, word)) edge_tiles[i].fresh_words++;
+          else edge_tiles[i].older_pairs[4 * line + word % 4] = 1'b1;
+        end
     endfunction
 
     // Status answer against the scoreboard, with what was expected
