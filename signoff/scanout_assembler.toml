@@ -66,3 +66,10 @@ reason = "the vertical blank level and the FIFO's Gray-coded pointers enter the 
 scheme = "qualified"
 from = ["u_pixel_fifo.memory"]
 reason = "a FIFO word is read only once the synchronized write pointer has passed it, and is held while it is read"
+
+# The bench holds twelve runs, so the lock edge run of the same bench stands on its own
+[[extra_bench]]
+top = "scanout_assembler_tb"
+files = ["tb/scanout_tb_pkg.sv", "tb/die_agent_pkg.sv", "tb/display_agent_pkg.sv", "tb/scanout_assembler_tb.sv"]
+timescale = "1ns/10fs"
+plusargs = ["+test=lock_edge +lanes=2"]
