@@ -44,7 +44,7 @@ floorplan:
 	@test -x "$(PNR_ENGINE)" || { echo "pnr.mk: laypnr not found"; exit 1; }
 	@test -f "$(PNR_NETLIST)" || { echo "pnr.mk: no netlist $(PNR_NETLIST)"; exit 1; }
 	mkdir -p $(PNR_WORK)/logs
-	$(PNR_PYTHON) $(PNR_ROOT)/flow/floorplan.py --netlist $(PNR_NETLIST) --out $(PNR_WORK)/floorplan \
+	OMP_NUM_THREADS=$(PNR_CORES) OPENBLAS_NUM_THREADS=$(PNR_CORES) $(PNR_PYTHON) $(PNR_ROOT)/flow/floorplan.py --netlist $(PNR_NETLIST) --out $(PNR_WORK)/floorplan \
 		> $(PNR_WORK)/logs/floorplan_plan.log
 	cat $(PNR_WORK)/logs/floorplan_plan.log
 	printf '# Written by tools/pnr.mk\nset scan_enable_free 1\nsource $(abspath $(PNR_SDC))\n' > $(PNR_SDC_WRAPPER)
