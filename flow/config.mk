@@ -45,9 +45,11 @@ export SCAN_EXCLUDE = *_sync.* *_peer_reset.* *_reset_stage.*
 # Placement
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-# Each strip is filled to about 50% (cells and taps), and at 0.55 or 0.60 the units spread over
-# the whole strip: on the trial runs 0.70 ended 50 to 190 ps better.
-export PLACE_DENSITY = 0.70
+# With every die port in the north strip, the units spread over the whole strip at lower density
+# and the paths between dispatch, lanes and fence control grow: after placement repair 0.55 left
+# -208 ps (TNS -67.9 ns), 0.70 -190 ps (-31.5 ns), 0.80 -146 ps (-25.9 ns) and 0.88 -162 ps
+# (-14.8 ns).
+export PLACE_DENSITY = 0.80
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 # Chains by clock, as constraints/func.sdc and shift.sdc budget their ports
@@ -61,6 +63,9 @@ export GPL_TIMING_DRIVEN = 0
 # Port buffers would join no region, and the regions cover the strips beside every pin, so the
 # placer would push them into the gap round the keep-out. Each die port pin has its register.
 export DONT_BUFFER_PORTS = 1
+# Nets that still join the two strips are broken by two buffers in the gap round the keep-out,
+# ahead of repair, so that repair buffers each side on its own.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/crossing_buffers.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_placed.tcl
 

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
 proc leaf_nets_of {net_name} {
-    # Leaf buffers of the tree under one clock source net
+    # Buffers of the tree under one clock source net, the trunk's included, that drive registers
     set found {}
     set queue [list [[ord::get_db_block] findNet $net_name]]
     while {[llength $queue]} {
@@ -18,16 +18,22 @@ proc leaf_nets_of {net_name} {
                 continue
             }
             set inst [$iterm getInst]
-            if {![string match clkbuf_* [$inst getName]]} {
+            if {![string match clkbuf_* [$inst getName]] && ![string match clock_trunk_* [$inst getName]]} {
                 continue
             }
             set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
             set below [$output getNet]
-            if {[string match clkbuf_leaf_* [$inst getName]]} {
-                lappend found $inst
-            } else {
-                lappend queue $below
+            set registers 0
+            foreach load [$below getITerms] {
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+                    set registers 1
+                    break
+                }
             }
+            if {$registers} {
+                lappend found $inst
+            }
+            lappend queue $below
         }
     }
     return $found

@@ -34,3 +34,5 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 puts "Macro clock pins taken off the tree: [llength $::macro_clock_pins]"
+
+source [file join [file dirname [info script]] cts_trunk.tcl]

@@ -16,6 +16,7 @@ report_worst_slack -min
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+source [file join [file dirname [info script]] keep_sides.tcl]
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -10,9 +10,9 @@ from pathlib import Path
 
 import numpy as np
 
-# Outline
-ASPECT = 1.5
-UTILIZATION = 0.62
+# Outline, frozen with the RTL: 1.5:1 at 62% utilization of the synthesized netlist
+DIE_WIDTH = 421.470
+DIE_HEIGHT = 281.880
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 CORE_MARGIN = 1.08
@@ -22,13 +22,14 @@ LINE_RAM = "fakeram7_2048x39"
 RECEIVE_RAM = "fakeram7_64x256"
 KEEPOUT = 20.0
 KEEPOUT_X_FRACTION = 0.6
-# The core clock trunk and the reset and scan_en trees climb between the two macro groups. With
-# the groups ending at the keep-out's edges they could not pass it, so each group stops 3 um short
-# of it: 2 um of row halo and 1 um of rows (18 sites) on either side, and M5 to M7 free beside it.
-KEEPOUT_GAP = 26.0
+# Every net that joins the strips passes beside the keep-out, in the gap between the two macro
+# groups, and so does the core clock trunk. The west group stops 3 um short of the keep-out (2 um
+# of row halo, 1 um of rows), and the east group, whose channels are the wider, 8 um.
+KEEPOUT_SIDES = (3.0, 8.0)
 ROW_WEST_MARGIN = 3.0
 ROW_EAST_MARGIN = 3.0
-SOUTH_STRIP = 48.0
+# The north strip takes every die port, their pins on its part of the west edge
+SOUTH_STRIP = 32.0
 UNITS_WEST = 5
 
 # The even and odd macros of one line share their address, and a lane writes line (slot + lane) mod 4
@@ -38,14 +39,12 @@ UNITS_WEST = 5
 # whole row, so writes and reads, and their supply current, spread evenly instead of heating one end.
 UNIT_ORDER = [(0, 0), (1, 0), (0, 1), (1, 1), (0, 2), (1, 2), (0, 3), (1, 3)]
 
-# Receive buffers, west end of each strip, lower port number to the west. The column in front of
-# them holds both ports' pin registers, 646 scan flops of 0.36 um2 and the port buffers, about
-# 380 um2 over the buffer's 46.8 um, which is 11 um of rows at 70%. The pins need its tracks too,
-# and so do the hold cells of the inputs (one or more a bit): at 12 um, 1,179 nets had to leave the
-# south column over 902 tracks and global routing failed there.
-REGISTER_COLUMN = 18.0
-RECEIVE_GAP = 50.0
-RECEIVE_PORTS = {"north": (0, 1), "south": (2, 3)}
+# Receive buffers, upright and side by side along the macro row, lower port to the west. Their
+# centres then lie on the row of VDD pads at y = 225 um; along the north edge they would stand
+# 34 um from it.
+RECEIVE_PORTS = (0, 1, 2, 3)
+# Rows under the buffers, so that each channel's mouth can also be reached from beside its column
+RECEIVE_LIFT = 8.0
 
 # Placement regions
 # The placer starts every cell at the core's centre, inside the macro row, and spreads whole units
@@ -67,24 +66,32 @@ RECEIVE_PORTS = {"north": (0, 1), "south": (2, 3)}
 # up the channel from the south it would break the slew limit, and so does the reset stage of those
 # registers. The core reset synchronizer stays south beside its pin, because the reset input has
 # only about 90 ps for its wire; its output reaches the units' own reset stages with a whole cycle.
+# Scanout's walk over the bands, its read address registers and the address stage of its pipeline
+SCANOUT_NORTH = [f"u_scanout.{name}*" for name in
+                 ("read_address", "read_enable", "u_read_reset_stage.", "blank", "band", "room", "word",
+                  "penultimate_", "line[", "unit[", "first_pending", "in_flight", "address_", "walk_")]
 REGIONS = [
+    ("north_ports", ["g_port[*].u_die_port.*"]),
     ("north", ["g_lane[*].u_lane.*", "u_tile_dispatch.*", "u_request_gen.*", "u_fence_ctrl.*",
-               "u_write_xbar.*", "u_config_regs.*", "u_scanout.read_address[*", "u_scanout.read_enable[*",
-               "u_scanout.u_read_reset_stage.*",
-               "u_display_port.u_vblank_sync.*", "u_pixel_fifo.u_write_peer_reset.*",
-               "g_port[0].u_die_port.*", "g_port[1].u_die_port.*"]),
+               "u_write_xbar.*", "u_config_regs.*", *SCANOUT_NORTH,
+               "u_display_port.u_vblank_sync.*", "u_pixel_fifo.u_write_peer_reset.*"]),
     ("pixel", ["u_display_port.*", "u_pix_reset_sync.*", "u_pixel_fifo.read_*", "u_pixel_fifo.u_read_peer_reset.*",
                "u_pixel_fifo.u_write_pointer_sync.*"]),
-    ("south", ["g_port[2].u_die_port.*", "g_port[3].u_die_port.*", "u_scanout.*", "u_pixel_fifo.*",
-               "u_core_reset_sync.*"]),
+    ("south", ["u_scanout.*", "u_pixel_fifo.*", "u_core_reset_sync.*"]),
 ]
 PIXEL_REGION = 50.0
+# The die ports keep to the west part of the north strip, over the receive buffers. Placed by wire
+# length alone, they spread east among the other units and split fence control in two, 250 um apart.
+PORTS_EAST = 215.0
 MOUTH_BAND = 8.0
 # Nets of more pins than this (resets, enables) say little about where a cell belongs.
 NEIGHBOUR_NET_PINS = 32
 
 
 # Pins
+DIE_PORT_PINS = 1296
+TRACK_PITCH = {"M2": 0.036, "M4": 0.048, "M6": 0.064}
+MACRO_HALO = 2.0
 PIN_CLEARANCE = 1.0
 CORNER_CLEARANCE = 1.0
 MACRO_GRID = 0.048
@@ -111,7 +118,7 @@ STRAP = {
 # on VSS at the south receive buffers and 4.3% in the cells of the south-west corner, against the
 # estimate's 1.8%. M8 carries nothing else, so it starts at 6.4 um everywhere.
 M8_PITCHES = [6.4, 5.0]
-M9_DIVISIONS = [3, 5, 7, 9]
+M9_DIVISIONS = [7, 9, 11]
 V6_CUT_PITCH = 0.078
 V8_CUT_PITCH = 0.114
 
@@ -120,11 +127,12 @@ PAD_PITCH = 50.0
 PAD_SIZE = 16.0
 PAD_OFFSET = 25.0
 
-# Power of the block at 1.35 GHz in W. The logic figure is the top of the estimate, and the north
-# strip holds about three quarters of it. The SRAM figures are those of the static drop check.
-LOGIC_POWER = 0.100
-NORTH_SHARE = 0.75
-MACRO_POWER = {LINE_RAM: 0.004, RECEIVE_RAM: 0.006}
+# Power at 1.35 GHz in W, as sign-off's workload power of the first routed run gave it: 214 mW in
+# all, 7.8 mW in each line buffer, 9.8 mW in each receive buffer and 51 mW of logic and clock. The
+# logic figure is taken at 60 mW, 85% of it in the north strip.
+LOGIC_POWER = 0.060
+NORTH_SHARE = 0.85
+MACRO_POWER = {LINE_RAM: 0.0078, RECEIVE_RAM: 0.0098}
 
 
 def snap(value, grid, how=round):
@@ -171,12 +179,9 @@ def cell_area(counts, sizes):
     return area
 
 
-def outline(cell_um2, macro_um2):
-    core_area = (cell_um2 + macro_um2) / UTILIZATION
-    core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
-    core_height = snap(core_width / ASPECT, 2 * ROW_HEIGHT)
-    die = (0.0, 0.0, core_width + 2 * CORE_MARGIN, core_height + 2 * CORE_MARGIN)
-    core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
+def outline():
+    die = (0.0, 0.0, DIE_WIDTH, DIE_HEIGHT)
+    core = (CORE_MARGIN, CORE_MARGIN, round(DIE_WIDTH - CORE_MARGIN, 3), round(DIE_HEIGHT - CORE_MARGIN, 3))
     return die, core
 
 
@@ -189,9 +194,8 @@ def macro_row(die, core, line_size):
     keepout = (keepout_x, keepout_y, keepout_x + KEEPOUT, keepout_y + KEEPOUT)
 
     row_y = snap(core[1] + SOUTH_STRIP, MACRO_GRID)
-    side = (KEEPOUT_GAP - KEEPOUT) / 2
-    groups = [(ROW_WEST_MARGIN, keepout[0] - side, UNITS_WEST),
-              (keepout[2] + side, die_width - ROW_EAST_MARGIN, len(UNIT_ORDER) - UNITS_WEST)]
+    groups = [(ROW_WEST_MARGIN, keepout[0] - KEEPOUT_SIDES[0], UNITS_WEST),
+              (keepout[2] + KEEPOUT_SIDES[1], die_width - ROW_EAST_MARGIN, len(UNIT_ORDER) - UNITS_WEST)]
     places = {}
     channels = []
     order = iter(UNIT_ORDER)
@@ -215,14 +219,16 @@ def macro_row(die, core, line_size):
     return keepout, row, places, channels, gap
 
 
-def receive_buffers(core, row, receive_size):
+def receive_buffers(row, channels, receive_size):
+    """Upright on the macro row, each between two channel mouths, so that the register column in
+    front of its pin edge also holds the mouth of the channel under it."""
     width, height = receive_size
+    y = snap(row[3] + RECEIVE_LIFT, MACRO_GRID, math.ceil)
     places = {}
-    for strip, ports in RECEIVE_PORTS.items():
-        y = snap(core[3] - height, MACRO_GRID, math.floor) if strip == "north" else snap(core[1], MACRO_GRID, math.ceil)
-        for index, port in enumerate(ports):
-            x = round(REGISTER_COLUMN + index * (width + RECEIVE_GAP), 3)
-            places[port] = (x, y, "R0")
+    for port in RECEIVE_PORTS:
+        west, east = channels[port][2], channels[port + 1][0]
+        x = snap((west + east - width) / 2, MACRO_GRID)
+        places[port] = (round(x, 3), round(y, 3), "R0")
     return places
 
 
@@ -231,7 +237,8 @@ def region_boxes(core, row):
     pixel_west = core[2] - PIXEL_REGION
     band = row[1] - MOUTH_BAND
     boxes = {
-        "north": [(core[0], row[3], core[2], core[3])],
+        "north_ports": [(core[0], row[3], PORTS_EAST, core[3])],
+        "north": [(PORTS_EAST, row[3], core[2], core[3])],
         "pixel": [(pixel_west, core[1], core[2], band)],
         "south": [(core[0], core[1], pixel_west, row[1]), (pixel_west, band, core[2], row[1])],
     }
@@ -243,13 +250,12 @@ def pin_regions(die, row, keepout):
     north = (row[3] + PIN_CLEARANCE, top - CORNER_CLEARANCE)
     south = (bottom + CORNER_CLEARANCE, row[1] - PIN_CLEARANCE)
 
-    def halves(span):
-        middle = (span[0] + span[1]) / 2
-        return (middle, span[1]), (span[0], middle)
-
+    # Die ports 0 to 3 from north to south, a quarter of the north strip's edge each
+    share = (north[1] - north[0]) / 4
     regions = []
-    for port, span in zip(range(4), [*halves(north), *halves(south)]):
-        regions.append((f"die{port}_*", "left", span))
+    for port in range(4):
+        high = north[1] - port * share
+        regions.append((f"die{port}_*", "left", (high - share, high)))
     regions.append(("disp_*", "right", south))
     regions.append(("core_clk core_rst_n scan_en", "bottom", (keepout[0] - 30.0, keepout[2] + 30.0)))
     regions.append(("pix_clk pix_rst_n", "bottom", (keepout[2] + 30.0, die[2] - CORNER_CLEARANCE)))
@@ -287,78 +293,127 @@ def lower_drop(current_density, m8_pitch):
             + strap_drop(current_density, "M7", m8_pitch))
 
 
-def mesh_drop(current_density, m8_pitch, m9_pitch):
-    """Worst drop of one rail's M8 and M9 straps in a periodic cell of one pad, fed at the pad's straps."""
-    columns = round(PAD_PITCH / m9_pitch)
-    rows = max(1, round(PAD_PITCH / m8_pitch))
-    dx, dy = PAD_PITCH / columns, PAD_PITCH / rows
-    across = SHEET["M8"] / STRAP["M8"]["width"] * dx
-    along = SHEET["M9"] / STRAP["M9"]["width"] * dy
-    nodes = columns * rows
-    conductance = np.zeros((nodes, nodes))
-
-    def node(column, row):
-        return (column % columns) * rows + row % rows
-
-    for column in range(columns):
-        for row in range(rows):
-            here = node(column, row)
-            for there, ohm in ((node(column + 1, row), across), (node(column, row + 1), along)):
-                if there == here:
-                    continue
-                conductance[here, here] += 1 / ohm
-                conductance[there, there] += 1 / ohm
-                conductance[here, there] -= 1 / ohm
-                conductance[there, here] -= 1 / ohm
-    load = np.full(nodes, current_density * dx * dy)
-    fed = [node(column, 0) for column in range(columns)
-           if min(column * dx, PAD_PITCH - column * dx) + STRAP["M9"]["width"] / 2 <= PAD_SIZE / 2]
-    free = [index for index in range(nodes) if index not in fed]
-    voltage = np.zeros(nodes)
-    voltage[free] = np.linalg.solve(conductance[np.ix_(free, free)], load[free])
-    return float(voltage.max())
+def m8_straps(core, band):
+    """Centre of each VDD strap of one band; VSS lies half a pitch above."""
+    pitch = band["pitch"]
+    count = max(1, int((band["high"] - band["low"]) / pitch))
+    offset = band["low"] - core[1] + (band["high"] - band["low"] - (count - 1) * pitch - pitch / 2) / 2
+    return pitch, count, offset, [core[1] + offset + index * pitch for index in range(count)]
 
 
-def band_densities(die, row, core, sizes):
-    """W/mm2 of the densest pad cell in each band: a receive buffer and the logic around it in the strips."""
+def die_drop(core, row, receive, sizes, m9_pitch, budget, feeds):
+    """Static drop of each rail over the whole die, on the M8 and M9 mesh fed at the pads' straps.
+
+    Logic power is spread over each strip, the line buffers' over the row, and each receive buffer's
+    6 mW is one point load at the mesh node nearest its centre. The drop from M8 down to the rails
+    is added at each node from the local density."""
     width = core[2] - core[0]
-    north = (core[3] - row[3], NORTH_SHARE * LOGIC_POWER)
-    south = (row[1] - core[1], (1 - NORTH_SHARE) * LOGIC_POWER)
-    receive_area = sizes[RECEIVE_RAM][0] * sizes[RECEIVE_RAM][1]
-    densities = {}
-    for name, (height, power) in (("north", north), ("south", south)):
-        logic = power / (width * height)
-        cell = PAD_PITCH * min(PAD_PITCH, height)
-        densities[name] = 1e6 * (MACRO_POWER[RECEIVE_RAM] + logic * (cell - receive_area)) / cell
-    line_area = sizes[LINE_RAM][0] * sizes[LINE_RAM][1]
-    densities["row"] = 1e6 * MACRO_POWER[LINE_RAM] / line_area
-    return densities
+    receive_width, receive_height = sizes[RECEIVE_RAM][:2]
+    receive_area = len(receive) * receive_width * receive_height
+    north_area = width * (core[3] - row[3]) - receive_area
+    densities = {"north": NORTH_SHARE * LOGIC_POWER / north_area,
+                 "south": (1 - NORTH_SHARE) * LOGIC_POWER / (width * (row[1] - core[1])),
+                 "row": 16 * MACRO_POWER[LINE_RAM] / (width * (row[3] - row[1]))}
+    point_density = MACRO_POWER[RECEIVE_RAM] / (receive_width * receive_height)
+
+    def band_of(y):
+        return next(band for band in budget if band["low"] <= y <= band["high"] or band is budget[-1])
+
+    results = {}
+    m9_offset = (PAD_OFFSET - core[0]) % m9_pitch
+    for net, shift in (("VDD", 0.0), ("VSS", 0.5)):
+        xs = np.arange(core[0] + m9_offset + shift * m9_pitch, core[2], m9_pitch)
+        ys = []
+        for band in budget:
+            pitch, _, _, straps = m8_straps(core, band)
+            ys += [y + shift * pitch for y in straps]
+        ys = np.array(sorted(ys))
+        columns, rows = len(xs), len(ys)
+        # Area each node serves, from the midpoints to its neighbours
+        x_edges = np.concatenate(([core[0]], (xs[1:] + xs[:-1]) / 2, [core[2]]))
+        y_edges = np.concatenate(([core[1]], (ys[1:] + ys[:-1]) / 2, [core[3]]))
+        load = np.zeros((columns, rows))
+        local = np.zeros((columns, rows))
+        for j in range(rows):
+            for name, low, high in (("south", core[1], row[1]), ("row", row[1], row[3]), ("north", row[3], core[3])):
+                overlap = max(0.0, min(y_edges[j + 1], high) - max(y_edges[j], low))
+                load[:, j] += densities[name] * overlap * np.diff(x_edges)
+            local[:, j] = densities["north" if ys[j] > row[3] else "south" if ys[j] < row[1] else "row"]
+        for x, y, _ in receive.values():
+            # Each buffer's power is drawn at the mesh nodes over it, where its M4 stripes meet the
+            # straps, in place of the logic spread over the strip
+            inside = [(i, j) for i in range(columns) for j in range(rows)
+                      if x <= xs[i] <= x + receive_width and y <= ys[j] <= y + receive_height]
+            for i, j in inside:
+                load[i, j] += (MACRO_POWER[RECEIVE_RAM] - densities["north"] * receive_width * receive_height) / len(inside)
+                local[i, j] = max(local[i, j], point_density)
+        current = load.ravel() / SUPPLY
+
+        nodes = columns * rows
+        conductance = np.zeros((nodes, nodes))
+        across = SHEET["M8"] / STRAP["M8"]["width"]
+        along = SHEET["M9"] / STRAP["M9"]["width"]
+        for i in range(columns):
+            for j in range(rows):
+                here = i * rows + j
+                for there, ohm in ((((i + 1) * rows + j), across * (xs[i + 1] - xs[i]) if i + 1 < columns else None),
+                                   ((i * rows + j + 1), along * (ys[j + 1] - ys[j]) if j + 1 < rows else None)):
+                    if ohm is None:
+                        continue
+                    conductance[here, here] += 1 / ohm
+                    conductance[there, there] += 1 / ohm
+                    conductance[here, there] -= 1 / ohm
+                    conductance[there, here] -= 1 / ohm
+        fed = sorted({int(np.argmin(abs(xs - x))) * rows + int(np.argmin(abs(ys - y))) for x, y in feeds[net]})
+        free = [index for index in range(nodes) if index not in set(fed)]
+        drop = np.zeros(nodes)
+        drop[free] = np.linalg.solve(conductance[np.ix_(free, free)], current[free])
+        drop = drop.reshape(columns, rows)
+
+        # Drop below M8 at each node, from its own band's pitch
+        below = np.zeros((columns, rows))
+        for j in range(rows):
+            pitch = band_of(ys[j])["pitch"]
+            for i in range(columns):
+                below[i, j] = lower_drop(local[i, j] * 1e-6 / SUPPLY, pitch)
+        total = drop + below
+        regions = {}
+        for name, low, high in (("south", core[1], row[1]), ("row", row[1], row[3]), ("north", row[3], core[3])):
+            mask = (ys >= low) & (ys <= high)
+            if mask.any():
+                worst = np.unravel_index(np.argmax(np.where(mask[None, :], total, -1)), total.shape)
+                regions[name] = float(total[worst])
+                regions[name + " at"] = (round(float(xs[worst[0]]), 1), round(float(ys[worst[1]]), 1))
+        points = {}
+        for port, (x, y, _) in receive.items():
+            i = int(np.argmin(abs(xs - (x + receive_width / 2))))
+            j = int(np.argmin(abs(ys - (y + receive_height / 2))))
+            points[port] = float(total[i, j])
+        results[net] = {"regions": regions, "receive": points, "worst": float(total.max())}
+    return results
 
 
-def plan_grid(bands, densities):
-    """M9 pitch for the densest band, then the sparsest M8 pitch that meets the target in each band."""
+def plan_grid(core, row, receive, sizes, die):
+    """The sparsest M9 pitch, then M8 pitch per band, whose whole-die drop meets the target on both rails."""
     target = DROP_TARGET * SUPPLY
-    densest = max(densities.values()) * 1e-6 / SUPPLY
+    bands = [("south", core[1], row[1]), ("row", row[1], row[3]), ("north", row[3], core[3])]
     for division in M9_DIVISIONS:
         m9_pitch = PAD_PITCH / division
-        if any(mesh_drop(densest, pitch, m9_pitch) + lower_drop(densest, pitch) <= target
-               for pitch in M8_PITCHES):
-            break
-    else:
-        sys.exit("floorplan.py: no M9 pitch meets the drop target")
-    budget = []
-    for name, low, high in bands:
-        current_density = densities[name] * 1e-6 / SUPPLY
-        for pitch in M8_PITCHES:
-            mesh = mesh_drop(current_density, pitch, m9_pitch)
-            lower = lower_drop(current_density, pitch)
-            if mesh + lower <= target:
+        feeds = pads(die, m9_pitch)
+        pitches = {name: M8_PITCHES[0] for name, _, _ in bands}
+        while True:
+            budget = [{"name": name, "low": low, "high": high, "pitch": pitches[name]} for name, low, high in bands]
+            drops = die_drop(core, row, receive, sizes, m9_pitch, budget, feeds)
+            over = [name for name, _, _ in bands
+                    if max(drops[net]["regions"].get(name, 0.0) for net in drops) > target]
+            if not over:
+                return m9_pitch, budget, drops
+            denser = [name for name in over if M8_PITCHES.index(pitches[name]) + 1 < len(M8_PITCHES)]
+            if not denser:
                 break
-        else:
-            sys.exit(f"floorplan.py: no M8 pitch meets the drop target in the {name} band")
-        budget.append({"name": name, "low": low, "high": high, "pitch": pitch, "mesh": mesh, "lower": lower,
-                       "density": densities[name]})
-    return m9_pitch, budget
+            for name in denser:
+                pitches[name] = M8_PITCHES[M8_PITCHES.index(pitches[name]) + 1]
+    sys.exit("floorplan.py: no grid meets the drop target")
 
 
 def pads(die, m9_pitch):
@@ -580,6 +635,110 @@ if {{[llength $free]}} {{
     }}
 }}
 
+# Logic at the row's edge
+# A cell that the rules above leave on one side while most of its nets lead to the other moves
+# over, as long as that takes more nets off the row than it puts on. Registers stay where their
+# unit is, and the pixel domain stays whole.
+proc strip_of {{inst}} {{
+    set group [$inst getGroup]
+    if {{$group eq "NULL"}} {{
+        return ""
+    }}
+    set name [$group getName]
+    return [expr {{[string match north* $name] ? "north" : $name eq "south" ? "south" : ""}}]
+}}
+set moved 0
+for {{set round 0}} {{$round < 8}} {{incr round}} {{
+    set changed 0
+    foreach inst [$block getInsts] {{
+        set master [$inst getMaster]
+        if {{[$master isBlock] || [$master isSequential]}} {{
+            continue
+        }}
+        set here [strip_of $inst]
+        if {{$here eq ""}} {{
+            continue
+        }}
+        set there [expr {{$here eq "north" ? "south" : "north"}}]
+        set gain 0
+        foreach iterm [$inst getITerms] {{
+            set net [$iterm getNet]
+            if {{$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > {NEIGHBOUR_NET_PINS}}} {{
+                continue
+            }}
+            set sides {{}}
+            foreach other [$net getITerms] {{
+                if {{[$other getInst] ne $inst}} {{
+                    dict set sides [strip_of [$other getInst]] 1
+                }}
+            }}
+            foreach port [$net getBTerms] {{
+                dict set sides [expr {{[string match die* [$port getName]] ? "north" : "south"}}] 1
+            }}
+            if {{[dict exists $sides $there] && ![dict exists $sides $here]}} {{
+                incr gain
+            }} elseif {{[dict exists $sides $here] && ![dict exists $sides $there]}} {{
+                incr gain -1
+            }}
+        }}
+        if {{$gain > 0}} {{
+            [$inst getGroup] removeInst $inst
+            [dict get $groups $there] addInst $inst
+            incr changed
+        }}
+    }}
+    incr moved $changed
+    if {{!$changed}} {{
+        break
+    }}
+}}
+puts "Regions: $moved cells moved to the side of their nets"
+
+# Logic of scanout that feeds only the north strip
+# Scanout's walk and address registers stand north, and the logic whose every load is there goes
+# with them, so that a path does not cross the row twice in one cycle.
+set pulled 0
+set north [dict get $groups north]
+while {{1}} {{
+    set changed 0
+    foreach inst [[dict get $groups south] getInsts] {{
+        if {{[[$inst getMaster] isSequential]
+            || ![string match u_scanout.* [string map {{\\\\ "" / .}} [$inst getName]]]}} {{
+            continue
+        }}
+        set loads 0
+        set elsewhere 0
+        foreach iterm [$inst getITerms] {{
+            set net [$iterm getNet]
+            if {{![$iterm isOutputSignal] || $net eq "NULL"}} {{
+                continue
+            }}
+            foreach other [$net getITerms] {{
+                if {{[$other getInst] eq $inst}} {{
+                    continue
+                }}
+                incr loads
+                if {{[strip_of [$other getInst]] ne "north"}} {{
+                    incr elsewhere
+                }}
+            }}
+            if {{[llength [$net getBTerms]]}} {{
+                incr elsewhere
+            }}
+        }}
+        if {{$loads && !$elsewhere}} {{
+            [dict get $groups south] removeInst $inst
+            $north addInst $inst
+            incr changed
+        }}
+    }}
+    incr pulled $changed
+    if {{!$changed}} {{
+        break
+    }}
+}}
+puts "Regions: $pulled cells of scanout that feed only the north strip join it"
+
 dict for {{name group}} $groups {{
     set count [llength [$group getInsts]]
     if {{!$count}} {{
@@ -589,6 +748,17 @@ dict for {{name group}} $groups {{
 }}
 """
     path.write_text(text)
+
+
+def write_geometry(path, row, keepout, gap, args):
+    def box(values):
+        return " ".join(f"{value:.3f}" for value in values)
+
+    path.write_text(f"""# Generated by flow/floorplan.py from {args.netlist}
+set ::floorplan_row {{{box(row)}}}
+set ::floorplan_keepout {{{box(keepout)}}}
+set ::floorplan_gap {{{box(gap)}}}
+""")
 
 
 def write_pins(path, regions, args):
@@ -605,11 +775,8 @@ def write_pdn(path, core, m9_pitch, budget, args):
     m9_offset = (PAD_OFFSET - core[0]) % m9_pitch
     m8_lines = []
     for band in budget:
-        pitch = band["pitch"]
-        count = max(1, int((band["high"] - band["low"]) / pitch))
-        offset = band["low"] - core[1] + (band["high"] - band["low"] - (count - 1) * pitch - pitch / 2) / 2
-        m8_lines.append(f"# {band['name']}: {band['density']:.2f} W/mm2, estimated drop "
-                        f"{1000 * band['mesh']:.1f} mV in M8 and M9 and {1000 * band['lower']:.1f} mV below")
+        pitch, count, offset, _ = m8_straps(core, band)
+        m8_lines.append(f"# {band['name']}")
         m8_lines.append(f"add_pdn_stripe -grid core -layer M8 -width {width} -spacing {snap(pitch / 2 - width, 0.001, math.floor):.3f} "
                         f"-pitch {pitch:.3f} -offset {offset:.3f} -number_of_straps {count} -starts_with POWER")
     m8 = "\n".join(m8_lines)
@@ -680,13 +847,12 @@ def main():
     macro_um2 = 16 * line_size[0] * line_size[1] + 4 * receive_size[0] * receive_size[1]
     cell_um2 = args.cell_area if args.cell_area else cell_area(counts, sizes)
 
-    die, core = outline(cell_um2, macro_um2)
+    die, core = outline()
     keepout, row, places, channels, gap = macro_row(die, core, line_size)
-    receive = receive_buffers(core, row, receive_size)
+    receive = receive_buffers(row, channels, receive_size)
     fences = region_boxes(core, row)
     regions = pin_regions(die, row, keepout)
-    bands = [("south", core[1], row[1]), ("row", row[1], row[3]), ("north", row[3], core[3])]
-    m9_pitch, budget = plan_grid(bands, band_densities(die, row, core, sizes))
+    m9_pitch, budget, drops = plan_grid(core, row, receive, sizes, die)
     feeds = pads(die, m9_pitch)
 
     out = Path(args.out)
@@ -694,6 +860,7 @@ def main():
     write_make(out / "floorplan.mk", die, core, args)
     write_macros(out / "macros.tcl", places, receive, keepout, channels, row, gap, fences, args)
     write_pins(out / "pins.tcl", regions, args)
+    write_geometry(out / "geometry.tcl", row, keepout, gap, args)
     write_pdn(out / "pdn.tcl", core, m9_pitch, budget, args)
     write_sources(out / "power_sources.toml", feeds, args)
 
@@ -708,9 +875,28 @@ def main():
     for name, boxes in fences.items():
         print(f"region {name}: " + ", ".join(f"{b[2] - b[0]:.1f} x {b[3] - b[1]:.1f} um at ({b[0]:.3f}, {b[1]:.3f})"
                                              for b in boxes))
-    for band in budget:
-        total = band["mesh"] + band["lower"]
-        print(f"grid {band['name']} at {band['density']:.2f} W/mm2: M8 pitch {band['pitch']:.2f} um, drop {1000 * total:.1f} mV ({100 * total / SUPPLY:.2f}%)")
+    for net, result in drops.items():
+        regions_text = ", ".join(f"{name} {100 * value / SUPPLY:.2f}% at {result['regions'][name + ' at']}"
+                                 for name, value in result["regions"].items() if not name.endswith(" at"))
+        points_text = ", ".join(f"{100 * value / SUPPLY:.2f}%" for _, value in sorted(result["receive"].items()))
+        print(f"drop {net}: {regions_text}; at the receive buffers {points_text}")
+    print("grid M8 pitch " + ", ".join(f"{band['name']} {band['pitch']:.2f} um" for band in budget))
+    die_pins = sum(high - low for pattern, edge, (low, high) in regions if pattern.startswith("die"))
+    pitches = {layer: 2 * TRACK_PITCH[layer] for layer in ("M4", "M6")}
+    capacity = sum(die_pins / pitch for pitch in pitches.values())
+    print(f"die-port edge {die_pins:.1f} um, every second track of " + " and ".join(
+        f"{layer} ({pitch:.3f} um)" for layer, pitch in pitches.items()) + f": {capacity:.0f} pin places for {DIE_PORT_PINS}")
+    band = core[3] - (receive[0][1] + sizes[RECEIVE_RAM][1]) - MACRO_HALO
+    over = sizes[RECEIVE_RAM][1]
+    above_tracks = {layer: band / TRACK_PITCH[layer] for layer in ("M2", "M4", "M6")}
+    over_tracks = over / TRACK_PITCH["M6"]
+    columns = [receive[port + 1][0] - receive[port][0] - sizes[RECEIVE_RAM][0] for port in RECEIVE_PORTS[:-1]]
+    print(f"receive buffers at x " + ", ".join(f"{x:.3f}" for x, _, _ in receive.values())
+          + f", y {receive[0][1]:.3f}; register columns {receive[0][0] - core[0]:.1f} and "
+          + ", ".join(f"{width:.1f}" for width in columns) + " um")
+    print(f"horizontal tracks above the receive buffers ({band:.1f} um of rows): "
+          + ", ".join(f"{layer} {count:.0f}" for layer, count in above_tracks.items())
+          + f"; over the buffers M6 {over_tracks:.0f}")
     print(f"grid M9 pitch {m9_pitch:.3f} um, {sum(len(points) for points in feeds.values())} feed points")
 
 

@@ -25,8 +25,54 @@ if {![llength $boxes]} {
     return
 }
 
+# The macro row's span
+set row_low ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getHeight] > 100 * [$block getDbUnitsPerMicron]} {
+        set bounds [$inst getBBox]
+        set row_low [expr {$row_low eq "" ? [$bounds yMin] : min($row_low, [$bounds yMin])}]
+        set row_high [$bounds yMax]
+    }
+}
+
+# Group of the cell that drives an input of this one, else of most of its loads
+proc neighbour_group {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [[$other getInst] getGroup] ne "NULL"} {
+                return [[$other getInst] getGroup]
+            }
+        }
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set group [[$other getInst] getGroup]
+            if {$group ne "NULL" && [$other getInst] ne $inst} {
+                dict incr votes [$group getName]
+            }
+        }
+    }
+    if {![dict size $votes]} {
+        return ""
+    }
+    return [[ord::get_db_block] findGroup [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
+}
+
 # Cells outside their region
+# Repair puts buffers beside the macros' pins, inside the row's span, where the nearest strip can
+# be the far one: a buffer on a write-data net 40 um above a macro's base would go south and make
+# its net cross the row. Such a cell joins the strip of its driver, or of its loads.
 set joined [dict create]
+for {set pass 0} {$pass < 3} {incr pass} {
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
         continue
@@ -34,6 +80,22 @@ foreach inst [$block getInsts] {
     set bounds [$inst getBBox]
     set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
     set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+    if {$row_low ne "" && $y > $row_low && $y < $row_high} {
+        set group [neighbour_group $inst]
+        if {$group ne "" && $group ne [$inst getGroup]} {
+            if {[$inst getGroup] ne "NULL"} {
+                [$inst getGroup] removeInst $inst
+            }
+            $group addInst $inst
+            dict incr joined [$group getName]
+        }
+        if {$group ne ""} {
+            continue
+        }
+    }
+    if {$pass} {
+        continue
+    }
     set nearest ""
     foreach box $boxes {
         lassign $box x0 y0 x1 y1 group
@@ -52,6 +114,7 @@ foreach inst [$block getInsts] {
     }
     $nearest addInst $inst
     dict incr joined [$nearest getName]
+}
 }
 dict for {name count} $joined {
     puts "Region members: $count cells joined $name"

@@ -1,8 +1,8 @@
 # Scan chain stitching by location, run after the first global placement
 #
 # Each clock domain gets a share of the SCAN_CHAINS chains in proportion to its scan flops, at least
-# one. A domain's flops are ordered along a Hilbert curve over the die and cut into chains whose
-# lengths differ by one at most. A chain stays in one domain, so it needs no lock-up latch.
+# one. A domain's flops are ordered along a Hilbert curve, the south strip's ahead of the north
+# strip's, and cut into chains whose lengths differ by one at most. A chain stays in one domain, so it needs no lock-up latch.
 # SDFH has QN only, so the data are inverted at every stage of a chain.
 # Chain k runs from scan_in[k] to scan_out[k], domains taking chains in the order of their clocks'
 # names, and the order is written to scan_chains.txt.
@@ -87,7 +87,10 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set cell_x [expr {min($size - 1, int(double($x - [$die xMin]) / $span * $size))}]
     set cell_y [expr {min($size - 1, int(double($y - [$die yMin]) / $span * $size))}]
-    dict lappend domains $clock [list [hilbert_index $size $cell_x $cell_y] $inst]
+    # South strip first, so that a domain's order crosses the macro row once
+    set group [$inst getGroup]
+    set strip [expr {$group ne "NULL" && [string match north* [$group getName]] ? 1 : 0}]
+    dict lappend domains $clock [list [expr {$strip * $size * $size + [hilbert_index $size $cell_x $cell_y]}] $inst]
 }
 set total 0
 dict for {clock flops} $domains {
@@ -130,6 +133,21 @@ if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
     }
 }
 
+# Distance to the gap's north end, and the strip of a flop
+source $::env(FLOORPLAN_DIR)/geometry.tcl
+set dbu [$block getDbUnitsPerMicron]
+lassign $::floorplan_gap gap_x0 gap_y0 gap_x1 gap_y1
+set ::gap_point [list [expr {round(($gap_x0 + $gap_x1) / 2 * $dbu)}] [expr {round($gap_y1 * $dbu)}]]
+proc gap_distance {inst} {
+    lassign [$inst getLocation] x y
+    lassign $::gap_point gap_x gap_y
+    return [expr {abs($x - $gap_x) + abs($y - $gap_y)}]
+}
+proc is_north {inst} {
+    set group [$inst getGroup]
+    return [expr {$group ne "NULL" && [string match north* [$group getName]]}]
+}
+
 # Stitch
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "# Written by flow/scan_stitch.tcl: chain, clock, length, then the flops from scan_in to scan_out"
@@ -144,6 +162,14 @@ foreach clock [lsort [dict keys $domains]] {
         set first [expr {$part * $length / $count}]
         set last [expr {($part + 1) * $length / $count - 1}]
         set members [lrange $ordered $first $last]
+
+        # A chain in the north strip ends nearer the gap round the keep-out, where its scan_out
+        # crosses the macro row
+        set head [lindex $members 0]
+        set tail [lindex $members end]
+        if {[is_north $head] && [gap_distance $head] < [gap_distance $tail]} {
+            set members [lreverse $members]
+        }
         lassign [port_net $block "scan_in\[$chain\]"] in_port previous
 
         foreach inst $members {
