@@ -13,14 +13,14 @@ KEEPOUT_X_FRACTION = 0.6
 CENTRE_TOLERANCE = 0.5
 KEEPOUT_LAYERS = [f"M{index}" for index in range(1, 8)]
 UNITS = (5, 3)
-# Gap between the macro groups around the keep-out, for the clock trunk and the reset and scan_en trees
-GAP = (25.0, 28.0)
+# Gap between the macro groups around the keep-out, for the clock trunk and every net that joins the strips
+GAP = (30.0, 33.0)
 ROW_EDGE_MARGIN = 4.0
 LINE_RAM = "fakeram7_2048x39"
 RECEIVE_RAM = "fakeram7_64x256"
-# The column west of the receive buffers holds two ports' pin registers and their hold cells (18 um).
-RECEIVE_WEST = (4.0, 20.0)
-RECEIVE_GAP = 40.0
+# Each receive buffer stands within 10 um of the macro row with a register column of at least 12 um in front
+RECEIVE_COLUMN = 12.0
+RECEIVE_ROW_GAP = 10.0
 DIE_PORT_LAYERS = {"M4", "M6"}
 SOUTH_PORTS = re.compile(r"(core_clk|pix_clk|core_rst_n|pix_rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])")
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
@@ -31,8 +31,9 @@ SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 # FIFO's words and write side are in the core domain, and the two synchronizers into the core
 # clock that feed fence control stand beside it.
 UNIT_STRIPS = [
-    (r"u_scanout\.read_(address|enable)\[", "north"),
-    (r"u_scanout\.u_read_reset_stage\.", "north"),
+    # Scanout's unnamed logic stands with whichever registers it feeds
+    (r"u_scanout\._\d+_$", None),
+    (r"u_scanout\.(read_address|read_enable|u_read_reset_stage\.|blank|band|room|word|penultimate_|line\[|unit\[|first_pending|in_flight|address_|walk_)", "north"),
     (r"u_core_reset_sync\.", "south"),
     (r"u_display_port\.u_vblank_sync\.", "north"),
     (r"u_pixel_fifo\.u_write_peer_reset\.", "north"),
@@ -42,8 +43,7 @@ UNIT_STRIPS = [
     (r"u_fence_ctrl\.", "north"),
     (r"u_write_xbar\.", "north"),
     (r"u_config_regs\.", "north"),
-    (r"g_port\[[01]\]\.u_die_port\.", "north west"),
-    (r"g_port\[[23]\]\.u_die_port\.", "south west"),
+    (r"g_port\[\d\]\.u_die_port\.", "north west"),
     (r"u_scanout\.", "south"),
     (r"u_pixel_fifo\.(read_|u_read_peer_reset\.|u_write_pointer_sync\.)", "south east"),
     (r"u_pixel_fifo\.", "south"),
@@ -51,7 +51,7 @@ UNIT_STRIPS = [
     (r"u_pix_reset_sync\.", "south east"),
 ]
 EAST_FRACTION = 0.8
-WEST_FRACTION = 0.45
+WEST_FRACTION = 0.6
 PLACE_SPREAD = 0.005
 
 
@@ -100,6 +100,13 @@ class Def:
             elif re.match(r"-\s+PLACEMENT", entry):
                 soft = bool(re.search(r"\+\s+(SOFT|PARTIAL)", entry))
                 self.placement_blockages.extend((box, soft) for box in boxes)
+        self.nets = []
+        for entry in self._section(text, "NETS"):
+            name = re.match(r"-\s+(\S+)", entry)
+            use = re.search(r"\+\s+USE\s+(\w+)", entry)
+            head = entry.split("+", 1)[0]
+            terms = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+            self.nets.append({"name": name[1].replace("\\", ""), "use": use[1] if use else "SIGNAL", "terms": terms})
         self.special_wires = []
         for entry in self._section(text, "SPECIALNETS"):
             for layer, width, points in re.findall(
@@ -365,19 +372,22 @@ def main():
     receives = receive_buffers(placed)
     misses = [] if len(receives) == 4 else [f"{len(receives)} receive buffers found by name, 4 expected"]
     if row is not None and len(receives) == 4:
-        for ports, north in (((0, 1), True), ((2, 3), False)):
-            boxes = [box_of(receives[port], sizes) for port in ports]
-            for port, box in zip(ports, boxes):
-                if receives[port]["orient"] != "N":
-                    misses.append(f"receive buffer {port} is {receives[port]['orient']}, not N")
-                if (box[1] < row[3]) if north else (box[3] > row[1]):
-                    misses.append(f"receive buffer {port} is not in the {'north' if north else 'south'} strip")
-            first, second = sorted(boxes)
-            if not RECEIVE_WEST[0] <= first[0] - die[0] <= RECEIVE_WEST[1]:
-                misses.append(f"receive buffers of ports {ports} stand {first[0] - die[0]:.2f} um from the west edge")
-            if second[0] - first[2] < RECEIVE_GAP:
-                misses.append(f"receive buffers of ports {ports} stand {second[0] - first[2]:.2f} um apart")
-    check.expect("receive buffers in the strips, apart", misses)
+        boxes = [box_of(receives[port], sizes) for port in range(4)]
+        west_edge = die[0]
+        for port, box in enumerate(boxes):
+            if receives[port]["orient"] != "N":
+                misses.append(f"receive buffer {port} is {receives[port]['orient']}, not N")
+            if not 0 <= box[1] - row[3] <= RECEIVE_ROW_GAP:
+                misses.append(f"receive buffer {port} does not stand on the macro row")
+            column = box[0] - west_edge
+            if column < RECEIVE_COLUMN:
+                misses.append(f"receive buffer {port} has {column:.2f} um in front of its pin edge")
+            west_edge = box[2]
+        # Each buffer stands between two channel mouths
+        for port, box in enumerate(boxes):
+            if any(overlaps(box, (unit[2][0], row[1], unit[2][2], die[3])) for unit in units):
+                misses.append(f"receive buffer {port} stands over a channel's mouth")
+    check.expect("receive buffers on the macro row, side by side in port order", misses)
 
     # Units in their strips
     misses = []
@@ -387,8 +397,8 @@ def main():
         for component in placed.components:
             if component["master"] not in sizes or component["master"] in (LINE_RAM, RECEIVE_RAM):
                 continue
-            strip = next((where for pattern, where in UNIT_STRIPS if re.match(pattern, component["name"])), None)
-            if strip is None:
+            strip = next((where for pattern, where in UNIT_STRIPS if re.match(pattern, component["name"])), "")
+            if not strip:
                 continue
             box = box_of(component, sizes)
             unit = component["name"].split(".")[0]
@@ -429,10 +439,8 @@ def main():
                 misses.append(f"{pin['name']} is on the {edge} edge, not the west")
             if pin["layer"] not in DIE_PORT_LAYERS:
                 misses.append(f"{pin['name']} is on {pin['layer']}, not M4 or M6")
-            if row is not None:
-                north = int(port[1]) < 2
-                if (pin["y"] <= row[3]) if north else (pin["y"] >= row[1]):
-                    misses.append(f"{pin['name']} is not beside the {'north' if north else 'south'} strip")
+            if row is not None and pin["y"] <= row[3]:
+                misses.append(f"{pin['name']} is not beside the north strip")
         elif pin["name"].startswith("disp_"):
             if edge != "east":
                 misses.append(f"{pin['name']} is on the {edge} edge, not the east")
@@ -459,6 +467,47 @@ def main():
         misses += [f"{c['name']} beside the macro row" for c in placed.components
                    if c["master"] in sizes and c["master"] != LINE_RAM and overlaps(box_of(c, sizes), beside)]
     check.expect("nothing beside the macro row on the west edge", misses)
+
+    # Nets across the macro row
+    # No net may have pins both north and south of the row, clock, reset and scan nets included.
+    # A cell in the gap's rows, or a macro, counts as neither side, so every crossing is broken there.
+    misses = []
+    if row is not None:
+        centres = {}
+        for component in placed.components:
+            if component["master"] in sizes:
+                box = box_of(component, sizes)
+                centres[component["name"]] = (component["master"], (box[1] + box[3]) / 2)
+        ports = {pin["name"]: pin["y"] for pin in placed.pins if pin["y"] is not None}
+        unknown = 0
+        for net in placed.nets:
+            if net["use"] in ("POWER", "GROUND"):
+                continue
+            sides = set()
+            for inst, pin in net["terms"]:
+                if inst == "PIN":
+                    y = ports.get(pin)
+                elif inst in centres:
+                    master, y = centres[inst]
+                    if master in (LINE_RAM, RECEIVE_RAM):
+                        continue
+                else:
+                    unknown += 1
+                    continue
+                if y is None:
+                    continue
+                if y > row[3]:
+                    sides.add("north")
+                elif y < row[1]:
+                    sides.add("south")
+            if len(sides) == 2:
+                misses.append(f"net {net['name']} has pins north and south of the row")
+        print(f"     {len(placed.nets)} nets read, {len(misses)} across the macro row")
+        if not placed.nets:
+            misses.append("no nets in the placed design")
+        if unknown:
+            misses.append(f"{unknown} net pins on components of no known size")
+    check.expect("no net across the macro row", misses)
 
     print(f"floorplan check: {check.passed} passed, {len(check.failed)} failed")
     if check.failed:
