@@ -40,10 +40,12 @@ UNITS_WEST = 5
 UNIT_ORDER = [(0, 0), (1, 0), (0, 1), (1, 1), (0, 2), (1, 2), (0, 3), (1, 3)]
 
 # Receive buffers, upright and side by side along the macro row, lower port to the west. Their
-# centres then lie on the row of VDD pads at y = 225 um; along the north edge they would stand
-# 34 um from it.
+# centres then lie near the row of VDD pads at y = 225 um; along the north edge they would stand
+# 34 um from it. Each buffer's 512 data pins leave through the column in front of its pin edge:
+# at 14 um, between two channel mouths, global routing overflowed there. The rows under the
+# buffers reach the channel mouths that they stand over.
 RECEIVE_PORTS = (0, 1, 2, 3)
-# Rows under the buffers, so that each channel's mouth can also be reached from beside its column
+REGISTER_COLUMN = 22.0
 RECEIVE_LIFT = 8.0
 
 # Placement regions
@@ -82,7 +84,7 @@ REGIONS = [
 PIXEL_REGION = 50.0
 # The die ports keep to the west part of the north strip, over the receive buffers. Placed by wire
 # length alone, they spread east among the other units and split fence control in two, 250 um apart.
-PORTS_EAST = 215.0
+PORTS_EAST = 225.0
 MOUTH_BAND = 8.0
 # Nets of more pins than this (resets, enables) say little about where a cell belongs.
 NEIGHBOUR_NET_PINS = 32
@@ -219,15 +221,14 @@ def macro_row(die, core, line_size):
     return keepout, row, places, channels, gap
 
 
-def receive_buffers(row, channels, receive_size):
-    """Upright on the macro row, each between two channel mouths, so that the register column in
-    front of its pin edge also holds the mouth of the channel under it."""
+def receive_buffers(row, receive_size):
+    """Upright above the macro row, port 0 to the west, each with a register column in front of its
+    pin edge. The rows under them reach the channel mouths that they stand over."""
     width, height = receive_size
     y = snap(row[3] + RECEIVE_LIFT, MACRO_GRID, math.ceil)
     places = {}
     for port in RECEIVE_PORTS:
-        west, east = channels[port][2], channels[port + 1][0]
-        x = snap((west + east - width) / 2, MACRO_GRID)
+        x = snap(REGISTER_COLUMN + port * (width + REGISTER_COLUMN), MACRO_GRID)
         places[port] = (round(x, 3), round(y, 3), "R0")
     return places
 
@@ -849,7 +850,7 @@ def main():
 
     die, core = outline()
     keepout, row, places, channels, gap = macro_row(die, core, line_size)
-    receive = receive_buffers(row, channels, receive_size)
+    receive = receive_buffers(row, receive_size)
     fences = region_boxes(core, row)
     regions = pin_regions(die, row, keepout)
     m9_pitch, budget, drops = plan_grid(core, row, receive, sizes, die)

@@ -19,7 +19,7 @@ ROW_EDGE_MARGIN = 4.0
 LINE_RAM = "fakeram7_2048x39"
 RECEIVE_RAM = "fakeram7_64x256"
 # Each receive buffer stands within 10 um of the macro row with a register column of at least 12 um in front
-RECEIVE_COLUMN = 12.0
+RECEIVE_COLUMN = 20.0
 RECEIVE_ROW_GAP = 10.0
 DIE_PORT_LAYERS = {"M4", "M6"}
 SOUTH_PORTS = re.compile(r"(core_clk|pix_clk|core_rst_n|pix_rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])")
@@ -383,10 +383,6 @@ def main():
             if column < RECEIVE_COLUMN:
                 misses.append(f"receive buffer {port} has {column:.2f} um in front of its pin edge")
             west_edge = box[2]
-        # Each buffer stands between two channel mouths
-        for port, box in enumerate(boxes):
-            if any(overlaps(box, (unit[2][0], row[1], unit[2][2], die[3])) for unit in units):
-                misses.append(f"receive buffer {port} stands over a channel's mouth")
     check.expect("receive buffers on the macro row, side by side in port order", misses)
 
     # Units in their strips
