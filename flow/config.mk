@@ -87,6 +87,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
 
 # Routing
+# Repair after global routing buffered 11,300 nets at once around the receive buffers and drove
+# their columns from 383 to 85,757 of congestion. Slew, setup and hold are repaired behind the
+# clock tree, and the last misses by the scripted ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export GDS_ALLOW_EMPTY = fakeram7_.*
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl

@@ -18,6 +18,7 @@ proc strip_of_term {term} {
     return [side_of_point 0 [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set ::keep_sides_moved {}
 set moved 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
@@ -60,13 +61,14 @@ foreach inst [$block getInsts] {
     set height [$box dy]
     set target [expr {$side eq "north" ? $row_y1 + $height : $row_y0 - 2 * $height}]
     $inst setLocation [$box xMin] $target
+    lappend ::keep_sides_moved [$inst getName]
     incr moved
 }
 puts "Keep sides: $moved cells moved off the macro row to their strip"
 
-# A cell whose driver stands across the row and none of whose loads stand on its own side goes to
-# its driver's side: repair estimates a wire into a channel round the macros, and can place a buffer
-# on the far side of the row.
+# A buffer or inverter whose chain starts across the row, and none of whose chain's ends stand on
+# its own side, goes to the chain's side: repair estimates a wire into a channel round the macros,
+# and can place a buffer or two of a chain on the far side of the row.
 proc term_side {term} {
     if {[catch {$term getInst} owner]} {
         set box [$term getBBox]
@@ -78,49 +80,102 @@ proc term_side {term} {
     }
     return [side_of_point 0 [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set crossed 0
-for {set pass 0} {$pass < 8} {incr pass} {
-    set changed 0
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set here [side_of_point 0 [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {$here eq ""} {
-            continue
-        }
-        set driver_side ""
-        set own_loads 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            foreach other [concat [$net getITerms] [$net getBTerms]] {
-                if {![catch {$other getInst} owner] && $owner eq $inst} {
-                    continue
-                }
-                set where [term_side $other]
-                set driving [expr {[catch {$other getInst}] ? [$other getIoType] eq "INPUT" : [$other isOutputSignal]}]
-                if {[$iterm isInputSignal] && $driving} {
-                    set driver_side $where
-                } elseif {[$iterm isOutputSignal] && !$driving && $where eq $here} {
-                    incr own_loads
-                }
-            }
-        }
-        if {$driver_side eq "" || $driver_side eq $here || $own_loads} {
-            continue
-        }
-        set height [$box dy]
-        set target [expr {$driver_side eq "north" ? $row_y1 + $height : $row_y0 - 2 * $height}]
-        $inst setLocation [$box xMin] $target
-        incr changed
-    }
-    incr crossed $changed
-    if {!$changed} {
-        break
-    }
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
-puts "Keep sides: $crossed cells moved to their driver's side of the row"
+proc repeater_pins {inst} {
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    return [list $input $output]
+}
+proc chain_start {inst} {
+    # Side of the first cell ahead of the chain that is not a repeater
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [lindex [repeater_pins $inst] 0]
+        if {$net eq ""} {
+            return ""
+        }
+        set driver ""
+        foreach other [concat [$net getITerms] [$net getBTerms]] {
+            if {[catch {$other getInst} owner]} {
+                if {[$other getIoType] eq "INPUT"} {
+                    return [term_side $other]
+                }
+            } elseif {[$other isOutputSignal]} {
+                set driver $owner
+            }
+        }
+        # The buffers in the gap start a chain of their own side
+        if {$driver ne "" && [regexp {^(crossing|clock_trunk)_} [$driver getName]]} {
+            return ""
+        }
+        if {$driver eq "" || ![is_repeater $driver]} {
+            return [expr {$driver eq "" ? "" : [term_side [lindex [$driver getITerms] 0]]}]
+        }
+        set inst $driver
+    }
+    return ""
+}
+proc chain_ends {inst} {
+    # Sides of the ends of the chain below, through repeaters; a macro pin has none
+    set sides {}
+    set queue [list $inst]
+    set seen 0
+    while {[llength $queue] && $seen < 256} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        incr seen
+        set net [lindex [repeater_pins $current] 1]
+        if {$net eq ""} {
+            continue
+        }
+        foreach other [concat [$net getITerms] [$net getBTerms]] {
+            if {[catch {$other getInst} owner]} {
+                lappend sides [term_side $other]
+            } elseif {$owner ne $current && ![$other isOutputSignal]} {
+                if {[is_repeater $owner]} {
+                    lappend queue $owner
+                } else {
+                    lappend sides [term_side $other]
+                }
+            }
+        }
+    }
+    return $sides
+}
+set crossed 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || ![is_repeater $inst]} {
+        continue
+    }
+    # The clock tree keeps its own places
+    set output [lindex [repeater_pins $inst] 1]
+    if {$output eq "" || [$output getSigType] eq "CLOCK" || [regexp {^(clkbuf|clkload|clock)_} [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set here [side_of_point 0 [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$here eq ""} {
+        continue
+    }
+    set start [chain_start $inst]
+    if {$start eq "" || $start eq $here || $here in [chain_ends $inst]} {
+        continue
+    }
+    set height [$box dy]
+    set target [expr {$start eq "north" ? $row_y1 + $height : $row_y0 - 2 * $height}]
+    $inst setLocation [$box xMin] $target
+    lappend ::keep_sides_moved [$inst getName]
+    incr crossed
+}
+puts "Keep sides: $crossed repeaters moved to their chain's side of the row"
