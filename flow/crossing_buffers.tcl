@@ -64,7 +64,7 @@ foreach net [$block getNets] {
         }
         $tie setLocation [$box xMin] [$box yMin]
         $tie setPlacementStatus PLACED
-        set copy [odb::dbNet_create $block tie_${name}_$far]
+        set copy [odb::dbNet_create $block tie_${name}_${far}_net]
         [$tie findITerm [[$source getMTerm] getName]] connect $copy
         foreach term [dict get $sides $far] {
             $term disconnect
@@ -78,8 +78,9 @@ foreach net [$block getNets] {
     set second [odb::dbInst_create $block $far_master crossing_${name}_$far]
     place_in_gap $first $near
     place_in_gap $second $far
-    set between [odb::dbNet_create $block crossing_${name}_gap]
-    set beyond [odb::dbNet_create $block crossing_${name}_$far]
+    # A net named as its cell breaks Verilog readers
+    set between [odb::dbNet_create $block crossing_${name}_gap_net]
+    set beyond [odb::dbNet_create $block crossing_${name}_${far}_net]
     [$first findITerm A] connect $net
     [$first findITerm Y] connect $between
     [$second findITerm A] connect $between
