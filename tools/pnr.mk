@@ -38,7 +38,8 @@ define pnr_def
 		$(PNR_ENGINE) -no_init -exit $(PNR_ROOT)/flow/write_def.tcl > $(PNR_WORK)/logs/def_$(1).log 2>&1
 endef
 
-.PHONY: floorplan place cts route eco finish pnr-step pnr-image pnr-congestion pnr-paths check-floorplan check-scan
+.PHONY: floorplan place cts route eco finish pnr-step pnr-image pnr-congestion pnr-paths check-floorplan check-scan \
+	check-floorplan-routed check-floorplan-fault
 
 floorplan:
 	@test -x "$(PNR_ENGINE)" || { echo "pnr.mk: laypnr not found"; exit 1; }
@@ -174,6 +175,24 @@ check-floorplan:
 		--floorplan $(PNR_RESULTS)/2_floorplan.def --placed $(PNR_RESULTS)/3_place.def \
 		--sources $(PNR_WORK)/floorplan/power_sources.toml \
 		--committed-sources $(PNR_ROOT)/signoff/power_sources.toml
+
+# The same rules on the routed design, and on a copy with one gap buffer moved into the north
+# strip, which puts its net across the macro row
+check-floorplan-routed:
+	$(PNR_PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/config.mk \
+		--floorplan $(PNR_RESULTS)/2_floorplan.def --placed $(PNR_RESULTS)/5_route.def
+
+check-floorplan-fault:
+	mkdir -p $(PNR_ROOT)/build/checks_faults
+	$(PNR_PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		text, count = re.subn(r"(- crossing_\S+_south \S+ \+ \w+ \( -?\d+ )(-?\d+)", lambda m: m[1] + "250000", text, count=1); \
+		sys.exit("no gap buffer in " + sys.argv[1]) if not count else open(sys.argv[2], "w").write(text)' \
+		$(PNR_RESULTS)/5_route.def $(PNR_ROOT)/build/checks_faults/crossing.def
+	! $(PNR_PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/config.mk \
+		--floorplan $(PNR_RESULTS)/2_floorplan.def --placed $(PNR_ROOT)/build/checks_faults/crossing.def \
+		> $(PNR_ROOT)/build/checks_faults/crossing.log
+	grep -q '^FAIL no net across the macro row' $(PNR_ROOT)/build/checks_faults/crossing.log
+	grep -A2 '^FAIL no net across' $(PNR_ROOT)/build/checks_faults/crossing.log
 
 check-scan:
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/check_chains.py $(PNR_RESULTS)/3_place.def
