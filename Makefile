@@ -29,7 +29,7 @@ function:
 # Sign-off: the level rebuilt from synthesis to GDS, the project's own checks on the final
 # netlist and layout, then every check of the sign-off command. A failing own check is printed
 # and listed in signoff/pending; the run goes on, so that one pass shows every open item.
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
 .PHONY: signoff layout own-checks
 layout:
 	$(MAKE) synth
@@ -40,6 +40,9 @@ layout:
 	$(MAKE) eco
 
 own-checks:
+	-$(MAKE) check-floorplan-routed
+	-$(MAKE) layout-checks
+	-$(MAKE) slack-check
 	-$(MAKE) scan-shift CHECKS_STAGE=6_final
 	-$(MAKE) reset-check CHECKS_STAGE=6_final
 	-$(MAKE) cell-mix CHECKS_STAGE=6_final
@@ -99,7 +102,7 @@ cell-origins:
 
 signoff: layout
 	$(MAKE) own-checks 2>&1 | tee build/own_checks.log
-	signoff run signoff/scanout_assembler.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/scanout_assembler.toml -j $(SIGNOFF_CORES) --record
 
 # Synthesis
 include tools/synth.mk

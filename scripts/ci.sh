@@ -48,6 +48,8 @@ step clock_tree make cts
 step routing make route
 step route_check make route-check
 step route_check_fault make route-check-fault
+step floorplan_check_routed make check-floorplan-routed
+step floorplan_check_fault make check-floorplan-fault
 
 # Own checks of the routed netlist and layout, each also on an input with a known fault
 step equivalence make checks-netlist eqcheck CHECKS_STAGE=5_route
