@@ -198,6 +198,47 @@ passes.
        powers up with random words.
      - bench run ``test=first_flip``; RTL assertion that no lane writes during
        the clear
+   * - DR-13 reopened
+     - The first routed run measured 250 to 430 ps of transition at SS on the
+       463 head-beat nets that carried die ports 2 and 3 from the south strip
+       to the dispatcher over the row (BUFx16f drivers, 175 to 290 um of M7),
+       against the 80 ps estimated and the 75 ps limit, and 580 pins failed
+       sign-off's ``electrical`` check. A wire over a macro has no place for a
+       repeater, and repeater islands in the channels broke placement.
+     - high
+     - Floorplan revision 2. Every die port, its receive buffer and its pin
+       and prefetch registers stand in the north strip, with all die-port pins
+       on the north strip's part of the west edge. The few nets that still
+       join the strips are broken by two buffers in the gap's rows, one at
+       each end of the keep-out, and pass beside it.
+     - floorplan check rule that no net has pins on both sides of the row, on
+       the placed and the routed design; sign-off ``electrical``
+   * - DR-21
+     - Two upright receive buffers need 93.6 um of height against an 81 um
+       north strip. Turned R90, their 512 data pins would lie on a horizontal
+       edge at 0.048 um, and the V4 cuts to reach them would stand 0.024 to
+       0.027 um apart against a spacing of 0.034 um.
+     - high
+     - The four buffers stand upright side by side 8 um above the macro row,
+       port 0 to the west, each with a 22 um register column in front of its
+       pin edge. The rows under them reach the channel mouths that they
+       stand over. The floorplan generator places them and counts the
+       horizontal tracks over and above them before placement.
+     - floorplan check (positions, orientation, port order, columns);
+       global-route overflow at the buffer row; sign-off setup and hold on the
+       port paths
+   * - DR-22
+     - Port 1's buffer measured 2.25% of drop on VDD about 33 um from a VDD
+       pad. Along the north edge the four buffers would stand about 34 um
+       from the VDD pad row at y = 225 um, with the strip's load rising from
+       about 76 to 83 mW, which scales to about 2.4% and leaves little of the
+       3% limit.
+     - medium (estimate)
+     - The buffers stand along the macro row, their centres 6 um above the VDD pad row.
+       The generator solves the whole die's M8 and M9 mesh, fed at the pads'
+       straps, with each buffer's power drawn under its own outline, and
+       chooses the grid against a 2% budget per rail before placement.
+     - sign-off ``ir`` with the drop by region in the run record
 
 Status
 ------

@@ -697,23 +697,22 @@ and the synchronizers and the reset stages stay out of the chains.
 Floorplan
 ---------
 
-The outline is a rectangle of 1.5:1 at 62% utilization, cells and macros
-together over the core. The macros are 16 x 20.33 x 166.6 = 54,192 um2 of line
+The outline was frozen with the RTL at 421.47 x 281.88 um (118,804 um2), a
+core of 419.31 x 279.72 um inside a 1.08 um margin. It is a rectangle of
+1.5:1 at 62% utilization of the synthesized netlist at ``LANES = 2``, cells
+and macros together. The macros are 16 x 20.33 x 166.6 = 54,192 um2 of line
 buffers and 4 x 33.25 x 46.8 = 6,224 um2 of receive buffers, 60,416 um2 in
-all. The floorplan generator (``flow/floorplan.py``) counts every flop at the
-width of its scan flop, because the swap comes later. The outline below comes
-from a placement trial netlist of 11,299 um2 of cells, so it is an estimate
-until the generator runs on the synthesized netlist at ``LANES = 2``::
+all. The netlist's cells are 12,260 um2, every flop counted at the width of
+its scan flop::
 
-    core area  = (11,299 + 60,416) / 0.62     = 115,669 um2
-    width      = sqrt(1.5 x 115,669)          = 416.54 um, 416.556 on the site grid
-    height     = 416.556 / 1.5                = 277.70 um, 277.560 on the row grid
-    die        = core + 1.08 um on each side  = 418.716 x 279.720 um
+    core area  = (12,260 + 60,416) / 0.62     = 117,219 um2
+    width      = sqrt(1.5 x 117,219)          = 419.32 um, 419.310 on the site grid
+    height     = 419.310 / 1.5                = 279.54 um, 279.720 on the row grid
+    die        = core + 1.08 um on each side  = 421.470 x 281.880 um
 
-That leaves a south strip of 48.0 um under the macro row (y = 49.056 to
-215.656 um) and a north strip of 63.0 um above it. Every 1,000 um2 of extra
-cells widens the core by about 2.9 um. The outline is frozen once the
-generator has run on the full netlist.
+The floorplan generator (``flow/floorplan.py``) takes these figures as fixed
+and reports the utilization of the netlist it is given (62.0% for the frozen
+RTL).
 
 Macro row
 ~~~~~~~~~
@@ -729,65 +728,106 @@ units of one line take the same crossbar data and differ only in their write
 enable, so side by side they keep each line's data and address bus short.
 This order also spreads the SRAM current along the row.
 
-The 20 x 20 um keep-out of the thermal and process monitor is centered at 60%
-of the die width and at mid-height, at x = 241.218 to 261.218 um and
-y = 129.870 to 149.870 um, inside the row. We split the row around it, 5 units
-west and 3 east. Each group stops 3 um short of the keep-out, which leaves a
-26 um gap between the groups for the clock trunk (see Clock tree). With the
-outline above the units come out as::
+The row stands 32 um above the core's south edge, from y = 33.072 to
+199.672 um. The 20 x 20 um keep-out of the thermal and process monitor is
+centered at 60% of the die width and at mid-height, at x = 242.892 to
+262.892 um and y = 130.950 to 150.950 um, inside the row's height. The row is
+split around it, 5 units west and 3 east::
 
-    west: (241.218 - 3.0 - 3.0) / 5   = 47.04 um a unit, channel 47.04 - 2 x 20.33 = 6.38 um
-    east: (415.716 - 264.218) / 3     = 50.50 um a unit, channel 50.50 - 2 x 20.33 = 9.84 um
+    west: (242.892 - 3.0 - 3.0) / 5   = 47.38 um a unit, channel 47.38 - 2 x 20.33 = 6.72 um
+    east: (418.470 - 270.892) / 3     = 49.19 um a unit, channel 49.19 - 2 x 20.33 = 8.53 um
 
-The keep-out holds no cells and no wires on M1 to M7. The power mesh on M8
-and M9 passes over it.
+The west group stops 3 um short of the keep-out and the east group 8 um, so
+the gap between the groups is 31 um (see Crossing the row). The keep-out
+holds no cells and no wires on M1 to M7. The power mesh on M8 and M9 passes
+over it.
 
 Strips
 ~~~~~~
 
 The macros have their address, enables and clock pins at the top (140.6 to
 164.7 um above their base), the write data in the middle (70.3 to 137.8 um)
-and the read data at the bottom (0 to 67.5 um), all on M4. That decides what
-goes where.
+and the read data at the bottom (0 to 67.5 um), all on M4. The first routed
+run put die ports 2 and 3 in the south strip, and their 463 head-beat nets to
+the dispatcher crossed the row in one piece with 250 to 430 ps of transition
+(DR-13). So every wide bus now stays on one side of the row.
 
-North strip (63 um)
-   The lanes, dispatch, the write crossbar, the request generator, fence
-   control and the configuration registers. The crossbar drives each unit
-   from its north mouth, at most 97 um down the channel to a write-data pin.
-   Scanout's read-address registers sit here too, one at each unit's north
-   mouth, because an address driven up the channel from the south breaks the
-   75 ps transition limit (DR-13). The receive buffers and pin registers of
-   ports 0 and 1 are at the west end.
+North strip (81.1 um)
+   The four die ports with their receive buffers, pin registers and prefetch
+   registers, the dispatcher, the request generator, the lanes, the write
+   crossbar, fence control and the configuration registers. Scanout's walk
+   over the bands (its band, line, word and unit counters, the in-flight
+   count and the address stage) and its read-address registers sit here
+   too, so each unit's address pins are driven from a register at its north
+   mouth.
 
-South strip (48 um)
+South strip (32.0 um)
    Scanout's capture registers at each unit's south mouth, the unit select,
-   the ECC decoders and the pixel FIFO. The pixel domain sits at the east end
-   beside the display pins. The receive buffers and pin registers of ports 2
-   and 3 are at the west end.
+   the ECC decoders, the pixel FIFO and the core reset synchronizer beside
+   its pin. The pixel domain sits at the east end beside the display pins.
 
-The placer starts every cell at the core's centre, inside the macro row, and
-on a trial netlist it spread whole units to the wrong side of the row. The
-generator therefore makes each strip an exclusive placement region across the
-full core width, and every cell joins one. The units join by instance name,
-as listed above. A cell of no unit, such as a crossbar multiplexer or glue,
-joins the region of most of the cells it shares nets with, first counting
-nets of up to 32 pins and then all nets, and what is left joins the largest
-region. The buffers that repair adds after placement join the region they
-stand nearest (``flow/region_members.tcl``), and they are legalized again
-before the next repair step. The regions are dropped ahead of the clock
-tree. The legalizer keeps every cell of no region out of all regions, so the
-clock and hold buffers, which join none, would otherwise all be pushed into
-the gap round the keep-out, up to 240 um from their loads.
+The placer starts every cell at the core's centre, inside the macro row, so
+the generator makes each strip an exclusive placement region and every cell
+joins one. The die ports have a region of their own over the receive
+buffers, west of x = 225 um. Placed by wire length alone among the other
+units, they spread east and split fence control into two clusters 250 um
+apart, and the dispatcher and lanes followed. With their own region the
+placement repair ended at -45 ps of setup slack against -146 ps. The units
+join by instance name. A cell of no unit, such as a crossbar multiplexer or
+glue, joins the region of most of the cells it shares nets with, and then a
+cell of scanout whose every load is north moves north, so that no path
+crosses the row twice in a cycle. The buffers that repair adds join the
+region they stand nearest, or, when they stand over the row, the region of
+their driver (``flow/region_members.tcl``).
 
-Beats from ports 2 and 3 cross the row to the dispatcher on M7 over the
-westmost macros, whose obstructions stop at M4. Each wire has a strong driver
-after the port's prefetch register on the south side and lands in the
-dispatcher's port buffer on the north side (DR-13). The prefetch FIFO keeps
-its head beat and the beat valid in registers of their own, so nothing but
-the driver stands between the flop and the wire. The ready back to the port
-comes from a flop in the same buffer. The receive buffers stand one register
-column in from the west edge and 50 um apart, which also spreads their 6 mW
-each.
+Receive buffers
+~~~~~~~~~~~~~~~
+
+Two upright receive buffers (93.6 um) do not fit the 81 um strip, and turned
+R90 their 512 data pins would stand 0.048 um apart on a horizontal edge,
+closer than the V4 cuts allow (DR-21). So the four stand upright side by side
+along the macro row, port 0 to the west, at x = 21.984, 77.232, 132.480 and
+187.728 um and y = 207.696 um, 8 um above the row. Each has a register column
+of 22 um in front of its pin edge, through which its 512 data pins leave.
+The rows under the buffers reach the channel mouths that they stand over.
+Along the north edge the buffers would have stood 34 um from the VDD pad row
+at y = 225 um (DR-22). Here their centres lie 6 um above it.
+
+Two placements decided this. With the buffers on the row, each between two
+channel mouths, the columns were 14.1 um wide and also held the mouths.
+Global routing then reached 156% beside port 1's buffer with the die ports
+mixed among the other units, and after the ports had a region of their own,
+the repair after global routing drove the column of port 2's buffer to 381%
+(85,757 of congestion in all). Lifting the buffers by 8 um alone brought the
+congestion before repair from 5,122 to 383.
+
+The ports' beats run east over and above the buffers. Above them are 24.3 um
+of cell rows, 675 tracks on M2, 506 on M4 and 380 on M6, and over the
+buffers, whose obstructions end at M4, 731 tracks on M6. The generator
+prints these counts before placement.
+
+Crossing the row
+~~~~~~~~~~~~~~~~
+
+What still joins the strips is a few tens of nets: scanout's status to fence
+control, the error counts, the pixel FIFO's fill, the vertical-blank and
+peer-reset synchronizers, the configuration of the display timing, the units'
+reset stages, the scan chains and ``scan_en``, and the core clock. No wire may
+cross a macro, where it has no place for a repeater, so each such net gets
+two buffers in the gap's cell rows before repair, one below and one above the
+keep-out (``flow/crossing_buffers.tcl``), and the wire between them passes
+beside the keep-out on M5 to M7. The buffers are fixed and the net between
+them is kept as it is, so repair buffers each side on its own. The floorplan
+check holds the rule that no net has pins both north and south of the row,
+on the placed and on the routed design. A cell in the gap's rows counts as
+neither side.
+
+The gap's width follows from those nets and the clock trunk. Beside the
+keep-out, M5 and M7 give 20.8 + 15.6 = 36.4 vertical tracks per um. The 3 um
+on the west side and 8 um on the east side give about 400 tracks, of which
+the power straps take about a sixth, for the crossing nets (64 on the last
+placement) and the trunk's non-default tracks. The east group's channels
+gave up 1.7 um each for it.
 
 Pins
 ~~~~
@@ -797,37 +837,36 @@ Pins
    =====  ============================  ===========================================================
    Edge   Pins                          Place
    =====  ============================  ===========================================================
-   West   1,296, four die ports of 324  die 0 at y = 247.7 to 278.7 um, die 1 216.7 to 247.7, die 2
-                                        24.5 to 48.1, die 3 1.0 to 24.5
-   East   65, display                   y = 1.0 to 48.1 um, beside the south strip
+   West   1,296, four die ports of 324  the north strip's part, y = 200.672 to 280.880 um, die 0
+                                        northmost, 20.05 um a port
+   East   65, display                   y = 1.0 to 32.1 um, beside the south strip
    South  37, clocks, resets and scan   ``core_clk``, ``core_rst_n``, ``scan_en`` within 30 um of
                                         the keep-out, ``pix_clk``, ``pix_rst_n`` east of them
    =====  ============================  ===========================================================
 
-The west group of the row stands 3 um from the west edge, so no pin may face
-it (DR-11). Ports 0 and 1 use the north strip's 62.1 um of the west edge and
-ports 2 and 3 the south strip's 47.1 um, on M4 and M6. That is 648 pins in
-each part, at a mean pitch of 0.096 um and 0.073 um, or 324 pins per layer at
-twice that pitch.
+The die-port pins use M4 and M6, each at every second track, 0.096 and
+0.128 um, which is 10.42 + 7.81 = 18.23 pins per um. The 80.2 um of the north
+strip's edge then holds 1,462 pins, and the 1,296 die-port pins fill 89% of
+them. The west group of the row stands 3 um from the west edge, so no pin
+may face it (DR-11).
 
 Clock tree
 ~~~~~~~~~~
 
-The clock nets above the last level are routed on M6 and M7. The gap between
-the two macro groups runs from x = 238.215 to 264.218 um. On either side of
-the keep-out it keeps 3 um, 2 um of row halo and 1 um of cell rows (18
-sites), with M5 to M7 free. Below the keep-out the gap has cell rows 81 um
-high and above it 66 um. The core clock trunk enters at the south edge,
-climbs the gap on M7 with a buffer at each end of the keep-out, and passes
-the keep-out beside it. It then branches on M6 in both strips. A trunk across
-the full 166.6 um of macro would reach 62 to 68 ps at SS against the 50 ps
-limit, which is why it takes the gap (DR-13). The reset and ``scan_en`` trees
-take the same way.
+The clock nets above the last level are routed on M6 and M7. The core clock
+enters at the south edge beside the gap. Before the tree is built, its
+registers north of the row are moved onto a trunk of two buffers in the gap's
+rows, one at each end of the keep-out (``flow/cts_trunk.tcl``), and the wire
+between them passes beside the keep-out. A trunk across the full 166.6 um of
+macro would reach 62 to 68 ps at SS against the 50 ps limit (DR-13). The tree
+builder traces through the trunk and balances the north tree below it against
+the south tree, so both strips are built as one tree. The reset and
+``scan_en`` nets cross the same way, through the crossing buffers.
 
 Logic in the gap could route east and west only on M6, so a soft placement
-blockage over the whole gap keeps global placement out, while the buffers of
-the clock, reset and ``scan_en`` trees may still stand in its rows. The rows
-under the keep-out and under the channels are cut before the tap cells go in.
+blockage over the whole gap keeps global placement out, while the crossing
+and trunk buffers stand in its rows. The rows under the keep-out and under
+the channels are cut before the tap cells go in.
 
 The macro clock pins hang on the register tree, not on a tree of their own.
 A pin is 25 fF, so each gets its own leaf buffer at its mouth, balanced to
@@ -839,7 +878,9 @@ which on a trial run clocked them about 130 ps after the registers. So the
 pins are taken off before the tree is built, and afterwards each gets a copy
 of the nearest register leaf buffer, placed at its mouth and fed from that
 leaf's input, so the macro is clocked at the same level as the registers
-around it. The tree is built of SLVT buffers, which shortened its latency by
+around it. A leaf here is any buffer of the tree, the trunk's included, that
+drives registers, since the tree builder's names do not tell leaves from the
+buffers above them. The tree is built of SLVT buffers, which shortened its latency by
 about 90 ps against LVT at a cost of under 1% of the SLVT share.
 
 Timing budgets
@@ -906,11 +947,10 @@ Logic            60 to 100 mW (estimate)
 Total            148 to 188 mW, 1.3 to 1.6 W/mm2 over the 0.116 mm2 core
 ===============  =======================================================
 
-The north strip holds about three quarters of the logic. The floorplan
-generator takes the top of the logic estimate and finds the densest 50 x 50 um
-cell of each region, one with a receive buffer in it. That gives 3.48 W/mm2 in
-the north strip, 2.94 W/mm2 in the south strip and 1.18 W/mm2 over the macro
-row.
+The first routed run measured 214 mW in sign-off's workload power at TT,
+7.8 mW in each line buffer, 9.8 mW in each receive buffer and 51 mW of logic
+and clock. The power grid is planned from those figures, with the logic taken
+at 60 mW and 85% of it in the north strip.
 
 .. table:: Power grid (um)
 
@@ -926,29 +966,39 @@ row.
    ======  ===========================================  ============================================
 
 The parent feeds the block from a bump array with 16 um pads, one pad for
-each rail every 50 um and the two rails offset by 25 um. The M9 pitch is
+each rail every 50 um and the two rails offset by 25 um (VDD pads at
+x, y = 25, 75, ... um and VSS pads at 50, 100, ... um). The M9 pitch is
 50 / 7 um, so every pad has straps of its own rail under it, and sign-off is
 fed at 240 points on those straps rather than along whole straps (DR-12). The
 drops of the parent and the block add and share the 3% limit, so we size the
-block's grid for 2% and leave 1% to the parent. The generator estimates each
-region's drop with a resistive model of the straps, rails and vias.
+block's grid for 2% and leave 1% to the parent.
+
+The generator solves each rail's M8 and M9 mesh over the whole die, fed at
+the pads' straps, with the logic spread over each strip, the line buffers'
+power over the row and each receive buffer's power drawn at the mesh nodes
+over its own outline, and adds the drop from M8 down to the rails from the
+local density. It takes the sparsest M9 and then M8 pitch whose drop meets
+2% in every region (DR-22). On the floorplan of the first routed run this
+model gave 2.31% at port 1's receive buffer on VDD, where sign-off measured
+2.25%, and 2.06% in the south-west on VSS, where sign-off measured 2.68%
+with the die ports' logic at the west edge, so it reads about 0.6% low where
+the logic is denser than the strip's mean.
 
 .. table:: Estimated static drop per rail (floorplan generator, at 0.70 V)
 
-   ===========  ===============  =============  ===============
-   Region       Density (W/mm2)  M8 pitch (um)  Drop
-   ===========  ===============  =============  ===============
-   North strip  3.44             6.4            10.3 mV (1.48%)
-   South strip  2.94             6.4            8.8 mV (1.26%)
-   Macro row    1.18             6.4            3.6 mV (0.51%)
-   ===========  ===============  =============  ===============
+   ===========  ====================================  ====================================
+   Region       VDD                                   VSS
+   ===========  ====================================  ====================================
+   North strip  1.93% (north edge over port 1's       1.38% (west edge), 0.77 to 1.21% at
+                buffer), 0.88 to 1.09% at the buffers the buffers
+   Macro row    0.93%                                 1.17%
+   South strip  0.54%                                 0.89%
+   ===========  ====================================  ====================================
 
-The estimate takes a periodic cell of the bump array. The first sign-off run,
-with M8 at 12.5 to 25 um and M7 at 16.2 um, measured 4.8% on VSS at the south
-receive buffers and 4.3% in the south-west corner, against an estimate of
-1.8%, because the die's edges lie up to 43 um from a feed point of their rail
-and a receive buffer draws its 6 mW at one spot. M8 carries nothing else, so
-it now runs at 6.4 um everywhere and M7 at 10.8 um.
+The north strip's worst point lies at its north edge, 55 um from the VDD pad
+row at y = 225 um, the last one inside the die. Along the north edge the
+buffers themselves would have stood there, and the same model gave 2.5 to
+2.6% at them with this grid.
 
 Verification
 ------------
