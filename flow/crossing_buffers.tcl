@@ -4,7 +4,7 @@
 # with pins both north and south of the row gets two buffers in the gap's cell rows, one at each
 # end of the keep-out, and the wire between them passes beside the keep-out on M5 to M7. The
 # driver's side keeps its own loads; the far side's loads move behind the second buffer. The clock
-# ports' nets are left to the tree (flow/cts_trunk.tcl). The buffers are FIRM and dont_touch, so
+# core clock gets a trunk of its own (flow/cts_trunk.tcl). The buffers are FIRM and dont_touch, so
 # that neither repair nor the legalizer takes them out of the gap.
 
 source [file join [file dirname [info script]] gap_rows.tcl]
@@ -50,7 +50,7 @@ foreach net [$block getNets] {
         continue
     }
 
-    set name [string map {[ _ ] _ . _ / _} [$net getName]]
+    set name [string map {[ _ ] _ . _ / _ \\ {}} [$net getName]]
 
     # A tie cell is copied to the far side instead
     set source [lindex $driver 1]
@@ -97,3 +97,6 @@ puts "Crossing buffers: $crossings nets across the macro row broken in the gap, 
 if {[llength $skipped]} {
     error "crossing buffers: [llength $skipped] nets driven from inside the row reach both strips, such as [lindex $skipped 0]"
 }
+
+# The core clock's trunk through the gap
+source [file join [file dirname [info script]] cts_trunk.tcl]

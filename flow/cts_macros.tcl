@@ -34,5 +34,3 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 puts "Macro clock pins taken off the tree: [llength $::macro_clock_pins]"
-
-source [file join [file dirname [info script]] cts_trunk.tcl]

@@ -1,8 +1,8 @@
 # Core clock trunk through the gap round the keep-out
 #
 # The core clock enters at the south edge. Its registers north of the macro row hang on a trunk of
-# two buffers in the gap's rows, one at each end of the keep-out, and the tree builder then builds
-# the north and the south tree each below its own root net.
+# two buffers in the gap's rows, one at each end of the keep-out, from placement on; the tree
+# builder traces through the trunk and balances the trees on both sides of it.
 
 source [file join [file dirname [info script]] gap_rows.tcl]
 

@@ -81,7 +81,7 @@ proc term_side {term} {
     return [side_of_point 0 [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 proc repeater_pins {inst} {
     set input ""
