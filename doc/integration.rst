@@ -28,7 +28,8 @@ Keep-out
 
 The block reserves a 20 x 20 um keep-out for the chip safety system's thermal
 and process monitor, centered 60% of the block width in from the west edge, at
-mid-height. It holds no cells and no wires on M1 to M7. The block's power mesh
+mid-height (x = 242.892 to 262.892 um, y = 130.950 to 150.950 um). It holds no
+cells and no wires on M1 to M7. The block's power mesh
 on M8 and M9 passes over it. The top places the monitor there. The
 block's abstract does not show the keep-out on its own (see Views).
 
@@ -45,36 +46,59 @@ the levels add, the top's own drop and the block's must share the 3% budget.
 Pin plan
 --------
 
+All signal pins lie on the block's outline. The figures are those of the
+final layout.
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Order
-   * - west, north part (beside the north cell strip)
-     - die ports 0 and 1, 648 pins on M4 and M6
-     - die 0 northmost
-   * - west, south part (beside the south cell strip)
-     - die ports 2 and 3, 648 pins on M4 and M6
-     - die 3 southmost
-   * - east, south part
+     - Layers
+     - Span
+   * - west, beside the north cell strip
+     - die ports 0 to 3, 324 pins each, die 0 northmost
+     - M4 and M6, every second track
+     - y = 260.8 to 280.5 um (die 0), 240.8 to 260.8 (die 1), 220.8 to
+       240.7 (die 2), 200.7 to 220.7 (die 3)
+   * - east, beside the south cell strip
      - ``disp_*``, 65 pins
-     -
+     - M4 and M6
+     - y = 4.9 to 32.0 um
    * - south
-     - clocks, resets, ``scan_en``, ``scan_in``, ``scan_out``, 37 pins
-     -
+     - ``core_clk``, ``core_rst_n``, ``scan_en``
+     - M5, M7
+     - x = 212.9 to 221.1 um, below the gap round the keep-out
+   * - south
+     - ``pix_clk``, ``pix_rst_n``
+     - M5
+     - x = 292.9 and 380.9 um
+   * - south
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M5 and M7
+     - x = 3.3 to 384.7 um
 
-No pin stands beside the line-buffer macro row on the west edge. The die
-adapters should sit west of the block, in die order, so their wires run
-straight into the pins. The far adapters are budgeted 370 ps of each core
-cycle on both sides, and the display pipe 675 ps of each pixel cycle.
+No pin stands beside the line-buffer macro row (y = 33.1 to 199.7 um) on the
+west or east edge. The die adapters should sit west of the block, in die
+order, so their wires run straight into the pins. The far adapters are
+budgeted 370 ps of each core cycle on both sides, and the display pipe
+675 ps of each pixel cycle.
+
+Nothing of the block's own crosses the line-buffer row except beside the
+keep-out. The top routes nothing through the block (its abstract obstructs
+M1 to M9 over the whole outline).
 
 Scan
 ----
 
 Scan shift uses ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``. Each
-chain stays within one clock domain. There is no capture mode of the block's
-own. The chain lengths and their domains are listed in the block's run record.
+chain stays within one clock domain. Chains 0 to 14 hold 1,051 or 1,052
+flops of the core clock and chain 15 holds the pixel clock's 76, 15,849 scan
+flops in all. The synchronizers and reset stages are left out of the chains.
+SDFH has only an inverted output, so the data are inverted at every stage.
+There is no capture mode of the block's own. The shift constraints time the
+chains at 100 MHz; in functional mode the chain ports are bounded against
+their chain's clock with the whole period inside.
 
 Views
 -----

@@ -562,137 +562,37 @@ that fence control sets from each lane. The threshold mix is 81.9% RVT,
 
 Synthesis's own estimate of the layout meets the clock with 1 ps to spare at
 every ``LANES`` value, because it trades any spare time for area. It is not a
-placed figure, and placement decides. The repair allowance above was an
-estimate, and placement shows it far too small: on the full netlist at two
-lanes the repair after placement added 47,410 cells, for 130,161 placed cells
-in all with 6,376 taps and end caps (placement run record). About 28,000 of
-them are buffers that hold the 75 ps transition limit on nets that cross the
-strips, and many more are repeaters on the one core reset flop that fed
-2,650 synchronously reset registers. The RTL now gives each unit a reset
-register of its own (see Clocks, resets and modes), which synthesizes to
-77,577 cells and 15,755 registers at two lanes, and placement has not been
-run with it yet. Fewer long cross-strip nets are the next change to bring
-the count down.
-Most of the hold repair is expected at the SRAM inputs, whose
-hold time is 50 ps at every corner.
+placed figure, and placement decides. The 82,000 cells of the specification
+were an estimate before any placement, and the repair allowance above was
+too small. The design's size at ``LANES`` = 2 is the routed count of floorplan
+revision 2 (``scripts/cell_origins.py`` on the final DEF):
 
-Clocks, resets and modes
-------------------------
+.. table:: Placed standard cells by origin (final layout, without fill)
 
-.. table:: Clocks
+   ==============================  =======  ======
+   Origin                          Cells    Share
+   ==============================  =======  ======
+   Synthesis                       75,888   59.1%
+   Setup repair (buffers, logic)   30,875   24.0%
+   Slew and load repair            18,438   14.4%
+   Hold repair                     2,468    1.9%
+   Clock tree and macro leaves     582      0.5%
+   Gap, trunk and port buffers     138      0.1%
+   Total                           128,389
+   Taps and row ends               6,668
+   ==============================  =======  ======
 
-   ============  ===================  =====  =================  ================
-   Clock         func                 shift  Setup uncertainty  Hold uncertainty
-   ============  ===================  =====  =================  ================
-   ``core_clk``  740.7 ps (1.35 GHz)  10 ns  22 ps              10 ps
-   ``pix_clk``   1683.5 ps (594 MHz)  10 ns  50 ps              10 ps
-   ============  ===================  =====  =================  ================
-
-The two clocks are asynchronous. The FIFO pointers cross in Gray code and
-``disp_vblank`` crosses as a level, each through ``sync_2ff``, and each side
-of the FIFO takes the other side's reset through a ``reset_sync``. Their
-first stages are bounded to one core period. A FIFO word is read only after
-the write pointer has crossed, so it is bounded to one pixel period. The
-constraints find all of these by the wrappers' names.
-
-Each domain has its own active-low reset, asserted asynchronously at the port
-and released through a ``reset_sync`` in its domain. All other flops reset
-synchronously, because no ASAP7 scan flop has an asynchronous reset.
-
-The core reset passes one more register on its way to the units. Its
-synchronizer (``u_core_reset_sync``) stands beside the ``core_rst_n`` pin in
-the south strip, because the pin is bounded to one core period without clock
-latency and its input delay leaves only about 90 ps of wire to the clear
-pins. From there one net could not reach the 2,650 synchronously reset
-registers of both strips in a cycle, since the north strip is 250 to 400 um
-away across the macro row. So every unit has its own ``reset_stage``, named
-``u_reset_stage`` inside the unit. It is one flop with an asynchronous clear
-from the synchronizer and its data tied high, like the synchronizer's last
-stage, and it drives only its own unit's resets. Scanout has a second one,
-``u_read_reset_stage``, for its read address registers in the north strip.
-A core reset is still asserted in every unit at once, and every unit leaves
-it in the same cycle, now three core cycles after ``core_rst_n`` rises
-instead of two. Nothing at the ports is counted from the pin, and the cycle
-counts in this plan and in the interface specification (the 2,048-cycle
-clear, the resync message, the credits) run from the units' release, so they
-are unchanged.
-
-.. table:: Core reset stages at LANES = 2, with the registers whose reset each drives in the synthesized netlist
-
-   ==========================================  =====  =========
-   Stage                                       Strip  Registers
-   ==========================================  =====  =========
-   ``g_lane[0].u_lane.u_reset_stage``          north  41
-   ``g_lane[1].u_lane.u_reset_stage``          north  41
-   ``g_port[0].u_die_port.u_reset_stage``      north  42
-   ``g_port[1].u_die_port.u_reset_stage``      north  42
-   ``g_port[2].u_die_port.u_reset_stage``      south  42
-   ``g_port[3].u_die_port.u_reset_stage``      south  42
-   ``u_tile_dispatch.u_reset_stage``           north  44
-   ``u_request_gen.u_reset_stage``             north  23
-   ``u_fence_ctrl.u_reset_stage``              north  1,645
-   ``u_write_xbar.u_reset_stage``              north  52
-   ``u_config_regs.u_reset_stage``             north  513
-   ``u_scanout.u_read_reset_stage``            north  96
-   ``u_scanout.u_reset_stage``                 south  43
-   ``u_pixel_fifo.u_reset_stage``              south  15
-   ==========================================  =====  =========
-
-The synchronizer then drives 18 clear pins: the 14 stages, the vertical blank
-synchronizer and the pixel FIFO's read-side peer reset. Each stage's clear
-is timed as a recovery and removal check in the core clock, and the stages
-stay out of the scan chains by their names (``*_reset_stage.*``), as the
-synchronizers do.
-
-No port accepts a transfer while the logic behind it is in reset. The exact
-rules are in the interface specification, section Resets, and this table
-sums them up.
-
-.. table:: Reset of one domain alone
-
-   ==============  =======================================  ========================================
-   Item            ``core_rst_n``                           ``pix_rst_n``
-   ==============  =======================================  ========================================
-   Ports in reset  every ``die<p>_req_valid`` and           ``disp_valid`` low, ``disp_ready``
-                   ``die<p>_tile_credit`` low, beats        ignored
-                   ignored
-   State kept      none (counters, fences, configuration    the core side's fences, frames and
-                   and buffers are lost)                    configuration
-   After release   no-frame state, resync message first on  the core side ends its frame at once and
-                   every port, 64 credits without pulses,   decides the next one at the next rise of
-                   blank frames until the first flip        ``disp_vblank``
-   Display         restarts at a frame start                restarts at a frame start after
-                                                            ``disp_vsync``
-   ==============  =======================================  ========================================
-
-The pixel FIFO is held empty while either domain is in reset. Fence control
-registers the pixel reset from the write side's synchronizer once more, beside
-its own loads, so it ends the frame one core cycle after the write side is
-held empty and leaves the reset one cycle after it. What scanout writes in the
-first of those cycles goes into the held FIFO, and scanout is still stopped
-when the write side is released, so this looks at the ports like a pixel reset
-one core cycle later. How fence control leaves the no-frame state is described
-under Fence control, section After a core reset.
-
-.. table:: Modes
-
-   =====  =======  ============================  ==============================================
-   Mode   scan_en  Clocks                        Port budgets
-   =====  =======  ============================  ==============================================
-   func   0        1.35 GHz and 594 MHz          die 370 ps, display 675 ps, scan and reset 20%
-   shift  1        both 100 MHz from the tester  20% of the period on every port
-   =====  =======  ============================  ==============================================
-
-There is no capture mode. The flops are swapped to scan flops after the
-floorplan, and after the first global placement we stitch 16 chains by
-location. Each clock domain gets chains in proportion to its scan flops, at
-least one, so no chain crosses domains or needs a lock-up latch. That gives
-chains 0 to 14 to the core clock and chain 15 to the pixel clock, and the
-constraints budget each chain's ports against its own clock. A domain's
-flops are ordered along a Hilbert curve and cut into chains of equal length
-within one. The ASAP7 scan flop has only an inverted output, so the data
-invert at every stage. Clock gates take ``scan_en`` on their test-enable pin,
-and the synchronizers and the reset stages stay out of the chains.
+The lanes (22,833 and 23,614 cells), the dispatcher (17,736) and fence
+control (11,621) hold most of the repair. The largest single group is the
+``scan_en`` tree, 1,860 buffers to the 15,849 scan-enable pins, which the
+75 ps transition limit needs in shift mode. Next come the die-port inputs,
+3,934 buffers on 1,049 port nets, most of them hold cells, since each port
+register takes its input 348 ps after the clock edge with no minimum delay
+outside. Then the high-fanout selects of the dispatcher and fence control
+(40 to 57 buffers each) and the resets (77 buffers on 14 nets, down from the
+chains on one core reset flop before each unit had its own reset stage).
+None of these groups has a cause that allows removing it without changing
+the function or the limits, so the figure above stands as the design's size.
 
 Floorplan
 ---------

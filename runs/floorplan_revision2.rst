@@ -68,6 +68,11 @@ the flow's own estimates and 8 threads unless noted.
      - -43.5 (tree)
      - -0.19
      - 747, detailed route 0 violations
+   * - final flow (commit ``d10b1f3``): trunk at placement, chain rule
+     - 64 broken, 0 left
+     - -111.0 (final report)
+     - -3.92
+     - 719, detailed route and ECO 0 violations
 
 The crossing buffers first showed what crosses. With the die ports north,
 239 nets still had pins on both sides. The scan chains were ordered along one
@@ -99,3 +104,16 @@ Repair buffers could still land on the far side of the row: a wire into a
 channel is estimated round the macros, and a buffer or two of a chain into a
 write-data pin stood south of the row. ``flow/keep_sides.tcl`` moves such
 chains to their driver's side ahead of each legalization.
+
+The floorplan check's rule that no net has pins on both sides of the row
+passes on the final placed and routed designs (0 of 133,051 nets). On the
+first routed layout, before this revision, it fails with 630 nets across
+the row, and ``make check-floorplan-fault`` makes it fail on a copy of the
+routed DEF with one gap buffer moved north.
+
+What is left is setup at SS on the write crossbar's select into the line
+buffers of the westmost units, which stand under the receive buffers about
+200 um from the lanes. The flow's final report reads -111.0 ps, TNS
+-3.92 ns. Repair after global routing would have taken these paths, but it
+buffered 8,300 to 12,000 nets at once around the receive buffers and failed
+the route, so it is left out, and the ECO only steps delay cells for hold.
