@@ -57,7 +57,7 @@ set_output_delay {*}$pixel_outside -min 0 $display_outputs
 # Scan ports
 # The stitch gives each chain a single clock, chains 0 to 14 the core clock and chain 15 the pixel
 # clock (SCAN_CHAIN_CLOCKS in flow/config.mk), so a chain's ports are budgeted against its own
-# clock. scan_en reaches both domains and is budgeted against both at a fifth of the period.
+# clock at a fifth of that period. scan_en reaches both domains and is budgeted against both.
 # When the SDC is read again after the clock tree, the scan_en line without -add_delay replaces
 # both clocks' delays, and the -add_delay line after it restores the pixel clock's.
 proc scan_ports {name chains} {
@@ -69,16 +69,13 @@ set core_scan_inputs [scan_ports scan_in $core_chains]
 set core_scan_outputs [scan_ports scan_out $core_chains]
 set pixel_scan_inputs [scan_ports scan_in $pixel_chains]
 set pixel_scan_outputs [scan_ports scan_out $pixel_chains]
-# The chain ports carry data only in shift mode, which the shift SDC times at 100 MHz. Here they
-# are bounded against their chain's clock with the whole period inside, because the chains of the
-# north strip start and end up to 400 um from their pins, beyond the keep-out.
-set_input_delay {*}$core_outside -max 0 $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 0 $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {0.2 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$pixel_outside -max 0 $pixel_scan_inputs
+set_input_delay {*}$pixel_outside -max [expr {0.2 * $pixel_period}] $pixel_scan_inputs
 set_input_delay {*}$pixel_outside -min 0 $pixel_scan_inputs
-set_output_delay {*}$pixel_outside -max 0 $pixel_scan_outputs
+set_output_delay {*}$pixel_outside -max [expr {0.2 * $pixel_period}] $pixel_scan_outputs
 set_output_delay {*}$pixel_outside -min 0 $pixel_scan_outputs
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $scan_enable

@@ -163,12 +163,24 @@ foreach clock [lsort [dict keys $domains]] {
         set last [expr {($part + 1) * $length / $count - 1}]
         set members [lrange $ordered $first $last]
 
-        # A chain in the north strip ends nearer the gap round the keep-out, where its scan_out
-        # crosses the macro row
+        # A chain in the north strip starts and ends near the gap round the keep-out, where its
+        # scan_in and scan_out cross the macro row: from the end of its stretch of the curve
+        # nearer the gap it runs out over every second flop and back over the others.
         set head [lindex $members 0]
         set tail [lindex $members end]
-        if {[is_north $head] && [gap_distance $head] < [gap_distance $tail]} {
-            set members [lreverse $members]
+        if {[is_north $head] && [is_north $tail]} {
+            if {[gap_distance $tail] < [gap_distance $head]} {
+                set members [lreverse $members]
+            }
+            set out {}
+            set back {}
+            foreach {first second} $members {
+                lappend out $first
+                if {$second ne ""} {
+                    set back [linsert $back 0 $second]
+                }
+            }
+            set members [concat $out $back]
         }
         lassign [port_net $block "scan_in\[$chain\]"] in_port previous
 
