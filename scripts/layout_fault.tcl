@@ -96,7 +96,7 @@ switch $::env(FAULT) {
     supply {
         # One cell's power pin off its net, another's ground pin on power, the rails of one row
         # edge removed, and the vias onto one macro's power pins removed
-        lassign [logic_cells 2] loose crossed
+        lassign [logic_cells 3] loose crossed anchor
         [supply_iterm $loose POWER] disconnect
         puts "disconnected [$loose getName] power"
         set ground [supply_iterm $crossed GROUND]
@@ -104,7 +104,18 @@ switch $::env(FAULT) {
         $ground connect [$block findNet VDD]
         puts "tied [$crossed getName] ground to VDD"
 
-        set row [lindex [$block getRows] 100]
+        # The row of a third logic cell, so that the removed rail has cells on it
+        set row ""
+        lassign [$anchor getLocation] anchor_x anchor_y
+        foreach candidate [$block getRows] {
+            set bounds [$candidate getBBox]
+            if {[$bounds yMin] == $anchor_y && [$bounds xMin] <= $anchor_x && [$bounds xMax] > $anchor_x} {
+                set row $candidate
+            }
+        }
+        if {$row eq ""} {
+            error "layout fault: no row under [$anchor getName]"
+        }
         set edge [[$row getBBox] yMax]
         set rails 0
         foreach net {VDD VSS} {
@@ -161,8 +172,9 @@ switch $::env(FAULT) {
 
         set lifted [inst {g_port[0].u_die_port.u_receive_ram.u_sram}]
         lassign [$lifted getLocation] x y
-        move_macro $lifted $x [expr {$y + [dbu 0.048]}]
-        puts "lifted g_port\[0\].u_die_port.u_receive_ram.u_sram 0.048 um out of the core"
+        set top [expr {[[$block getCoreArea] yMax] - [[$lifted getMaster] getHeight]}]
+        move_macro $lifted $x [expr {$top + [dbu 0.048]}]
+        puts "lifted g_port\[0\].u_die_port.u_receive_ram.u_sram to 0.048 um over the core's north edge"
     }
     default {
         fail "unknown fault $::env(FAULT)"
