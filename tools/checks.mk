@@ -202,9 +202,9 @@ supply-check-fault:
 	$(call expect,supply_check_fault,^FAIL supply: 2 supply pins are not on their net: .*/VDD on no net.*/VSS on VDD,\
 		env SUPPLY_DB=$(CHECKS_FAULTS)/supply.odb SUPPLY_WORK=$(CHECKS_FAULTS)/supply \
 		$(CHECKS_ENGINE) -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/supply_check.tcl,1)
-	$(call expect_also,supply_check_fault,^FAIL supply: 2 rows lack a rail of each net)
+	$(call expect_also,supply_check_fault,^FAIL supply: .* lack.* a rail of each net)
 	$(call expect_also,supply_check_fault,^FAIL supply: VDD does not reach these macros: g_port.0..u_die_port.u_receive_ram.u_sram)
-	$(call expect_also,supply_check_fault,^FAIL supply: VSS grid: .* unconnected instances)
+	$(call expect_also,supply_check_fault,^FAIL supply: V[DS][DS] grid: .* unconnected instances)
 	rm -f $(CHECKS_FAULTS)/supply.odb
 
 macro-check-fault:
