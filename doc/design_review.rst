@@ -268,14 +268,29 @@ rows rest on the routed block and its sign-off run.
        pass
    * - DR-12
      - closed: sign-off's ``ir`` check, fed at the 120 bump points of each
-       rail, measures 2.25% on VDD and 2.68% on VSS against the 3% limit (run
-       record Sign-off)
+       rail, measures 2.71% on VDD and 2.76% on VSS against the 3% limit on
+       the release layout (run record Sign-off)
    * - DR-13
-     - closed: the clock-layer report gives 99.2% of the non-leaf clock wire
-       on M6 and M7, and sign-off's ``clocks`` check passes
+     - reopened: the first routed run measured 250 to 430 ps on the beat nets
+       over the row (580 pins over 75 ps at SS). With revision 2 no net
+       crosses the row (floorplan check, 0 of 133,186 nets on the routed
+       design), but sign-off's ``electrical`` check still fails on 696 pins
+       at SS, none of them across the row, so the row stays open until a run
+       passes that check
    * - DR-14
      - closed: each macro clock pin has its own leaf buffer, and sign-off's
        ``clocks`` check passes
+   * - DR-21
+     - closed: the floorplan check passes on the placed and routed design
+       (four buffers 8 um above the row in port order, 22 um columns),
+       detailed routing ends with no violations, and global-route congestion
+       at the buffers fell from 85,757 to 719; setup at SS on the port paths
+       passes, the open setup miss is on the write crossbar's select
+   * - DR-22
+     - closed: sign-off's ``ir`` check passes on both rails, 1.48 to 1.91% at
+       the receive buffers (estimates) and 2.76% worst, at the east units'
+       north mouths, against the 3% limit; the block's 2% budget is missed
+       there (run record Sign-off)
    * - DR-15 to DR-20
      - closed by the named bench runs, which pass; ``fence_reposts`` and
        ``first_flip`` failed on the RTL before the fixes of DR-16 and DR-20

@@ -12,6 +12,12 @@ Clocks and resets
 ``core_clk`` (1.35 GHz) and ``pix_clk`` (594 MHz) are asynchronous and enter
 on the south edge. In scan shift both come from the tester at 100 MHz.
 
+The core clock's tree reaches the registers 311 to 329 ps after the pin
+(skew 17.5 ps, SS estimate of the tree builder) and the pixel clock's 60 to
+61 ps. The port budgets count from the registers' mean clock arrival, so the
+top balances its die adapters and the display pipe against that latency;
+the timing views carry it in their arcs.
+
 ``core_rst_n`` and ``pix_rst_n`` may be asserted asynchronously. Each is
 released inside the block through a two-flop synchronizer, so the top needs no
 synchronizer of its own. ``core_rst_n`` is also the link reset of the four die
@@ -42,6 +48,10 @@ rail every 50 um. The static drop of the block itself is signed off with feed
 points on the M9 straps under those pads, so the top must place its bumps on
 that grid (its origin is given with the block's views). Because the drops of
 the levels add, the top's own drop and the block's must share the 3% budget.
+The block's own static drop, measured by sign-off on the release layout, is
+2.71% on VDD and 2.76% on VSS at worst, both in the rows just above the macro
+row at the east units' north mouths, and under 1.2% in the macro row and the
+south strip. Near those mouths the top has only about 0.25% left.
 
 Pin plan
 --------
@@ -97,8 +107,10 @@ flops of the core clock and chain 15 holds the pixel clock's 76, 15,849 scan
 flops in all. The synchronizers and reset stages are left out of the chains.
 SDFH has only an inverted output, so the data are inverted at every stage.
 There is no capture mode of the block's own. The shift constraints time the
-chains at 100 MHz; in functional mode the chain ports are bounded against
-their chain's clock with the whole period inside.
+chains at 100 MHz; in functional mode the chain ports are budgeted against
+their chain's clock with a fifth of the period outside. The chains of the
+north strip start and end near the gap beside the keep-out, so their ports
+reach them by the shortest way across the macro row.
 
 Views
 -----

@@ -567,30 +567,31 @@ were an estimate before any placement, and the repair allowance above was
 too small. The design's size at ``LANES`` = 2 is the routed count of floorplan
 revision 2 (``scripts/cell_origins.py`` on the final DEF):
 
-.. table:: Placed standard cells by origin (final layout, without fill)
+.. table:: Placed standard cells by origin (release layout, without fill)
 
    ==============================  =======  ======
    Origin                          Cells    Share
    ==============================  =======  ======
-   Synthesis                       75,888   59.1%
-   Setup repair (buffers, logic)   30,875   24.0%
-   Slew and load repair            18,438   14.4%
-   Hold repair                     2,468    1.9%
-   Clock tree and macro leaves     582      0.5%
+   Synthesis                       74,826   57.7%
+   Setup repair (buffers, logic)   35,746   27.6%
+   Slew and load repair            16,272   12.6%
+   Hold repair                     2,218    1.7%
+   Clock tree and macro leaves     389      0.3%
    Gap, trunk and port buffers     138      0.1%
-   Total                           128,389
+   Total                           129,589
    Taps and row ends               6,668
    ==============================  =======  ======
 
-The lanes (22,833 and 23,614 cells), the dispatcher (17,736) and fence
-control (11,621) hold most of the repair. The largest single group is the
-``scan_en`` tree, 1,860 buffers to the 15,849 scan-enable pins, which the
+The lanes (22,684 and 23,367 cells), the dispatcher (18,388) and fence
+control (11,619) hold most of the repair. The largest single group is the
+``scan_en`` tree, 2,824 buffers to the 15,849 scan-enable pins, which the
 75 ps transition limit needs in shift mode. Next come the die-port inputs,
-3,934 buffers on 1,049 port nets, most of them hold cells, since each port
+3,959 buffers on 1,049 port nets, most of them hold cells, since each port
 register takes its input 348 ps after the clock edge with no minimum delay
-outside. Then the high-fanout selects of the dispatcher and fence control
-(40 to 57 buffers each) and the resets (77 buffers on 14 nets, down from the
-chains on one core reset flop before each unit had its own reset stage).
+outside. Then the high-fanout selects of the dispatcher, fence control and
+die port 3 (46 to 61 buffers each) and the resets (69 buffers on 13 nets,
+down from the chains on one core reset flop before each unit had its own
+reset stage).
 None of these groups has a cause that allows removing it without changing
 the function or the limits, so the figure above stands as the design's size.
 

@@ -99,7 +99,7 @@ beside the flow's own.
      - 0
      - 128,446 standard cells
      - 77,451 with macros
-     - Sign-off
+     - Sign-off of the first pass
    * - ECO of delay cells on die-port inputs
      - ``35d3e3b``
      - GDS, sign-off
@@ -110,7 +110,7 @@ beside the flow's own.
      - 0
      - 253 cells changed
      - 77,447 with macros
-     - Sign-off
+     - Sign-off of the first pass
    * - final, port buffer on ``pix_rst_n``, 6 ps ECO hold margin
      - ``f94ec4d``
      - GDS, sign-off
@@ -121,4 +121,48 @@ beside the flow's own.
      - 0
      - 129,163 standard cells, 6,396 taps
      - 77,492 with macros
-     - Sign-off
+     - Sign-off of the first pass
+   * - revision 2: die ports north, crossing buffers (placement)
+     - before ``5d3f9af``
+     - placement
+     - -226.6
+     - -30.2
+     -
+     -
+     -
+     -
+     -
+     - Floorplan revision 2
+   * - revision 2: die ports in their own region, density 0.80
+     - ``5d3f9af``
+     - clock tree, global route
+     - -6.5 (tree)
+     - -0.006
+     - +5.2
+     - 5,122 of congestion
+     -
+     -
+     -
+     - Floorplan revision 2
+   * - revision 2: buffers lifted 8 um, repair after global routing
+     - ``cd8e192``
+     - global route, failed
+     - -6.7 (tree)
+     - -0.016
+     - +5.2
+     - 383 before repair, 85,757 after it
+     -
+     -
+     -
+     - Floorplan revision 2
+   * - revision 2: 22 um columns, no repair after global routing
+     - ``d10b1f3``
+     - GDS, sign-off
+     - -111.0 (flow's final report), -92 (sign-off)
+     - -3.92 (flow), -1.78 (sign-off)
+     - +0.7 (flow, FF)
+     - 719 of congestion
+     - 0
+     - 128,389 standard cells, 6,668 taps and row ends
+     - 77,367 with macros
+     - Floorplan revision 2

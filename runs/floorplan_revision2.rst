@@ -3,7 +3,7 @@ Floorplan revision 2
 
 The first routed run left 580 pins over the 75 ps transition limit, 463 of
 them on the head beats of die ports 2 and 3 that crossed the 166.6 um macro
-row to the dispatcher in one piece (run record Sign-off). Revision 2 moves
+row to the dispatcher in one piece (run record Sign-off of the first pass). Revision 2 moves
 every die port into the north strip and breaks whatever still joins the
 strips in the gap round the keep-out. The RTL is unchanged (``6186e11``); the
 outline is the frozen one. These runs decided the details, each judged after
@@ -68,11 +68,18 @@ the flow's own estimates and 8 threads unless noted.
      - -43.5 (tree)
      - -0.19
      - 747, detailed route 0 violations
-   * - final flow (commit ``d10b1f3``): trunk at placement, chain rule
+   * - flow of ``d10b1f3``: trunk at placement, chain rule, scan ports'
+       budget widened
      - 64 broken, 0 left
-     - -111.0 (final report)
-     - -3.92
+     - -111.0 (final report), -92 (sign-off)
+     - -3.92, -1.78 (sign-off)
      - 719, detailed route and ECO 0 violations
+   * - release flow (``89f4df0``): scan ports' budget back, chains out and
+       back near the gap
+     - 64 broken, 0 left
+     - -119.5 (final report)
+     - -1.63
+     - detailed route and ECO 0 violations
 
 The crossing buffers first showed what crosses. With the die ports north,
 239 nets still had pins on both sides. The scan chains were ordered along one
@@ -89,8 +96,13 @@ two clusters 250 um apart, and the lanes were pushed away from the west
 units' mouths. A region of their own for the die ports, over the receive
 buffers, took placement from -146 ps to -45 ps. The scan ports' budget of a
 fifth of the period in functional mode was the next miss (-85 ps on
-``scan_in``), since the north chains start and end up to 400 um from their
-pins; those ports carry data only in shift mode.
+``scan_in``), since the north chains started and ended up to 400 um from
+their pins. The runs below bounded those ports with the whole period inside,
+which sign-off's constraint check refuses (it wants a fifth of the period
+outside every port, and the first sign-off of the final flow failed ``sdc``
+for it). The budget went back, and each north chain now runs out from the
+end of its stretch nearer the gap over every second flop and back over the
+others, so both its ports meet it beside the gap.
 
 Global routing then failed in the receive buffers' columns. On the row,
 between two channel mouths, each column was 14.1 um wide and had to take the
@@ -106,14 +118,14 @@ write-data pin stood south of the row. ``flow/keep_sides.tcl`` moves such
 chains to their driver's side ahead of each legalization.
 
 The floorplan check's rule that no net has pins on both sides of the row
-passes on the final placed and routed designs (0 of 133,051 nets). On the
+passes on the release's placed and routed designs (0 of 133,186 nets routed). On the
 first routed layout, before this revision, it fails with 630 nets across
 the row, and ``make check-floorplan-fault`` makes it fail on a copy of the
 routed DEF with one gap buffer moved north.
 
 What is left is setup at SS on the write crossbar's select into the line
 buffers of the westmost units, which stand under the receive buffers about
-200 um from the lanes. The flow's final report reads -111.0 ps, TNS
--3.92 ns. Repair after global routing would have taken these paths, but it
+200 um from the lanes. On the release layout the flow's final report reads
+-119.5 ps, TNS -1.63 ns (run record Release 1.0 gives sign-off's figures). Repair after global routing would have taken these paths, but it
 buffered 8,300 to 12,000 nets at once around the receive buffers and failed
 the route, so it is left out, and the ECO only steps delay cells for hold.

@@ -1,5 +1,5 @@
-Sign-off
-========
+Sign-off of the first pass
+==========================
 
 The final layout is ``make layout`` with the flow of commit ``f94ec4d`` and the
 RTL frozen at ``6186e11``, on 8 threads; its last stage, the delay-cell ECO
