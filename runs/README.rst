@@ -166,3 +166,14 @@ beside the flow's own.
      - 128,389 standard cells, 6,668 taps and row ends
      - 77,367 with macros
      - Floorplan revision 2
+   * - release 1.0, clean checkout, ``make signoff``
+     - ``89f4df0``
+     - GDS, sign-off (SIGNOFF FAIL: slack; electrical open)
+     - -119.5 (flow), -102.4 (sign-off)
+     - -1.63 (flow), -0.97 (sign-off)
+     - -1.2 (sign-off, FF, one endpoint)
+     - detailed route and ECO 0 violations
+     - 0
+     - 129,589 standard cells, 6,668 taps and row ends
+     - 77,332 with macros
+     - Release 1.0
