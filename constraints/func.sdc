@@ -15,12 +15,9 @@ set_clock_uncertainty -setup 50 [get_clocks pix_clk]
 set_clock_uncertainty -hold 10 [get_clocks pix_clk]
 
 # Scan shift is off in functional mode, so the scan muxes and clock gate test pins pass data.
-# The layout flow sets scan_enable_free and leaves scan_en switching instead, so that its net
-# gets a buffer tree and the shift paths get hold repair.
-if {![info exists scan_enable_free]} {
-    # Functional mode holds scan_en low
-    set_case_analysis 0 [get_ports scan_en]
-}
+# The layout flow reads this file as it is. Design repair lifts the case for its own pass only,
+# so that the scan_en net still gets a buffer tree (flow/repair_placed.tcl).
+set_case_analysis 0 [get_ports scan_en]
 
 # Grade derates and limits
 source [file join $constraints grade.tcl]
@@ -82,15 +79,6 @@ set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $scan_enable
 set_input_delay {*}$core_outside -min 0 $scan_enable
 set_input_delay {*}$pixel_outside -max [expr {0.2 * $pixel_period}] -add_delay $scan_enable
 set_input_delay {*}$pixel_outside -min 0 -add_delay $scan_enable
-if {[info exists scan_enable_free]} {
-    # Each clock's budget on scan_en is meant for that clock's flops. Between the two clocks the
-    # edges are unrelated, and in functional mode scan_en is held anyway.
-    set_false_path -from [get_clocks pix_clk] -through $scan_enable -to [get_clocks core_clk]
-    set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks pix_clk]
-    # scan_en switches only in shift mode, whose 100 MHz the shift SDC times, so the layout flow
-    # keeps only its hold checks.
-    set_false_path -setup -from $scan_enable
-}
 
 # Reset ports
 # Each reset is budgeted against the clock of the domain that it resets. Its assertion is
