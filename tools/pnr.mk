@@ -48,7 +48,7 @@ floorplan:
 	OMP_NUM_THREADS=$(PNR_CORES) OPENBLAS_NUM_THREADS=$(PNR_CORES) $(PNR_PYTHON) $(PNR_ROOT)/flow/floorplan.py --netlist $(PNR_NETLIST) --out $(PNR_WORK)/floorplan \
 		> $(PNR_WORK)/logs/floorplan_plan.log
 	cat $(PNR_WORK)/logs/floorplan_plan.log
-	printf '# Written by tools/pnr.mk\nset scan_enable_free 1\nsource $(abspath $(PNR_SDC))\n' > $(PNR_SDC_WRAPPER)
+	printf '# Written by tools/pnr.mk\nsource $(abspath $(PNR_SDC))\n' > $(PNR_SDC_WRAPPER)
 	rm -f $(PNR_RESULTS)/1_* $(PNR_RESULTS)/2_* $(PNR_RESULTS)/3_*
 	$(PNR_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	$(PNR_FLOW) do-floorplan
@@ -82,7 +82,7 @@ route:
 eco:
 	@test -f $(PNR_RESULTS)/5_route.odb || { echo "pnr.mk: run the routing first"; exit 1; }
 	cp $(PNR_RESULTS)/5_route.odb $(PNR_RESULTS)/5_route_before_eco.odb
-	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_REPAIR_TCL=$(PNR_ROOT)/tools/eco_repair.tcl $(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call pnr_def,5_route)
 	$(MAKE) -f $(PNR_MAKEFILE) finish
 
