@@ -2,7 +2,8 @@
 # The port budgets count from the registers' mean clock arrival, which exists only once the tree
 # is built, so the constraints are read again before setup and hold repair.
 
-source [file join [file dirname [info script]] cts_macro_leaves.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir cts_macro_leaves.tcl]
 
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
@@ -16,7 +17,7 @@ report_worst_slack -min
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-source [file join [file dirname [info script]] keep_sides.tcl]
+source [file join $flow_dir keep_sides.tcl]
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

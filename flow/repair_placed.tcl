@@ -2,6 +2,7 @@
 # Hold is left for after the clock tree, since ideal clocks would size it wrongly.
 
 set flow_dir [file dirname [info script]]
+source [file join $flow_dir repair_limits.tcl]
 
 # Legalize the buffers of repair_design
 # Nets that cross the macro row get buffers in the rows round the keep-out, the only rows in the
@@ -12,7 +13,7 @@ source [file join $flow_dir keep_sides.tcl]
 source [file join $flow_dir region_members.tcl]
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_limits $placed_margin
 source [file join $flow_dir keep_sides.tcl]
 source [file join $flow_dir region_members.tcl]
 
