@@ -179,3 +179,54 @@ foreach inst [$block getInsts] {
     incr crossed
 }
 puts "Keep sides: $crossed repeaters moved to their chain's side of the row"
+
+# Cells in the gap's rows belong to the nets that cross there. A cell that stands in them with
+# every end of its chain on one side goes to that side: the placer and repair put buffers of nets
+# into the macros' deep write pins there, whose wires then ran down the gap and back up to the
+# channel's mouth (1,108 such cells on one run, the worst write path 300 um longer for it).
+set gapped 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$y <= $row_y0 || $y >= $row_y1 || $x <= $gap_x0 || $x >= $gap_x1} {
+        continue
+    }
+    if {[regexp {^(crossing|clock_trunk|tie|clkbuf|clkload|clock)_} [$inst getName]]} {
+        continue
+    }
+    if {[is_repeater $inst]} {
+        set output [lindex [repeater_pins $inst] 1]
+        if {$output eq "" || [$output getSigType] eq "CLOCK"} {
+            continue
+        }
+        set sides [concat [chain_start $inst] [chain_ends $inst]]
+    } else {
+        set sides {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [concat [$net getITerms] [$net getBTerms]] {
+                if {![catch {$other getInst} owner] && $owner eq $inst} {
+                    continue
+                }
+                lappend sides [term_side $other]
+            }
+        }
+    }
+    set sides [lsort -unique [lsearch -all -inline -not -exact $sides ""]]
+    if {[llength $sides] != 1} {
+        continue
+    }
+    set height [$box dy]
+    set target [expr {$sides eq "north" ? $row_y1 + $height : $row_y0 - 2 * $height}]
+    $inst setLocation [$box xMin] $target
+    lappend ::keep_sides_moved [$inst getName]
+    incr gapped
+}
+puts "Keep sides: $gapped cells moved out of the gap's rows to their side"
