@@ -260,7 +260,10 @@ def pin_regions(die, row, keepout):
     regions.append(("disp_*", "right", south))
     regions.append(("core_clk core_rst_n scan_en", "bottom", (keepout[0] - 30.0, keepout[2] + 30.0)))
     regions.append(("pix_clk pix_rst_n", "bottom", (keepout[2] + 30.0, die[2] - CORNER_CLEARANCE)))
-    regions.append(("scan_in* scan_out*", "bottom", (die[0] + CORNER_CLEARANCE, die[2] - CORNER_CLEARANCE)))
+    # A chain in the north strip reaches the south edge only through the gap, so its ports stand
+    # beside the gap. Placed by wire length to the chain's ends, scan_out[3] stood 180 um west of
+    # it and missed its fifth of the period by 78 ps.
+    regions.append(("scan_in* scan_out*", "bottom", (keepout[0] - 60.0, keepout[2] + 60.0)))
     return regions
 
 
