@@ -1,0 +1,10 @@
+# laypnr: repair of the routed block, sourced by flow/eco.tcl with its margins set
+#
+# repair_routed_timing extracts, repairs, routes the changed nets and extracts again, round by
+# round, and undoes a round that ends worse. Its last detailed route writes the violations that
+# tools/checks.mk reads.
+
+repair_routed_timing -rounds 6 -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
+    -route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
