@@ -232,11 +232,14 @@ VIEWS_CORNERS ?= SS TT FF
 VIEWS_WORK = $(CHECKS_ROOT)/build/checks_views
 VIEWS_CHECK = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/views_check.py
 
+# Each input of a gate timed on its own, as sign-off's timer and the views' writers do
+VIEWS_TIMER ?= set_joint_inputs 0
+
 # $(1) ports or slack, $(2) SDC, $(3) corner, $(4) table written
 define views_timing
 	VIEW_KIND=$(1) VIEW_LIBS="$$(echo '$(call pnr_corner_libs,CORNER)' | sed "s/_CORNER_/_$(3)_/g")" \
 	VIEW_NETLIST=$(VIEWS_DIR)/scanout_assembler.v VIEW_SPEF=$(VIEWS_DIR)/scanout_assembler.spef \
-	VIEW_SDC=$(2) VIEW_OUT=$(4) $(CHECKS_ENGINE) -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/views_timing.tcl \
+	VIEW_SDC=$(2) VIEW_OUT=$(4) VIEW_TIMER="$(VIEWS_TIMER)" $(CHECKS_ENGINE) -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/views_timing.tcl \
 		> $(4).log 2>&1 || { tail -5 $(4).log; exit 1; }
 endef
 

@@ -117,6 +117,12 @@ pnr_corner_libs = $(foreach vt,R L SL,\
 	$(PNR_KIT)/fakeram7_2048x39.lib $(PNR_KIT)/fakeram7_64x256.lib
 PNR_VIEW_SPEF = $(PNR_VIEWS)/scanout_assembler.spef
 
+# laypnr times the inputs of a gate that carry one signal as switching together, where sign-off's
+# timer takes each input on its own. On the release layout that moved setup arcs of the die
+# ports' ready inputs by up to 8 ps and func setup at TT by 4.7 ps, so the views are written with
+# it off, as sign-off times the block.
+PNR_VIEW_TIMER ?= set_joint_inputs 0
+
 .PHONY: views
 views:
 	@test -f $(PNR_RESULTS)/6_final.odb || { echo "pnr.mk: run the flow to the finish first"; exit 1; }
@@ -129,15 +135,17 @@ views:
 		$(PNR_EXTRACTOR) -no_splash -no_init -threads $(PNR_VIEW_THREADS) -exit $(PNR_ROOT)/flow/extract_views.tcl > $(PNR_VIEWS)/extract.log 2>&1
 	VIEW_LIBS="$(call pnr_corner_libs,SS)" VIEW_ODB=$(PNR_RESULTS)/6_final.odb VIEW_SPEF=$(PNR_VIEW_SPEF) \
 	VIEW_SDC=$(PNR_ROOT)/constraints/func.sdc VIEW_LIBERTY=$(PNR_VIEWS)/scanout_assembler_slow.lib \
-	VIEW_LEF=$(PNR_VIEWS)/scanout_assembler.lef \
+	VIEW_LEF=$(PNR_VIEWS)/scanout_assembler.lef VIEW_TIMER="$(PNR_VIEW_TIMER)" \
 		$(PNR_ENGINE) -no_init -exit $(PNR_ROOT)/flow/write_views.tcl > $(PNR_VIEWS)/views_slow.log 2>&1
 	VIEW_LIBS="$(call pnr_corner_libs,FF)" VIEW_ODB=$(PNR_RESULTS)/6_final.odb VIEW_SPEF=$(PNR_VIEW_SPEF) \
 	VIEW_SDC=$(PNR_ROOT)/constraints/func.sdc VIEW_LIBERTY=$(PNR_VIEWS)/scanout_assembler_fast.lib \
+	VIEW_TIMER="$(PNR_VIEW_TIMER)" \
 		$(PNR_ENGINE) -no_init -exit $(PNR_ROOT)/flow/write_views.tcl > $(PNR_VIEWS)/views_fast.log 2>&1
 	for mode in $(PNR_VIEW_MODES); do for corner in $(PNR_VIEW_CORNERS); do \
 		SDC_LIBS="$$(echo '$(call pnr_corner_libs,CORNER)' | sed "s/_CORNER_/_$${corner}_/g")" \
 		SDC_ODB=$(PNR_RESULTS)/6_final.odb SDC_SPEF=$(PNR_VIEW_SPEF) SDC_SOURCE=$(PNR_ROOT)/constraints/$$mode.sdc \
 		SDC_MODE=$$mode SDC_CORNER=$$corner SDC_OUT=$(PNR_VIEWS)/constraints/$${mode}_$$corner.sdc \
+		SDC_TIMER="$(PNR_VIEW_TIMER)" \
 			$(PNR_ENGINE) -no_init -threads $(PNR_VIEW_THREADS) -exit $(PNR_ROOT)/flow/write_sdc.tcl \
 			> $(PNR_VIEWS)/sdc_$${mode}_$$corner.log 2>&1 || { tail -5 $(PNR_VIEWS)/sdc_$${mode}_$$corner.log; exit 1; }; \
 	done; done
