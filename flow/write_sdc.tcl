@@ -85,6 +85,9 @@ foreach clock [all_clocks] {
 }
 read_spef $::env(SDC_SPEF)
 
+# Timer settings of the make include, which time the block as sign-off does
+eval $::env(SDC_TIMER)
+
 # Clock arrival at a reference pin, early and late, for the rising edge of its clock
 proc standalone::arrival {pin clock} {
     with_output_to_variable text {report_arrival -digits 6 $pin}

@@ -13,6 +13,9 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# Timer settings of the make include, which time the block as sign-off does
+eval $::env(VIEW_TIMER)
+
 write_timing_model $::env(VIEW_LIBERTY)
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

@@ -34,6 +34,9 @@ if {$::env(VIEW_KIND) eq "ports"} {
 read_sdc $sdc
 read_spef $::env(VIEW_SPEF)
 
+# Timer settings of the make include, the same as the views were written with
+eval $::env(VIEW_TIMER)
+
 set out [open $::env(VIEW_OUT) w]
 puts $out "# [join [list $::env(VIEW_KIND) $::env(VIEW_SDC) $::env(VIEW_NETLIST) $::env(VIEW_SPEF)] \t]"
 
