@@ -240,7 +240,8 @@ def check_liberty(arguments):
 
     # The block was timed with ideal slews and no load on its outputs, so each table is read at
     # its first point: zero slew, and for outputs the pin's own capacitance, which the view
-    # rounds apart from that point by a few aF.
+    # rounds apart from that point by a few aF. Input setup has no load index, and both the view
+    # and the port table take it with every output loaded to its limit.
     def compare(label, view, own, template, firsts):
         nonlocal compared, worst
         if any(abs(point - first) > 0.05 for point, first in zip(template, firsts)):

@@ -83,13 +83,40 @@ if {$::env(VIEW_KIND) eq "slack"} {
 if {$::env(VIEW_KIND) eq "ports"} {
     set_clock_uncertainty 0 [all_clocks]
     set_load 0 [all_outputs]
+
+    # Input setup with every output loaded to its limit
+    # A timing view has no load on its setup arcs, so the writer takes each output's net at the
+    # limit of its driver. That reaches the inputs where a register reads its own output port's
+    # net back, as the request data registers behind the die ports' ready inputs do.
+    foreach port [all_outputs] {
+        with_output_to_variable text {
+            report_check_types -max_capacitance -verbose -digits 6 -net [get_nets -of_objects $port]
+        }
+        if {![regexp {max capacitance\s+(\S+)\s+capacitance\s+(\S+)} $text -> limit load]} {
+            error "views_timing.tcl: no load limit on output [get_full_name $port]"
+        }
+        set_load -max [expr {$limit - $load}] $port
+    }
+    set loaded [dict create]
+    foreach port [all_inputs] {
+        foreach edge {rise fall} {
+            dict set loaded [get_full_name $port] slack_max_$edge [get_property $port slack_max_$edge]
+        }
+    }
+    set_load 0 [all_outputs]
+
     set columns {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
         slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
     puts $out [join [concat kind name direction $columns] \t]
     foreach port [get_ports *] {
-        set row [list port [get_full_name $port] [get_property $port direction]]
+        set name [get_full_name $port]
+        set row [list port $name [get_property $port direction]]
         foreach column $columns {
-            lappend row [get_property $port $column]
+            if {[dict exists $loaded $name $column]} {
+                lappend row [dict get $loaded $name $column]
+            } else {
+                lappend row [get_property $port $column]
+            }
         }
         puts $out [join $row \t]
     }
