@@ -277,7 +277,8 @@ views-check-slack:
 		$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/slack_$(mode)_$(corner).tsv))
 
 # Each part on a view with a known fault: two pins swapped in the abstract, 2 ps more on one
-# setup arc of the slow timing view, 2 ps more on the late input delay of the die ports
+# setup arc of the slow timing view, 2 ps more on every late output delay. The worst setup of a
+# layout need not start at a port, but the worst output setup always ends at one.
 VIEWS_FAULTS = $(CHECKS_FAULTS)/views
 
 views-check-fault:
@@ -290,8 +291,8 @@ views-check-fault:
 		$$0 = substr($$0, 1, RSTART + 7) (value + 2) substr($$0, RSTART + RLENGTH); armed = setup = 0 } { print }' \
 		$(VIEWS_DIR)/scanout_assembler_slow.lib > $(VIEWS_FAULTS)/setup.lib
 	mkdir -p $(VIEWS_FAULTS)/sdc
-	awk '!done && /^set_input_delay -clock core_clk -max / { $$5 = $$5 + 2; done = 1 } { print }' \
-		$(VIEWS_DIR)/constraints/func_SS.sdc > $(VIEWS_FAULTS)/sdc/func_SS.sdc
+	awk '/^set_output_delay .* -max / { for (at = 2; at < NF; at++) if ($$at == "-max") { $$(at + 1) += 2; count++ } } \
+		{ print } END { exit count ? 0 : 1 }' $(VIEWS_DIR)/constraints/func_SS.sdc > $(VIEWS_FAULTS)/sdc/func_SS.sdc
 	test -f $(VIEWS_WORK)/ports_SS.tsv || { $(call views_timing,ports,$(VIEWS_DIR)/constraints/func_SS.sdc,SS,$(VIEWS_WORK)/ports_SS.tsv); }
 	$(call views_timing,slack,$(VIEWS_FAULTS)/sdc/func_SS.sdc,SS,$(VIEWS_FAULTS)/slack_func_SS.tsv)
 	$(call expect,views_pins_swapped,^FAIL pins: west edge order differs,\
@@ -299,5 +300,5 @@ views-check-fault:
 	$(call expect,views_liberty_setup,^FAIL liberty SS: die0_req_ready setup_rising,\
 		$(VIEWS_CHECK) liberty --lib $(VIEWS_FAULTS)/setup.lib --own $(VIEWS_WORK)/ports_SS.tsv \
 		--sdc $(VIEWS_DIR)/constraints/func_SS.sdc --corner SS,1)
-	$(call expect,views_slack_delay,^FAIL slack: setup/func/SS,\
+	$(call expect,views_slack_delay,^FAIL slack: output_setup/func/SS,\
 		$(VIEWS_CHECK) slack --report $(VIEWS_SIGNOFF) $(VIEWS_FAULTS)/slack_func_SS.tsv,1)
