@@ -27,10 +27,12 @@ function:
 	signoff run signoff/scanout_assembler.toml --only lock,design,bench,mutants --out build/signoff/function
 
 # Sign-off: the level rebuilt from synthesis to GDS, the project's own checks on the final
-# netlist and layout, then every check of the sign-off command. A failing own check is printed
-# and listed in signoff/pending; the run goes on, so that one pass shows every open item.
+# netlist and layout, then every check of the sign-off command, and last the hand-off views of
+# the same layout, checked against that run's report. A failing own check is printed and listed
+# in signoff/pending; the run goes on, so that one pass shows every open item.
 SIGNOFF_CORES ?= 8
-.PHONY: signoff layout own-checks
+SIGNOFF_REPORT = build/signoff/scanout_assembler/report.json
+.PHONY: signoff layout own-checks own-views
 layout:
 	$(MAKE) synth
 	$(MAKE) floorplan
@@ -48,6 +50,11 @@ own-checks:
 	-$(MAKE) cell-mix CHECKS_STAGE=6_final
 	-$(MAKE) write-path CHECKS_STAGE=6_final
 	-$(MAKE) clock-layers
+
+# The views' check needs the sign-off run's slacks, so it runs after that run
+own-views:
+	-$(MAKE) views
+	-$(MAKE) views-check VIEWS_SIGNOFF=$(SIGNOFF_REPORT)
 
 # Detailed routing's violations, and the same check on a report with two
 ROUTE_DRC = build/pnr/reports/asap7/scanout_assembler/base/5_route_drc.rpt
@@ -102,7 +109,8 @@ cell-origins:
 
 signoff: layout
 	$(MAKE) own-checks 2>&1 | tee build/own_checks.log
-	signoff run signoff/scanout_assembler.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/scanout_assembler.toml -j $(SIGNOFF_CORES) --record; status=$$?; \
+		$(MAKE) own-views 2>&1 | tee build/own_views.log; exit $$status
 
 # Synthesis
 include tools/synth.mk
