@@ -184,6 +184,21 @@ wire delays, which the block derates less, so a late output reads a little
 pessimistic at the top (0.2 to 1.3% at SS on the reference layout). Clock
 uncertainty is the top's own.
 
+The views are timed as sign-off times the block, with each input of a gate
+taken on its own. The router's timer would otherwise count two inputs that
+carry one signal as switching together. On the release layout that made the
+setup arcs of the ready inputs (``die0_req_ready`` to ``die3_req_ready``) up
+to 8.3 ps larger at SS and their hold arcs up to 7.6 ps larger. A top that
+wants this margin adds it to those pins.
+
+A setup arc has no load index, so each input's setup is written with every
+output loaded to its limit in the view (``max_capacitance``). This matters
+only where a path from an input runs over an output's net. The request data
+registers take their hold value back from the ``dieN_req_data`` port nets,
+so the setup of ``dieN_req_ready`` grows with the load on those outputs. On
+``die1_req_ready`` at SS it grew by 3.7 ps from no load to the limit. The
+arcs therefore hold for any load up to the limit.
+
 The reset inputs are bounded by a maximum delay that ignores clock latency,
 and have no hold check. Their setup arcs stand for that bound in a form of
 the view's own, and the views check does not compare them with the block's
@@ -250,5 +265,19 @@ the abstract's pins against the final DEF's edge, layer and order, each arc
 of the timing views at SS and FF against the block's own timing from the
 views' netlist and SPEF (within 1 ps), and the stand-alone SDC files against
 sign-off's worst slacks (within 1 ps). ``make views-check-fault`` shows each
-part failing on a view with a known fault. The tool notes say which tool
-runs each step.
+part failing on a view with a known fault. ``make signoff`` writes the views
+and runs the check after its sign-off run, against that run's report. The
+tool notes say which tool runs each step.
+
+On the release layout the check first failed in two parts. Setup under the
+stand-alone SDC came out 4.7 ps below sign-off's at TT and 4.4 ps below at
+FF, on a path from a receive buffer's read data through two AO32 cells whose
+A2 and A3 pins share one net. The router's timer counted those inputs as
+switching together, while sign-off's timer, given the same SDC, netlist and
+SPEF, gave sign-off's 90.131 ps at TT. The SS timing view's setup arc of
+``die3_req_ready`` (1.43 ps) stood 4 ps above the block's own timing
+(-2.53 ps), because the view loads every output to its limit and the check
+had timed the block with no load. Now the views and the check take each
+input on its own, and the check times input setup at the load limits. The
+stand-alone SDC files came out unchanged, and every part passes on the
+release layout (run record Release 1.0).

@@ -107,3 +107,79 @@ view differs by 4 ps on one setup arc of ``die3_req_ready``, and the
 stand-alone SDC reads setup at TT and FF about 4.5 ps lower than sign-off;
 the other comparisons hold within 1 ps. The cause was not traced. The views
 are written, but they do not pass their own check, and this stays open.
+
+Views check traced
+------------------
+
+The release layout was built again with ``make layout`` and its slack
+checked with ``signoff run signoff/scanout_assembler.toml --only slack -j 4``,
+which gave the release's figures (setup -102.41 ps at SS, hold -1.24 ps at
+FF). ``make views`` and ``make views-check`` on it failed with the same
+numbers as above.
+
+The worst ``func`` setup path at TT and FF runs from receive buffer 0's
+``rd_out[235]`` through two AO32 cells to ``beat_data[235]``, and each AO32
+has its A2 and A3 pins on one net. The router's timer, which the check times
+with, counts such inputs as switching together. On the rising edge it added
+5.3 and 6.2 ps (with the late derate) to the two cells, which made that edge
+the worst at 85.47 ps. Sign-off's timer takes each input on its own. OpenSTA,
+given the stand-alone ``func_TT.sdc`` with the views' netlist and SPEF, gave
+90.131 ps on the falling edge, which is sign-off's figure, and 97.14 ps on
+the rising one. The SDC was right, and the check timed with a setting that
+sign-off does not use.
+
+The SS view's setup arc of ``die3_req_ready`` came from a different load.
+The path to ``req_data[29]`` passes an AO21 whose other input is the
+register's own output net ``die3_req_data[29]``, so the port's load changes
+the slew on the path. The check timed the block with no load on its outputs
+and read -2.53 ps. With the net of every output loaded to its limit in the
+view, the same timing read 1.43 ps, the view's value.
+With each input on its own as well, the block read 4.81 ps on the rising
+setup of ``die1_req_ready``, the value of a view written that way.
+
+The views and the check now take each input on its own, and the check times
+input setup with the outputs at their limits. The six stand-alone SDC files
+came out byte for byte the same. The SS timing view changed in 19 first
+table values, on the four ready inputs, ``disp_ready`` and the two clocks'
+minimum periods. The largest were the setup arc of ``die0_req_ready``
+(8.3 ps lower), the hold arc of ``die3_req_ready`` (7.6 ps lower) and the
+minimum period of ``pix_clk`` (5.8 ps lower).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Before
+     - After
+   * - pins
+     - pass, 1,398 pins
+     - pass, 1,398 pins
+   * - timing view SS
+     - fail, ``die3_req_ready`` setup fall 1.43 ps in the view, -2.53 ps in
+       the block
+     - pass, 5,580 values, widest +0.69 ps
+   * - timing view FF
+     - pass, widest +0.72 ps
+     - pass, widest +0.72 ps
+   * - stand-alone SDC slack
+     - fail, ``setup/func/TT`` 85.467 against 90.131 ps, ``setup/func/FF``
+       131.105 against 135.498 ps
+     - pass, 24 slacks, widest -0.596 ps (``setup/shift/SS``)
+
+.. code-block:: text
+
+    setup/func/TT                89.987     90.131  -0.144  g_port[0].u_die_port.beat_data[235]$_DFFE_PP_/D
+    setup/func/FF               135.440    135.498  -0.058  g_port[0].u_die_port.beat_data[235]$_DFFE_PP_/D
+    PASS slack: 24 worst slacks within 1.0 ps of sign-off's
+
+``make views-check-fault`` fails each part on its fault. Its slack fault had
+added 2 ps to the die inputs' late delay, which does not reach the worst SS
+setup of this layout (a register into a line buffer), so it passed with
+either timer setting. It now adds 2 ps to every late output delay and fails
+with ``output_setup/func/SS`` at 15.168 ps against 16.836 ps.
+
+``make signoff`` now ends with the views and their check. That target was not
+run as a whole here. ``make own-views`` ran against the slack run's report
+and passed in 5 minutes 15 seconds. The hold arcs did not depend on the
+output load on this layout, so which load the writer takes for them was not
+seen.
