@@ -1,9 +1,9 @@
 # Timing ECO on the routed block
-# Transitions first go to lower threshold voltages in place (flow/eco_limits.tcl). The routed
-# repair then times the extracted block, repairs setup, hold and the limits, routes the changed
-# nets and extracts again, and takes back any round that ends worse. It is the router's own
-# command, so it stands with the tool's hooks (ECO_REPAIR_TCL). The result replaces 5_route.odb,
-# and the finishing steps (fill, report, GDS) run again from it.
+# Transitions first go to lower threshold voltages in place and then to larger drivers
+# (flow/eco_limits.tcl). The routed repair then times the extracted block, repairs setup, hold and
+# the limits, routes the changed nets and extracts again, and takes back any round that ends
+# worse. It is the router's own command, so it stands with the tool's hooks (ECO_REPAIR_TCL). The
+# result replaces 5_route.odb, and the finishing steps (fill, report, GDS) run again from it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -28,18 +28,27 @@ proc read_extracted {} {
 read_extracted
 report_worst_slack -max
 report_worst_slack -min
-swap_slew_drivers $::env(REPORTS_DIR)/5_eco_slew $hold_margin
 
+# Limits first, the scan_en tree's included: threshold swaps in place, then larger drivers
+unset_case_analysis [get_ports scan_en]
+swap_slew_drivers $::env(REPORTS_DIR)/5_eco_slew $hold_margin
 remove_fillers
+size_slew_drivers $::env(REPORTS_DIR)/5_eco_slew_sized $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# Setup, hold and the limits on the routed block
 source $::env(ECO_REPAIR_TCL)
+
+# Swaps in place for what the routed repair left
+read_extracted
+unset_case_analysis [get_ports scan_en]
+swap_slew_drivers $::env(REPORTS_DIR)/5_eco_slew_routed $hold_margin
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_eco_limits.rpt
+set_case_analysis 0 [get_ports scan_en]
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-read_extracted
-swap_slew_drivers $::env(REPORTS_DIR)/5_eco_slew_routed $hold_margin
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_eco_limits.rpt
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
