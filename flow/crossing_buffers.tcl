@@ -85,19 +85,9 @@ foreach net [$block getNets] {
     [$first findITerm Y] connect $between
     [$second findITerm A] connect $between
     [$second findITerm Y] connect $beyond
-
-    # Repair neither sizes a dont_touch cell nor buffers the net that it drives, so the far side's
-    # wire starts at a third buffer of its own. A scan output's wire runs 200 um from the gap to
-    # its pin on the south edge and reached 248 ps of transition behind the second buffer alone.
-    set third [odb::dbInst_create $block $far_master crossing_${name}_${far}_drive]
-    $third setLocation {*}[$second getLocation]
-    $third setPlacementStatus PLACED
-    set onward [odb::dbNet_create $block crossing_${name}_${far}_load_net]
-    [$third findITerm A] connect $beyond
-    [$third findITerm Y] connect $onward
     foreach term [dict get $sides $far] {
         $term disconnect
-        $term connect $onward
+        $term connect $beyond
     }
     set_dont_touch [get_cells [list [$first getName] [$second getName]]]
     set_dont_touch [get_nets [$between getName]]
