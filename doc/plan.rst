@@ -723,6 +723,14 @@ check holds the rule that no net has pins both north and south of the row,
 on the placed and on the routed design. A cell in the gap's rows counts as
 neither side.
 
+The gap's rows are meant for the crossing nets alone. Repair and
+legalization still put buffers there for nets that start and end on one side,
+mostly those into the line buffers' deep write pins: 1,108 cells on one run.
+Such a wire ran down the gap and back up to its channel's mouth, and one write
+path grew by 300 um for it. ``flow/keep_sides.tcl`` moves every cell in the
+gap's rows whose chain ends on one side only to that side, after each
+repair; with that the placement's worst setup slack went from -79 to -27 ps.
+
 The gap's width follows from those nets and the clock trunk. Beside the
 keep-out, M5 and M7 give 20.8 + 15.6 = 36.4 vertical tracks per um. The 3 um
 on the west side and 8 um on the east side give about 400 tracks, of which
@@ -742,8 +750,14 @@ Pins
                                         northmost, 20.05 um a port
    East   65, display                   y = 1.0 to 32.1 um, beside the south strip
    South  37, clocks, resets and scan   ``core_clk``, ``core_rst_n``, ``scan_en`` within 30 um of
-                                        the keep-out, ``pix_clk``, ``pix_rst_n`` east of them
+                                        the keep-out, the scan ports within 60 um of it,
+                                        ``pix_clk``, ``pix_rst_n`` east of them
    =====  ============================  ===========================================================
+
+A scan chain in the north strip reaches the south edge only through the gap,
+so its ports stand beside the gap. Placed along the whole south edge by wire
+length to the chains' ends, ``scan_out[3]`` stood 180 um west of the gap and
+missed its fifth of the period by 78 ps after the clock tree.
 
 The die-port pins use M4 and M6, each at every second track, 0.096 and
 0.128 um, which is 10.42 + 7.81 = 18.23 pins per um. The 80.2 um of the north
@@ -773,6 +787,15 @@ The macro clock pins hang on the register tree, not on a tree of their own.
 A pin is 25 fF, so each gets its own leaf buffer at its mouth, balanced to
 the registers that write it (DR-14). The pixel tree is small and stays in the
 east end of the south strip.
+
+On the routed block of release 1.0, without the derates, the 20 macro leaves
+were clocked between 300.3 and 320.0 ps at SS, and the write crossbar's
+rotation registers at 305.2 to 305.4 ps, so the westmost line buffer is
+clocked 11 ps after the register that writes it. The write path's report
+still shows the macro's clock 47 ps ahead of the register's. That is the
+grade's 11.3% late and 5% early derate on the 150 ps of tree that the two do
+not share, less 28.6 ps of pessimism removal, and any two registers as far
+apart pay it too.
 
 The tree builder would put the 20 macro clock pins on a tree of their own,
 which on a trial run clocked them about 130 ps after the registers. So the
@@ -835,6 +858,35 @@ FIFO write) and checked by an RTL assertion.
 
 SLVT cells are kept to at most 28% of all cells by a Vt recovery step after
 routing. The lifting adders are the paths most likely to want them.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The layout flow times ``func`` with the same constraints as sign-off, the
+case analysis on ``scan_en`` included, and repairs both corners. The margins
+come from the release 1.0 layout, timed at each saved stage (run record
+Closure at the causes):
+
+.. table:: Repair margins
+
+   =====================  ===========================  ==============================================
+   Stage                  Margin                       Reason
+   =====================  ===========================  ==============================================
+   Placement              transitions and loads 15%    90% of the pins over 45 ps at the clock tree
+                          below the limit              grew by up to 9% to the routed block, the rest
+                                                       are left to the ECO
+   Clock tree             hold 5 ps                    crosstalk and the extraction's spread
+   ECO, routed            setup 0 ps, hold 5 ps,       the flow read setup 17 ps worse and hold
+                          transitions and loads 5%     0.5 ps better than sign-off
+   =====================  ===========================  ==============================================
+
+Most pins that end over the transition limit were under 45 ps on the
+placement's estimate. They sit in the rows under the receive buffers, where
+routes lead round the crowded rows, and a margin at placement cannot see
+them. A repair on the global routes buffered them, but the new buffers
+overflowed those rows (run record Closure at the causes), so the ECO takes
+them on the routed block instead, with threshold swaps in place and larger
+drivers, which change no wire or only the sized cell's own.
 
 Power
 -----

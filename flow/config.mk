@@ -88,8 +88,9 @@ export HOLD_SLACK_MARGIN = 5
 
 # Routing
 # Repair after global routing buffered 11,300 nets at once around the receive buffers and drove
-# their columns from 383 to 85,757 of congestion. Slew, setup and hold are repaired behind the
-# clock tree, and the last misses by the scripted ECO on the routed database.
+# their columns from 383 to 85,757 of congestion. A repair of the limits alone, followed by a full
+# global route, still took congestion from 587 to 17,100. Slew, setup and hold are repaired behind
+# the clock tree, and what the routes add by the scripted ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export GDS_ALLOW_EMPTY = fakeram7_.*

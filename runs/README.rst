@@ -177,3 +177,72 @@ beside the flow's own.
      - 129,589 standard cells, 6,668 taps and row ends
      - 77,332 with macros
      - Release 1.0
+   * - release rebuilt, same constraints as sign-off, margin after setup
+       repair, buffers lifted 14 um, limit repair on the global routes
+     - run B of the record (uncommitted)
+     - global route, stopped
+     - -279.7 (placement), -104.0 (tree)
+     - -7.58, -1.78
+     - +5.5 (tree)
+     - 234,173 after the repair
+     -
+     -
+     -
+     - Closure at the causes
+   * - buffers at 8 um, margin before setup repair, limit repair on the
+       global routes and a full global route
+     - run C of the record (uncommitted)
+     - global route, stopped
+     - -79.3 (placement), -135.6 (tree)
+     - -0.60, -2.77
+     - +5.1 (tree)
+     - 587 before the repair, 17,100 after it
+     -
+     -
+     -
+     - Closure at the causes
+   * - separate hold repair behind the tree, ECO by threshold swaps and the
+       routed repair
+     - run D of the record (uncommitted)
+     - ECO, stopped after four rounds
+     - -112.3 (routed, flow)
+     - -4.40
+     - +5.5
+     -
+     -
+     -
+     -
+     - Closure at the causes
+   * - setup and hold repaired together, one-sided cells out of the gap
+     - ``7f5c8dd`` with the ECO of ``c04d0b6``
+     - GDS
+     - +0.9 (flow)
+     - 0
+     - +5.3 (flow)
+     - 753 of congestion
+     - 0
+     - 511 pins over the transition limit (flow)
+     - 77,416 with macros
+     - Closure at the causes
+   * - scan ports beside the gap
+     - ``d256938`` with the ECO of ``c04d0b6``
+     - GDS, sign-off ``slack`` and ``electrical``
+     - +0.1 (flow), +7.4 (sign-off)
+     - 0
+     - +5.9 (flow), +2.0 (sign-off)
+     - 758 of congestion
+     - 0
+     - 2,544 pins over at SS in sign-off, 1,898 of them scan-enable pins
+     - 77,298 with macros
+     - Closure at the causes
+   * - scan_en tree kept, larger drivers in the ECO
+     - ``dbe6c50``
+     - GDS, sign-off ``slack`` and ``electrical``
+     - -3.1 (flow), +1.4 (sign-off)
+     - -0.003 (flow)
+     - +3.9 (flow), +2.9 (sign-off)
+     - 849 of congestion
+     - 0
+     - 94 pins over at SS in sign-off (18 at TT, 17 at FF)
+     - 77,215 with macros
+     - Closure at the causes

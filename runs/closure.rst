@@ -1,0 +1,225 @@
+Closure at the causes
+=====================
+
+Release 1.0 (``89f4df0``) was routed to GDS with setup at SS missed by 102 ps in
+sign-off, 912 pins over the 75 ps transition limit and hold missed by 1.2 ps on
+``disp_vblank``. We rebuilt that layout on a new machine from ``dee2d3b`` (same
+flow, 8 threads) and got the same database: the flow's final report read setup
+-119.48 ps (TNS -1.63 ns) and hold -0.74 ps. Everything below starts from that
+layout, took one cause at a time, and ends in the flow of release 1.1.
+
+Transitions
+-----------
+
+We timed the release database at each saved stage with the same constraints
+and counted every pin over 45 ps at SS, so that a pin could be followed from
+stage to stage.
+
+.. code-block:: text
+
+    stage                       pins over 45 ps   pins over 75 ps
+    clock tree (placement est.)           1,877                64 of the final ones
+    global route                         16,872             1,809
+    routed, extracted                    15,140             1,093
+
+Of the 1,093 pins over the limit on the routed block, 1,029 were under 45 ps
+on the clock tree stage's estimate, so no margin at placement could have caught
+them. From global routing to the routed block the same pins grew by 6% or less
+(95% of them). Of the 1,024 cells behind them, 1,022 stand in the rows under
+the receive buffers (y = 200 to 240 um, x = 0 to 240 um). Their nets run three
+to five times their bounding box:
+
+.. code-block:: text
+
+    pin                   driver             fanout  box (um)  routed (um)
+    load_slew25389/A      INVx2_ASAP7_75t_R      1      14.6        71.3
+    load_slew25405/A      INVx3_ASAP7_75t_R      1      21.8        91.1
+    rebuffer67867/A       BUFx5_ASAP7_75t_SL     1      40.1       137.2
+
+Global routing's tightest area was at (187, 203) um, at 111%, beside the
+register column of port 3, where the write buses to the western line buffers
+pass under the receive buffers and the port logic stands. On the final layout
+the remaining violators' wires run 100 um on average, 92% of it on M5 to M7,
+so once routed they are long rather than resistive, and their drivers are two
+to three fingers wide.
+
+Write-path setup
+----------------
+
+The worst path of the release ran from ``u_write_xbar.rotation[1]`` through
+the unit's pin multiplexer and eleven repeaters to ``addr_in[4]`` of
+``g_band[0].g_line[0].u_odd``. Its launch clock arrived at 336.9 ps and the
+macro's at 289.5 ps. Without the derates the two arrive at 305.4 and 316.7 ps:
+the macro leaf is 11 ps later than the register that writes it, and over all
+20 macros the leaves lie between 300.3 and 320.0 ps, within the registers'
+spread. The 47 ps are the 11.3% late and 5% early derates on the 150 ps of
+tree that the two do not share, less 28.6 ps of pessimism removal. The
+balance of DR-14 therefore holds, and the skew is the grade's price on a tree
+that spans 230 um.
+
+The data path was the cause. At the clock tree stage of one run, the worst path
+left the multiplexer at (233.7, 207.6) um, went down the gap's rows to an
+inverter at (242.0, 46.2) um, came back up to the channel mouth and then ran
+west to x = 22 um, 14 small buffers in all (469 ps of buffer delay). Placement
+and repair had put 1,108 cells of one side's nets into the gap's rows, beside
+the line buffers' deep write pins. A hold cell (BUFx3, 70 ps) and two HB1
+delay cells used as setup buffers sat on the release's path too.
+
+Hold
+----
+
+``disp_vblank`` reached its register with no cell on the path, and the ECO of
+release 1.0 could only step delay cells that a path already had.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placement WNS / TNS
+     - Clock tree WNS / TNS / hold
+     - Routed (flow)
+     - Result
+   * - release, rebuilt
+     - none
+     - -92.8 / -0.73
+     - -120.0 / -0.19 / +5.1
+     - -119.5, TNS -1.63, hold -0.74, 1,093 slew pins
+     - baseline
+   * - B
+     - same constraints as sign-off, 15% limit margin after setup repair,
+       receive buffers lifted 14 um, limit repair on the global routes
+     - -279.7 / -7.58
+     - -104.0 / -1.78 / +5.5
+     - global route failed
+     - taken back: the margin after setup repair cost 200 ps (chains of
+       BUFx2), and 4,842 nets had to cross a column of 3,905 tracks east of
+       port 3's buffer
+   * - C
+     - buffers at 8 um again, margin before setup repair, limit repair on the
+       global routes followed by a full global route
+     - -79.3 / -0.60
+     - -135.6 / -2.77 / +5.1
+     - stopped at global route
+     - taken back: the repair took congestion from 587 to 17,100 and 5% of the
+       die over 100%
+   * - D
+     - C without the limit repair on the global routes, ECO by threshold swap
+       and routed repair
+     - -79.3 / -0.60
+     - -135.7 / -2.77 / +5.1
+     - -112.3, TNS -4.40 after four rounds
+     - taken back: the separate hold repair after setup repair cost 70 ps at
+       the die ports, and the routed repair could not route its changes
+   * - F
+     - D with setup and hold repaired together behind the tree
+     - -79.3 / -0.60
+     - -63.3 / -1.32 / +5.2
+     - not routed
+     - superseded by E
+   * - E
+     - F with cells of one side kept out of the gap's rows
+     - -27.2 / -0.10
+     - -77.9 / -0.13 / +5.1
+     - +0.9, TNS 0, hold +5.3, 511 slew pins
+     - kept
+   * - G
+     - E with the scan ports beside the gap
+     - -6.7 / -0.01
+     - -4.1 / -0.004 / +5.9
+     - +0.1, TNS 0, hold +5.9, 472 slew pins
+     - kept; sign-off: setup +7.4 ps, hold +2.0 ps, 2,544 slew pins at SS
+   * - H
+     - G with the scan_en tree kept and larger drivers in the ECO
+     - -21.4 / -0.06
+     - -9.0 / -0.05 / +5.1
+     - -3.1, TNS -0.003, hold +3.8, 119 slew pins
+     - kept; sign-off: setup +1.4 ps, hold +2.9 ps, 94 slew pins at SS
+
+Runs B, C, D and F ran from uncommitted working copies of the scripts; the
+changes they tried are described above, and each row's figures come from its
+own logs. E, G and H ran from worktrees of the commits named in the run table.
+
+Constraints
+-----------
+
+The flow used to read ``constraints/func.sdc`` with ``scan_en`` free and a
+setup false path from it, so that its net got a buffer tree and the shift
+paths got hold repair. Sign-off's ``func`` holds ``scan_en`` at 0. Both now
+read the same file. The scan inputs keep their hold checks under the case
+analysis, because the Liberty's SI checks are unconditional (we timed
+``g_lane[1].u_lane.u_unpack.tail[35]/SI`` at FF with the case set: +5.1 ps).
+Repair leaves a net under case analysis with all its loads, so the
+placement's limit repair lifts the case for its own pass and builds the
+``scan_en`` tree there.
+
+That tree then needed one more fix. On G, sign-off read 2,544 pins over the
+transition limit at SS, 1,898 of them scan-enable pins at up to 306 ps. Setup
+repair sees no timing on a constant net and had taken its buffers out. The
+tree is now dont_touch once built, and the ECO lifts the case for its limit
+passes, so that the tree's pins are counted there too.
+
+ECO
+---
+
+The ECO of release 1.0 stepped delay cells that a path already had. Three
+steps replace it (``flow/eco.tcl``):
+
+1. Drivers of pins over the limit go to a lower threshold voltage of the same
+   size, in place. The footprint and pins are the same, so no wire changes.
+   On the release layout 778 swaps took the violators from 1,096 to 520 and
+   setup from -119.5 to -106.3 ps, hold unchanged.
+2. Drivers still over the limit take the next drive of their family, unless
+   a setup or hold check through them gets worse and fails. Only these cells
+   move in legalization, with a site free on each side, and their nets are
+   routed again. A sized cell on a net that the router cannot close goes
+   back to its size. The first try abutted the sized cells and left five M1
+   shorts that no further pass of the router removed.
+3. The router's routed repair, six rounds of setup, hold and limit repair on
+   extracted wires, each round routed and extracted and undone if it ends
+   worse. On the release layout alone it took setup from -119.5 to +4.0 ps
+   in four rounds, by resizing nine cells on the worst path at first, but
+   its limit repair gained only about 20 pins a round, since most of its new
+   repeaters could not be routed in the crowded rows.
+
+On H the ECO took 9 minutes on 8 threads:
+
+.. code-block:: text
+
+    Transition drivers swapped to a lower threshold voltage: 783, kept for hold: 4
+    Transition drivers sized up: 316
+    Sized drivers taken back beside routing violations: 16
+    Routed: setup slack -30.276, total -589.498, hold slack -9.780, pins at or over limits 227.
+    Round 2 kept: setup slack -3.098, total -4.935, hold slack 3.831, pins at or over limits 231.
+    Transition drivers swapped to a lower threshold voltage: 75, kept for hold: 4
+
+The routed repair's hold pass inserts a delay cell where a path has none: on
+the release 1.0 layout its first round put one hold buffer before
+``u_display_port.vblank``. Sign-off's worst hold on H is +2.9 ps.
+
+Flow and sign-off
+-----------------
+
+On H the flow's final report read setup -3.1 ps and sign-off +1.4 ps; on G
++0.1 and +7.4 ps. Part of the spread is the timer: laypnr counts gate inputs
+that carry one signal as switching together, which OpenSTA does not. On the
+worst stand-alone path of the views' check, two AO32 cells with pins A2 and
+A3 on one net took 5.3 and 6.2 ps more for it (run record Release 1.0, Views
+check traced). The rest is the two extractions, not traced further. The flow
+stays on its own timer, the more pessimistic on setup, and hold keeps its
+5 ps margin against the 0.5 ps that the flow read better than sign-off.
+
+What was not done
+-----------------
+
+The write buses were not planned as buses with repeaters of a derived size
+and spacing. Once the gap's rows held only crossing cells, the write paths
+met setup after the clock tree (E), so nothing was left for that plan to
+close. Timing-driven global placement stays off, for the reason in
+``flow/config.mk``. The HB delay cells are still freed for the combined
+setup and hold repair behind the clock tree: a hold repair of its own after
+setup repair (D) cost 70 ps of setup at the die-port inputs. Transitions stay
+open at 94 pins at SS on H.
