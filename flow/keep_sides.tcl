@@ -115,7 +115,10 @@ proc chain_start {inst} {
                 set driver $owner
             }
         }
-        # The buffers in the gap start a chain of their own side
+        # A crossing buffer drives the side in its name; the trunk's buffers start no chain
+        if {$driver ne "" && [regexp {^crossing_.*_(north|south)$} [$driver getName] -> named]} {
+            return $named
+        }
         if {$driver ne "" && [regexp {^(crossing|clock_trunk)_} [$driver getName]]} {
             return ""
         }
@@ -213,6 +216,12 @@ foreach inst [$block getInsts] {
             }
             foreach other [concat [$net getITerms] [$net getBTerms]] {
                 if {![catch {$other getInst} owner] && $owner eq $inst} {
+                    continue
+                }
+                # A crossing buffer counts for the side in its name, so that a cell between
+                # a crossing and the far side's loads stays where it joins both
+                if {![catch {$other getInst} owner] && [regexp {^crossing_.*_(north|south)$} [$owner getName] -> named]} {
+                    lappend sides $named
                     continue
                 }
                 lappend sides [term_side $other]
