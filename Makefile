@@ -32,7 +32,12 @@ function:
 # in signoff/pending; the run goes on, so that one pass shows every open item.
 SIGNOFF_CORES ?= 8
 SIGNOFF_REPORT = build/signoff/scanout_assembler/report.json
-.PHONY: signoff layout own-checks own-views
+.PHONY: signoff layout own-checks own-views routed-picture
+# Picture of the routed block, M2 to M7 in the kit's colours
+routed-picture:
+	$(or $(PYTHON_EXE),python3) flow/routed_picture.py build/pnr/final.gds runs/routed.png \
+		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
 layout:
 	$(MAKE) synth
 	$(MAKE) floorplan
