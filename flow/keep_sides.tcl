@@ -239,3 +239,49 @@ foreach inst [$block getInsts] {
     incr gapped
 }
 puts "Keep sides: $gapped cells moved out of the gap's rows to their side"
+
+# A cell outside the gap whose nets reach both strips goes into the gap's rows at its own x,
+# clamped to the gap. Setup repair moves cells along late paths, and moved an inverter fed by the
+# south side of one crossing and feeding the north strip to the row's north edge, where the net
+# that feeds it crossed the row.
+set bridged 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$y > $row_y0 && $y < $row_y1 && $x > $gap_x0 && $x < $gap_x1} {
+        continue
+    }
+    # Nets of more than 64 pins are trees that repair has yet to build, and cross only by their buffers
+    set sides {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] > 64} {
+            continue
+        }
+        foreach other [concat [$net getITerms] [$net getBTerms]] {
+            if {![catch {$other getInst} owner] && $owner eq $inst} {
+                continue
+            }
+            if {![catch {$other getInst} owner] && [regexp {^crossing_.*_(north|south)$} [$owner getName] -> named]} {
+                lappend sides $named
+                continue
+            }
+            lappend sides [term_side $other]
+        }
+    }
+    lappend sides [side_of_point 0 $y]
+    if {"north" ni $sides || "south" ni $sides} {
+        continue
+    }
+    set width [$box dx]
+    set target_x [expr {min(max([$box xMin], $gap_x0 + $width), $gap_x1 - 2 * $width)}]
+    set target_y [expr {$y >= $row_y1 ? $row_y1 - 2 * [$box dy] : $row_y0 + [$box dy]}]
+    $inst setLocation $target_x $target_y
+    lappend ::keep_sides_moved [$inst getName]
+    incr bridged
+}
+puts "Keep sides: $bridged cells that joined both strips moved into the gap's rows"
