@@ -240,8 +240,7 @@ foreach inst [$block getInsts] {
 }
 puts "Keep sides: $gapped cells moved out of the gap's rows to their side"
 
-# A cell outside the gap whose nets reach both strips goes into the gap's rows at its own x,
-# clamped to the gap. Setup repair moves cells along late paths, and moved an inverter fed by the
+# A cell outside the gap whose nets reach both strips goes into the gap's rows. Setup repair moves cells along late paths, and moved an inverter fed by the
 # south side of one crossing and feeding the north strip to the row's north edge, where the net
 # that feeds it crossed the row.
 set bridged 0
@@ -277,10 +276,9 @@ foreach inst [$block getInsts] {
     if {"north" ni $sides || "south" ni $sides} {
         continue
     }
-    set width [$box dx]
-    set target_x [expr {min(max([$box xMin], $gap_x0 + $width), $gap_x1 - 2 * $width)}]
-    set target_y [expr {$y >= $row_y1 ? $row_y1 - 2 * [$box dy] : $row_y0 + [$box dy]}]
-    $inst setLocation $target_x $target_y
+    # A free site of the gap's rows on the cell's side of the keep-out, fixed there, since the
+    # legalizer pushed a cell left at the rows' edge back out of them
+    place_in_gap $inst [expr {$y >= $row_y1 ? "north" : "south"}]
     lappend ::keep_sides_moved [$inst getName]
     incr bridged
 }
