@@ -278,6 +278,11 @@ foreach inst [$block getInsts] {
     }
     # A free site of the gap's rows on the cell's side of the keep-out, fixed there, since the
     # legalizer pushed a cell left at the rows' edge back out of them
+    # The gap's rows belong to no placement region
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        $group removeInst $inst
+    }
     place_in_gap $inst [expr {$y >= $row_y1 ? "north" : "south"}]
     lappend ::keep_sides_moved [$inst getName]
     incr bridged
