@@ -192,6 +192,9 @@ proc place_and_route_cells {cells} {
         }
     }
     detailed_placement
+    # Fillers keep clear of a padded cell, and the sites left empty beside it cut the n-well of
+    # its row (sign-off's tap and well checks failed on 16 cells), so the padding ends here
+    set_placement_padding -instances [get_cells [dict keys $cells]] -left 0 -right 0
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
