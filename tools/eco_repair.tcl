@@ -8,3 +8,8 @@ repair_routed_timing -rounds 6 -setup_margin $setup_margin -hold_margin $hold_ma
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
     -route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
+
+# The incremental routes of the sized drivers left rings of wire on a few nets (the routed-net
+# check failed on them); finish_route opens rings and mends the router's last markers.
+set unmended [finish_route]
+puts "Routing faults left after finish_route: $unmended"
