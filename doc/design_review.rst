@@ -273,13 +273,23 @@ rows rest on the routed block and its sign-off run.
    * - DR-13
      - reopened: the first routed run measured 250 to 430 ps on the beat nets
        over the row (580 pins over 75 ps at SS). With revision 2 no net
-       crosses the row (floorplan check, 0 of 133,186 nets on the routed
-       design), but sign-off's ``electrical`` check still fails on 696 pins
-       at SS, none of them across the row, so the row stays open until a run
-       passes that check
+       crosses the row (floorplan check, 0 of 133,971 nets on the routed
+       design of release 1.1). Sign-off's ``electrical`` check still fails
+       on 164 pins at SS in the release 1.1 run (912 at release 1.0). None
+       crosses the row: 137 of the 147 cells behind them stand in the rows
+       under the receive buffers and 14 pins are scan outputs behind the
+       crossing buffers (run record Closure at the causes). The row stays
+       open until a run passes that check
    * - DR-14
      - closed: each macro clock pin has its own leaf buffer, and sign-off's
-       ``clocks`` check passes
+       ``clocks`` check passes. The write path's report of release 1.0 showed
+       the macro's clock 47 ps ahead of the register that writes it, which
+       looked like a leaf balanced to its neighbours rather than to its
+       writers. Timed without the derates, the 20 macro leaves arrive at
+       300.3 to 320.0 ps at SS and the rotation registers at 305.2 to
+       305.4 ps, so the balance holds; the 47 ps are the grade's derates on
+       the 150 ps of tree that the two do not share (run record Closure at
+       the causes)
    * - DR-21
      - closed: the floorplan check passes on the placed and routed design
        (four buffers 8 um above the row in port order, 22 um columns),

@@ -12,9 +12,9 @@ Clocks and resets
 ``core_clk`` (1.35 GHz) and ``pix_clk`` (594 MHz) are asynchronous and enter
 on the south edge. In scan shift both come from the tester at 100 MHz.
 
-The core clock's tree reaches the registers 311 to 329 ps after the pin
-(skew 17.5 ps, SS estimate of the tree builder) and the pixel clock's 60 to
-61 ps. The port budgets count from the registers' mean clock arrival, so the
+The core clock's tree reaches the registers 321 to 333 ps after the pin
+(skew 12.3 ps, SS estimate of the tree builder on release 1.1) and the pixel
+clock's 60 to 62 ps. The port budgets count from the registers' mean clock arrival, so the
 top balances its die adapters and the display pipe against that latency;
 the timing views carry it in their arcs.
 
@@ -86,7 +86,7 @@ final layout.
    * - south
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - M5 and M7
-     - x = 3.3 to 384.7 um
+     - x = 182.9 to 322.9 um, within 60 um of the keep-out
 
 No pin stands beside the line-buffer macro row (y = 33.1 to 199.7 um) on the
 west or east edge. The die adapters should sit west of the block, in die

@@ -567,20 +567,26 @@ were an estimate before any placement, and the repair allowance above was
 too small. The design's size at ``LANES`` = 2 is the routed count of floorplan
 revision 2 (``scripts/cell_origins.py`` on the final DEF):
 
-.. table:: Placed standard cells by origin (release layout, without fill)
+.. table:: Placed standard cells by origin (release 1.1 layout, without fill)
 
    ==============================  =======  ======
    Origin                          Cells    Share
    ==============================  =======  ======
-   Synthesis                       74,826   57.7%
-   Setup repair (buffers, logic)   35,746   27.6%
-   Slew and load repair            16,272   12.6%
-   Hold repair                     2,218    1.7%
-   Clock tree and macro leaves     389      0.3%
-   Gap, trunk and port buffers     138      0.1%
-   Total                           129,589
+   Synthesis                       74,309   57.0%
+   Setup repair (buffers, logic)   35,133   27.0%
+   Slew and load repair            17,055   13.1%
+   Hold repair                     3,157    2.4%
+   Clock tree and macro leaves     584      0.4%
+   Gap, trunk and port buffers     136      0.1%
+   Total                           130,374
    Taps and row ends               6,668
    ==============================  =======  ======
+
+Against release 1.0 the count rose by 785 cells. The ECO's larger drivers
+replace cells rather than add them, and its threshold swaps change no count.
+Hold repair grew by 939 cells and setup repair fell by 613; we have not
+traced that shift cell by cell. The groups named below hold most of the
+rest, as before.
 
 The lanes (22,684 and 23,367 cells), the dispatcher (18,388) and fence
 control (11,619) hold most of the repair. The largest single group is the

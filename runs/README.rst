@@ -246,3 +246,26 @@ beside the flow's own.
      - 94 pins over at SS in sign-off (18 at TT, 17 at FF)
      - 77,215 with macros
      - Closure at the causes
+   * - release 1.1, clean checkout, ``make signoff``
+     - ``92d167c``
+     - GDS, sign-off (SIGNOFF FAIL: placement taps, LVS wells; electrical
+       open)
+     - -8.6 (flow), +3.7 (sign-off)
+     - -0.009 (flow), 0 (sign-off)
+     - +6.2 (flow), +3.3 (sign-off, FF)
+     - 0 router violations; six rings of wire
+     - @DRC@
+     - 130,374 standard cells, 6,668 taps and row ends
+     - 77,375 with macros
+     - Closure at the causes, Release 1.1
+   * - the release's routed block through the mended ECO
+     - ``c527c30``
+     - GDS, sign-off ``placement``, ``lvs``, ``slack``, ``electrical``
+     - +2.7 (flow), +6.8 (sign-off)
+     - 0 (flow)
+     - +5.8 (flow), +4.8 (sign-off)
+     - no rings
+     -
+     -
+     -
+     - Closure at the causes, Release 1.1

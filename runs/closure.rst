@@ -212,6 +212,23 @@ check traced). The rest is the two extractions, not traced further. The flow
 stays on its own timer, the more pessimistic on setup, and hold keeps its
 5 ps margin against the 0.5 ps that the flow read better than sign-off.
 
+Nets across the row again
+-------------------------
+
+The floorplan check failed on H and on the first release attempts with one
+net across the row, ``crossing__04559__south_net``. Setup repair moves cells
+along late paths, and it moved ``u_scanout._3074_``, an inverter fed by the
+south buffer of the crossing of ``u_fence_ctrl.walk_abort`` and feeding north
+loads, from (298.5, 32.8) um in the south strip to the row's north edge.
+Neither rule of ``flow/keep_sides.tcl`` caught it, because the crossing
+buffer stands in the gap and counted for no side. Now a crossing buffer counts
+for the side in its name, and a cell whose nets reach both strips takes a
+fixed site in the gap's rows. Left at the rows' top edge instead, the same
+cell was pushed back north by the legalizer. The third buffer that E, G and H
+put behind each far crossing buffer was taken out again (``8c7ddc9``): it was
+meant for ``scan_out[3]``'s 200 um wire, which the scan ports beside the gap
+made short.
+
 What was not done
 -----------------
 
@@ -223,3 +240,90 @@ close. Timing-driven global placement stays off, for the reason in
 setup and hold repair behind the clock tree: a hold repair of its own after
 setup repair (D) cost 70 ps of setup at the die-port inputs. Transitions stay
 open at 94 pins at SS on H.
+
+Release 1.1
+-----------
+
+``make signoff PNR_CORES=8 SIGNOFF_CORES=8`` on a clean clone of ``92d167c``
+with an empty build folder. Up to the ECO the layout was the best of all
+runs: the placement ended at -30.7 ps (TNS -0.17 ns) and the clock tree stage
+at +1.0 ps with TNS 0 and hold +5.5 ps. Routing took the write paths into the
+westmost line buffer to -99.9 ps again (the rows under the receive buffers,
+481 ps in buffers on the worst path), and the ECO brought the flow's final
+report to setup -8.6 ps and hold +6.2 ps, with 521 pins at or over the limits
+in the flow's count.
+
+.. code-block:: text
+
+    PASS  slack        48 of 48 items passed
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 164 pins over; worst load_slew102817/A 0.2198 ns
+          fail slew/func/TT: 36 pins over
+          fail slew/func/FF: 28 pins over; worst scan_out[14] 0.1294 ns
+    FAIL  placement    3 of 4 items passed
+          fail taps: 16 cells lie on a well with no tap cell
+    FAIL  lvs          6 of 7 items passed
+          fail wells: 1 n-wells reach no tap (fill every row): 168.831,201.15 um
+
+Of the 147 cells behind the 164 pins at SS, 137 stand in the rows under the
+receive buffers; 14 of the pins are ``scan_out`` ports, behind the crossing
+buffers in the gap.
+
+The ECO's incremental routes of the sized drivers left six rings of wire,
+which the routed-net check failed on (``net16862`` and five more, all in the
+same rows); the ECO now ends with the router's ``finish_route``, which opens
+rings (``c527c30``). The tap and well failures sit on cells that stood in the
+rows 0.9 to 1.8 um above the macro row from the clock tree stage on. We first
+took the padding that keeps a site free beside each sized driver for their
+cause, since fillers keep clear of padding, and took it off after
+legalization (``3b53863``). The release's routed block through the mended
+ECO still failed both checks, on 19 cells, so the padding was not the cause.
+Sign-off's ``placement`` check passes on E, G and H; what in the commits
+between H and the release put cells on a well with no tap is not traced.
+
+.. code-block:: text
+
+    release routed block, ECO of c527c30, signoff --only placement,lvs,slack,electrical
+    FAIL  placement    3 of 4 items passed
+          fail taps: 19 cells lie on a well with no tap cell
+    FAIL  lvs          6 of 7 items passed
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 107 pins over; worst scan_out[14] 0.1368 ns
+    PASS  slack        48 of 48 items passed
+    figures: setup_slack_ns=0.00684 hold_slack_ns=0.004791
+
+Worst paths at SS
+-----------------
+
+Before, the release 1.0 layout in the flow's extraction (the path that
+sign-off read at -102.4 ps):
+
+.. code-block:: text
+
+    336.9 ^ u_write_xbar.rotation[1]$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_R)
+    442.9 v u_write_xbar.rotation[1]$_DFFE_PP_/QN
+    513.8 v rebuffer45820/Y (HB1xp67_ASAP7_75t_SL)
+    602.0 v _09760_/Y (OA332x1_ASAP7_75t_L)
+    914.8 ^ hold385/Y (BUFx3_ASAP7_75t_L)           eleven repeaters, x = 261 to 31 um
+   1106.3 ^ g_band[0].g_line[0].u_odd.u_sram/addr_in[4]
+    986.8   data required time
+   -119.5   slack (VIOLATED)
+
+After, sign-off at SS on release 1.1 (``func``, ps):
+
+.. code-block:: text
+
+    349.3 ^ u_write_xbar.rotation[0]$_DFFE_PP_/CLK (SDFHx4_ASAP7_75t_SL)
+    401.2 ^ u_write_xbar.rotation[0]$_DFFE_PP_/QN
+    620.7 v g_band[0].g_line[0].u_odd._047_/Y (AO32x1_ASAP7_75t_L)
+    922.6 v rebuffer59615/Y (HB1xp67_ASAP7_75t_SL)
+    973.7 v rebuffer59621/Y (BUFx6f_ASAP7_75t_SL)
+    988.3 v g_band[0].g_line[0].u_odd.u_sram/wd_in[6]
+    992.0   data required time
+      3.7   slack (MET)
+
+The register is now an SDFHx4 in SLVT (52 ps against 106 ps from clock to
+output), the select reaches the unit's multiplexer in 165 ps, and the haul to
+the macro takes 368 ps in nine cells against 504 ps in eleven. Two HB1 delay
+cells still stand on the path as setup buffers, since setup and hold are
+repaired together behind the clock tree with the delay cells freed.
