@@ -269,6 +269,13 @@ Of the 147 cells behind the 164 pins at SS, 137 stand in the rows under the
 receive buffers; 14 of the pins are ``scan_out`` ports, behind the crossing
 buffers in the gap.
 
+The routed block of release 1.1 (``runs/routed.png``, ``make
+routed-picture``, M2 to M7 from the GDS): the dense wiring above the macro
+row at the west end is the rows under and beside the receive buffers.
+
+.. image:: routed.png
+   :width: 640
+
 The ECO's incremental routes of the sized drivers left six rings of wire,
 which the routed-net check failed on (``net16862`` and five more, all in the
 same rows); the ECO now ends with the router's ``finish_route``, which opens
