@@ -254,7 +254,7 @@ beside the flow's own.
      - -0.009 (flow), 0 (sign-off)
      - +6.2 (flow), +3.3 (sign-off, FF)
      - 0 router violations; six rings of wire
-     - @DRC@
+     - not finished when recorded
      - 130,374 standard cells, 6,668 taps and row ends
      - 77,375 with macros
      - Closure at the causes, Release 1.1

@@ -285,8 +285,15 @@ took the padding that keeps a site free beside each sized driver for their
 cause, since fillers keep clear of padding, and took it off after
 legalization (``3b53863``). The release's routed block through the mended
 ECO still failed both checks, on 19 cells, so the padding was not the cause.
-Sign-off's ``placement`` check passes on E, G and H; what in the commits
-between H and the release put cells on a well with no tap is not traced.
+Sign-off's ``placement`` check passes on E, G and H. Compared with the
+floorplan, none of the 6,668 tap cells and row ends had moved in the
+release's placement and clock tree stages, 38 had moved in H's final layout
+and 507 in the release's, 59 of them in the rows just above the macro row.
+They are placed, not fixed, and the legalization inside the routed repair
+moves them. Fixing them at the start of the ECO is the next step. We tried it
+on the release's routed block, but the routed repair then stood at setup
+-30.4 ps after three rounds (against -4.4 ps without it), so it did not go
+into this commit; that run was stopped before its last rounds.
 
 .. code-block:: text
 
