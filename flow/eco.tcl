@@ -1,15 +1,32 @@
 # Timing ECO on the routed block
-# Transitions first go to lower threshold voltages in place and then to larger drivers
-# (flow/eco_limits.tcl). The routed repair then times the extracted block, repairs setup, hold and
-# the limits, routes the changed nets and extracts again, and takes back any round that ends
-# worse. It is the router's own command, so it stands with the tool's hooks (ECO_REPAIR_TCL). The
-# result replaces 5_route.odb, and the finishing steps (fill, report, GDS) run again from it.
+# Far output ports get repeaters (flow/eco_stretches.tcl). Transitions then go to lower threshold
+# voltages in place and then to larger drivers (flow/eco_limits.tcl). The routed repair then times
+# the extracted block, repairs setup, hold and the limits, routes the changed nets and extracts
+# again, and takes back any round that ends worse. It is the router's own command, so it stands
+# with the tool's hooks (ECO_REPAIR_TCL), as does the finishing of the routes. The result
+# replaces 5_route.odb, and the finishing steps (fill, report, GDS) run again from it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
+
+# Tap cells and row ends stay where the floorplan put them. They were placed, not fixed, and the
+# routed repair's legalization moved 507 of them on the release layout: short rows between the
+# macros' tops then lost their only tap, and sign-off's tap and well checks failed there.
+set firm_taps 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
+        $inst setPlacementStatus FIRM
+        incr firm_taps
+    }
+}
+puts "Tap cells and row ends held in place: $firm_taps"
 source [file join [file dirname [info script]] eco_limits.tcl]
+source [file join [file dirname [info script]] eco_stretches.tcl]
+# The router's own repair and route finishing, kept with the tool's hooks
+source $::env(ECO_REPAIR_TCL)
 
 # Margins in ps
 # The flow's extraction read setup 17 ps worse and hold 0.5 ps better than sign-off's on the
@@ -29,18 +46,24 @@ read_extracted
 report_worst_slack -max
 report_worst_slack -min
 
-# Limits first, the scan_en tree's included: threshold swaps in place, then larger drivers
+# Output ports that no repair reaches get repeaters (flow/eco_stretches.tcl)
+remove_fillers
+place_and_route_cells [port_repeaters BUFx12f_ASAP7_75t_R $stretch_length]
+read_extracted
+
+# Limits, the scan_en tree's included: threshold swaps in place, then larger drivers
 unset_case_analysis [get_ports scan_en]
 swap_slew_drivers $::env(REPORTS_DIR)/5_eco_slew $hold_margin
-remove_fillers
 size_slew_drivers $::env(REPORTS_DIR)/5_eco_slew_sized $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup, hold and the limits on the routed block
-source $::env(ECO_REPAIR_TCL)
+eco_routed_repair $setup_margin $hold_margin $limit_margin
+eco_finish_route
+
+read_extracted
 
 # Swaps in place for what the routed repair left
-read_extracted
 unset_case_analysis [get_ports scan_en]
 swap_slew_drivers $::env(REPORTS_DIR)/5_eco_slew_routed $hold_margin
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_eco_limits.rpt
