@@ -11,18 +11,23 @@ load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 
-# Tap cells and row ends stay where the floorplan put them. They were placed, not fixed, and the
-# routed repair's legalization moved 507 of them on the release layout: short rows between the
-# macros' tops then lost their only tap, and sign-off's tap and well checks failed there.
+# Tap cells, row ends and the clock tree's buffers stay where they were placed. Taps were placed,
+# not fixed, and the routed repair's legalization moved 507 of them on the release 1.1 layout:
+# short rows between the macros' tops then lost their only tap, and sign-off's tap and well checks
+# failed there. The routed repair also moved and sized the tree's buffers: one north-tree driver
+# went 45 um away from five of its leaves, which then read 110 to 126 ps against the clock limit
+# of 50, and on the layout of 6cd8661 two die-port registers' clocks moved 38.4 ps off the mean,
+# over the port skew limit of 37 ps.
 set firm_taps 0
 foreach inst [[ord::get_db_block] getInsts] {
     set type [[$inst getMaster] getType]
-    if {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
+    if {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]
+        || [string match clkbuf_* [$inst getName]] || [string match clock_* [$inst getName]]} {
         $inst setPlacementStatus FIRM
         incr firm_taps
     }
 }
-puts "Tap cells and row ends held in place: $firm_taps"
+puts "Tap cells, row ends and clock buffers held in place: $firm_taps"
 source [file join [file dirname [info script]] eco_limits.tcl]
 source [file join [file dirname [info script]] eco_stretches.tcl]
 # The router's own repair and route finishing, kept with the tool's hooks
@@ -59,6 +64,16 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Setup, hold and the limits on the routed block
 eco_routed_repair $setup_margin $hold_margin $limit_margin
+
+# Long nets that it left over the limit get repeaters (flow/eco_stretches.tcl)
+read_extracted
+set repeaters [long_net_repeaters $::env(REPORTS_DIR)/5_eco_long_slew BUFx12f_ASAP7_75t_SL $long_net_length]
+if {[dict size $repeaters]} {
+    place_and_route_cells $repeaters
+    read_extracted
+    report_worst_slack -max
+    report_worst_slack -min
+}
 eco_finish_route
 
 read_extracted

@@ -11,6 +11,8 @@
 
 # Output ports whose single driver stands further than this from the pin, in um
 set stretch_length 100.0
+# Loads over the limit get a repeater when their driver stands further than this, in um
+set long_net_length 50.0
 
 proc port_repeaters {master length} {
     set block [ord::get_db_block]
@@ -65,5 +67,93 @@ proc port_repeaters {master length} {
         dict set added $name ""
     }
     puts "Output ports given a repeater: [dict size $added]"
+    return $added
+}
+
+# Long nets that the routed repair left over the transition limit
+# Write-data nets run up to 170 um down the channels between the line buffers to pins deep on
+# the macros' edges, and a few repair buffers drive 120 to 190 um; behind drivers of 16 to 24
+# fingers they read 100 to 240 ps at the far pin, at every corner alike, so the wire sets them.
+# Each load over the limit whose driver stands further than the given length gets, with the
+# other such loads of its net, a repeater halfway between the driver and them.
+proc long_net_repeaters {file master length} {
+    set block [ord::get_db_block]
+    set microns [$block getDbUnitsPerMicron]
+    report_check_types -max_slew -violators > $file
+    set loads [dict create]
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} {
+            continue
+        }
+        set net_name [get_full_name $net]
+        if {![dict exists $loads $net_name] || $name ni [dict get $loads $net_name]} {
+            dict lappend loads $net_name $name
+        }
+    }
+    close $channel
+
+    set added [dict create]
+    set count 0
+    dict for {net_name pins} $loads {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+            continue
+        }
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $drivers] != 1} {
+            continue
+        }
+        lassign [[lindex $drivers 0] getAvgXY] found driver_x driver_y
+        set terms {}
+        set sum_x 0
+        set sum_y 0
+        foreach name $pins {
+            set parts [split $name /]
+            set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set iterm [$inst findITerm [lindex $parts end]]
+            lassign [$iterm getAvgXY] found x y
+            lappend terms $iterm
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {![llength $terms]} {
+            continue
+        }
+        set load_x [expr {$sum_x / [llength $terms]}]
+        set load_y [expr {$sum_y / [llength $terms]}]
+        if {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($microns) < $length} {
+            continue
+        }
+        set name long_repeater_$count
+        incr count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+        $buffer setPlacementStatus PLACED
+        set beyond [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $beyond
+        foreach iterm $terms {
+            set inst [$iterm getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $beyond
+            $inst setDoNotTouch $kept
+        }
+        dict set added $name ""
+    }
+    puts "Long nets given a repeater: [dict size $added]"
     return $added
 }
