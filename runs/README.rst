@@ -269,3 +269,48 @@ beside the flow's own.
      -
      -
      - Closure at the causes, Release 1.1
+   * - X1: tap cells FIRM in the ECO, more rounds of routed repair
+     - ``8d5da3c`` with the taps held
+     - GDS, sign-off ``placement``, ``lvs``, ``slack``, ``electrical``; 74 / 24 / 20 pins over the transition limit (SS / TT / FF)
+     - +0.6 (flow), +5.9 (sign-off)
+     - 0
+     - +6.8 (flow), +6.3 (sign-off)
+     -
+     - 0 router violations
+     -
+     -
+     - Closure at the causes, After release 1.1
+   * - repeaters for far output ports, clean checkout, ``make signoff``
+     - ``6cd8661``
+     - GDS, sign-off (SIGNOFF FAIL: clocks port skew by 1.3 ps; electrical
+       open); 66 / 18 / 13 pins over the transition limit
+     - +2.3 (flow), +7.2 (sign-off)
+     - 0
+     - +6.9 (flow), +6.4 (sign-off)
+     -
+     - 0 router violations; one wiring fault
+     -
+     -
+     - Closure at the causes, After release 1.1
+   * - X5: clock tree's buffers FIRM in the ECO
+     - ``6cd8661`` with the tree held
+     - GDS, sign-off ``placement``, ``lvs``, ``slack``, ``electrical``; 77 / 20 / 15 pins over the transition limit, worst 242 ps
+     - +3.0 (flow), +10.0 (sign-off)
+     - 0
+     - +5.0 (flow), +4.4 (sign-off)
+     -
+     - 0 router violations
+     -
+     -
+     - Closure at the causes, After release 1.1
+   * - X6: repeaters for long nets after the routed repair
+     - ``37c7037``
+     - GDS, sign-off ``placement``, ``lvs``, ``slack``, ``electrical``; 62 / 8 / 4 pins over the transition limit, worst 135 ps
+     - +3.6 (flow), +9.4 (sign-off)
+     - 0
+     - +5.0 (flow), +4.4 (sign-off)
+     -
+     - 0 router violations, no wiring faults
+     -
+     -
+     - Closure at the causes, After release 1.1

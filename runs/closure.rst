@@ -341,3 +341,100 @@ output), the select reaches the unit's multiplexer in 165 ps, and the haul to
 the macro takes 368 ps in nine cells against 504 ps in eleven. Two HB1 delay
 cells still stand on the path as setup buffers, since setup and hold are
 repaired together behind the clock tree with the delay cells freed.
+
+After release 1.1: taps, the tree and the long wires
+----------------------------------------------------
+
+Every run below starts from the routed block of release 1.1 (the
+``5_route.odb`` of ``92d167c``; the clean checkouts of ``6cd8661`` and
+``37c7037`` rebuilt it byte for byte) and differs only in the ECO. Sign-off
+was run with ``--only placement,lvs,slack,electrical`` on each, 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO
+     - Flow setup / hold (ps)
+     - Sign-off setup / hold (ps)
+     - Pins over 75 ps, SS / TT / FF
+     - Taps, wells
+     - make eco
+   * - mended ECO
+     - ``c527c30``
+     - +2.65 / +5.80
+     - +6.8 / +4.8
+     - 107 / 26 / 23, worst 137 ps
+     - fail (19 cells)
+     - 25 min
+   * - X1
+     - taps FIRM, ``-more_rounds``
+     - +0.63 / +6.79
+     - +5.9 / +6.3
+     - 74 / 24 / 20, worst 137 ps
+     - pass
+     - 45 min
+   * - X3 (= ``6cd8661``)
+     - X1 with repeaters for far output ports
+     - +2.30 / +6.89 at the routed repair's end
+     - +7.2 / +6.4 (full run)
+     - 66 / 18 / 13, worst 142 ps (full run)
+     - pass
+     - 45 min
+   * - X5
+     - X3 with the clock tree's buffers FIRM
+     - +3.02 / +4.98
+     - +10.0 / +4.4
+     - 77 / 20 / 15, worst 242 ps
+     - pass
+     - 11 min
+   * - X6 (= ``37c7037``)
+     - X5 with repeaters for long nets after the routed repair
+     - +3.60 / +4.98
+     - +9.4 / +4.4
+     - 62 / 8 / 4, worst 135 ps
+     - pass
+     - 13 min
+
+Taps. The tap cells and row ends were placed, not fixed, and the routed
+repair's legalization moved them. With them FIRM for the ECO the two checks
+pass on every run that followed (X1: sign-off's placement 4 of 4 and lvs 7 of
+7, once their pending rows were gone). The run of the last record that was
+stopped at -30.4 ps after three rounds was the same ECO; left to its end with
+``-more_rounds`` it closed (X1).
+
+Scan outputs. Fourteen ``scan_out`` ports were driven from the far crossing
+buffer in the gap at y = 130 um over 140 to 213 um of wire to their pins on
+the south edge, 137 ps at the port at SS and 129 ps at FF, so the wire and not
+the cell set them. The crossing buffer is dont_touch and port nets are not
+buffered, so no repair reached them. Each output further than 100 um from
+its single driver now gets a BUFx12f halfway along the way down the gap
+(``flow/eco_stretches.tcl``); none of the 14 is over the limit afterwards.
+
+The clock tree. X1 and X3 read five or six leaf buffers of the north tree at
+101 to 126 ps at every corner, all on ``clknet_5_21__f_core_clk_north``. Before
+the ECO its driver was a BUFx16f at (208.1, 204.4) um; after it a BUFx24 at
+(225.4, 232.5) um, 45 um from its western leaves: the routed repair had moved
+and sized it. On the full run of ``6cd8661`` sign-off's ``clocks`` failed
+port skew by 1.3 ps (two die-port registers 38.4 ps off the mean, against
+37.0 ps), a check that release 1.1 passed on the same tree before the ECO.
+We first gave the driver a copy beside the far leaves after the routed
+repair (X3 as run): hold went from +6.9 to -20.5 ps and setup from +2.3 to
+-8.0 ps, since those leaves' registers lost 30 ps or so of latency, so that
+was dropped. Holding the tree's buffers FIRM through the ECO (X5) keeps the
+tree as the clock tree stage built it; no clock pin is over the limit, and the
+routed repair reached setup +3.0 ps in its second round.
+
+Long nets. X5's routed repair stopped after five rounds (rounds 3 to 5 were
+undone), and four nets were left at 196 to 242 ps: repair buffers of 16 to 24
+fingers driving 118 to 172 um, several of them write-data nets down the
+channels between the line buffers to their pins on the macros' edge. Each
+load over the limit whose driver stands 50 um or more away now gets a
+BUFx12f halfway after the routed repair, which put 20 in on X6. Setup rose
+from +3.0 to +3.6 ps in the flow, hold stayed at +4.98 ps.
+
+What is left. Of X6's 62 pins at SS, 61 stand in the rows under the receive
+buffers (y = 195 to 240 um, x below 240 um), and 29 of their nets run 2.5
+times their bounding box or more: the routes lead round the crowded rows
+between the macro row and the receive buffers. That wants room in those rows,
+which is a floorplan change, and we did not make it in this round.
