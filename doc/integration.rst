@@ -111,6 +111,8 @@ chains at 100 MHz; in functional mode the chain ports are budgeted against
 their chain's clock with a fifth of the period outside. The chains of the
 north strip start and end near the gap beside the keep-out, so their ports
 reach them by the shortest way across the macro row.
+Fourteen of the ``scan_out`` ports are driven by a BUFx12f repeater halfway
+between the far crossing buffer in the gap and the pin, put in by the ECO.
 
 Views
 -----

@@ -894,6 +894,18 @@ overflowed those rows (run record Closure at the causes), so the ECO takes
 them on the routed block instead, with threshold swaps in place and larger
 drivers, which change no wire or only the sized cell's own.
 
+The ECO holds the tap cells, the row ends and the clock tree's buffers in
+place (FIRM), so that the routed repair's legalization neither strips a short
+row of its tap nor moves a tree buffer away from its leaves, which broke the
+clock limit on five leaves and the port skew on two die-port registers. Two
+kinds of wire that no repair reaches get repeaters of their own (BUFx12f,
+halfway along): output ports more than 100 um from their single driver (the
+14 scan outputs behind the far crossing buffers, 140 to 213 um long), and,
+after the routed repair, loads still over the limit at 50 um or more from
+their driver (write-data nets down the channels between the line buffers and
+long repair-buffer nets; 20 on the release 1.2 layout). Run record Closure at
+the causes, section After release 1.1.
+
 Power
 -----
 
