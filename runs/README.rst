@@ -314,3 +314,15 @@ beside the flow's own.
      -
      -
      - Closure at the causes, After release 1.1
+   * - release 1.2, clean checkout, ``make signoff``
+     - ``37c7037``
+     - GDS, sign-off (SIGNOFF OPEN: electrical, 62 / 8 / 4 pins over the
+       transition limit; 27 checks pass)
+     - +3.6 (flow), +9.4 (sign-off)
+     - 0
+     - +5.0 (flow), +4.4 (sign-off, FF)
+     -
+     - 0 router violations, no wiring faults
+     - 128,234 standard cells, 6,668 taps and row ends
+     -
+     - Closure at the causes, After release 1.1, Release 1.2

@@ -269,9 +269,10 @@ Of the 147 cells behind the 164 pins at SS, 137 stand in the rows under the
 receive buffers; 14 of the pins are ``scan_out`` ports, behind the crossing
 buffers in the gap.
 
-The routed block of release 1.1 (``runs/routed.png``, ``make
-routed-picture``, M2 to M7 from the GDS): the dense wiring above the macro
-row at the west end is the rows under and beside the receive buffers.
+The routed block (``runs/routed.png``, ``make routed-picture``, M2 to M7 from
+the GDS; since ``a971f1c`` the picture is of release 1.2): the dense wiring
+above the macro row at the west end is the rows under and beside the receive
+buffers.
 
 .. image:: routed.png
    :width: 640
@@ -438,3 +439,34 @@ buffers (y = 195 to 240 um, x below 240 um), and 29 of their nets run 2.5
 times their bounding box or more: the routes lead round the crowded rows
 between the macro row and the receive buffers. That wants room in those rows,
 which is a floorplan change, and we did not make it in this round.
+
+Release 1.2
+~~~~~~~~~~~
+
+``make signoff PNR_CORES=8 SIGNOFF_CORES=8`` on a clean clone of ``37c7037``
+with an empty build folder, about 100 minutes up to the views. The routed
+block was again byte for byte that of release 1.1, and the ECO repeated X6:
+14 output ports and 20 long nets given a repeater, flow setup +3.60 ps and
+hold +4.98 ps, no routing violations and no wiring fault. Every own check
+passed (floorplan 16 of 16 with 0 of 131,831 nets across the row, routed
+nets, supplies, macros, slack, scan 16 of 16, reset 10 of 10, SLVT 11.1%,
+write path, clock layers 97.6%).
+
+.. code-block:: text
+
+    PASS  placement    4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 62 pins over; worst load_slew22142/A 0.1346 ns
+          fail slew/func/TT: 8 pins over; worst long_repeater_1/A 0.1236 ns
+          fail slew/func/FF: 4 pins over; worst long_repeater_1/A 0.1236 ns
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN scanout_assembler (not signed off): 27 passed; open: electrical
+
+Sign-off's worst slacks: setup +9.4 ps at SS, +111.2 ps at TT, +150.2 ps at
+FF in ``func`` (``shift`` +7,496 ps at SS); hold +14.8, +8.6 and +4.4 ps.
+Static IR drop 2.63% on VDD and 2.78% on VSS. 128,234 placed cells without
+fill (57.9% from synthesis, 26.8% setup repair, 12.9% slew and load repair,
+1.7% hold, ``make cell-origins``), against 130,374 at release 1.1.
