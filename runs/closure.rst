@@ -470,3 +470,18 @@ FF in ``func`` (``shift`` +7,496 ps at SS); hold +14.8, +8.6 and +4.4 ps.
 Static IR drop 2.63% on VDD and 2.78% on VSS. 128,234 placed cells without
 fill (57.9% from synthesis, 26.8% setup repair, 12.9% slew and load repair,
 1.7% hold, ``make cell-origins``), against 130,374 at release 1.1.
+
+The worst setup path at SS in ``func`` is now a die-port input; the write
+paths into the line buffers have more slack than it (sign-off, ps):
+
+.. code-block:: text
+
+    721.4 ^ input external delay (die3_tile_data[110], budget on the tree's mean latency)
+    749.8 ^ die3_tile_data[110] (in)
+    903.6 v rebuffer95908/Y (HB1xp67_ASAP7_75t_SL)     six repair cells from the pin
+    970.3 ^ g_port[3].u_die_port.pin_data[110]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+    979.7   data required time (capture clock 1,038.1 at the register)
+      9.4   slack (MET)
+
+An HB1 delay cell still stands on it as a setup buffer, as on release 1.1's
+worst path.
