@@ -184,8 +184,10 @@ check-floorplan:
 		--sources $(PNR_WORK)/floorplan/power_sources.toml \
 		--committed-sources $(PNR_ROOT)/signoff/power_sources.toml
 
-# The same rules on the routed design, and on a copy with one gap buffer moved into the north
-# strip, which puts its net across the macro row
+# The same rules on the routed design, and on a copy with one of scanout's capture registers
+# moved into the north strip, which puts its nets across the macro row. A gap buffer moved there
+# can drive only cells in the gap's rows, which count as neither side, so it proved nothing on
+# some layouts.
 check-floorplan-routed:
 	$(PNR_PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/config.mk \
 		--floorplan $(PNR_RESULTS)/2_floorplan.def --placed $(PNR_RESULTS)/5_route.def
@@ -193,8 +195,8 @@ check-floorplan-routed:
 check-floorplan-fault:
 	mkdir -p $(PNR_ROOT)/build/checks_faults
 	$(PNR_PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-		text, count = re.subn(r"(- crossing_\S+_south \S+ \+ \w+ \( -?\d+ )(-?\d+)", lambda m: m[1] + "250000", text, count=1); \
-		sys.exit("no gap buffer in " + sys.argv[1]) if not count else open(sys.argv[2], "w").write(text)' \
+		text, count = re.subn(r"(- u_scanout\.capture_data\S+ \S+ \+ \w+ \( -?\d+ )(-?\d+)", lambda m: m[1] + "250000", text, count=1); \
+		sys.exit("no capture register in " + sys.argv[1]) if not count else open(sys.argv[2], "w").write(text)' \
 		$(PNR_RESULTS)/5_route.def $(PNR_ROOT)/build/checks_faults/crossing.def
 	! $(PNR_PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/config.mk \
 		--floorplan $(PNR_RESULTS)/2_floorplan.def --placed $(PNR_ROOT)/build/checks_faults/crossing.def \
