@@ -39,14 +39,19 @@ UNITS_WEST = 5
 # whole row, so writes and reads, and their supply current, spread evenly instead of heating one end.
 UNIT_ORDER = [(0, 0), (1, 0), (0, 1), (1, 1), (0, 2), (1, 2), (0, 3), (1, 3)]
 
-# Receive buffers, upright and side by side along the macro row, lower port to the west. Their
-# centres then lie near the row of VDD pads at y = 225 um; along the north edge they would stand
-# 34 um from it. Each buffer's 512 data pins leave through the column in front of its pin edge:
-# at 14 um, between two channel mouths, global routing overflowed there. The rows under the
-# buffers reach the channel mouths that they stand over.
+# Receive buffers, upright and side by side along the north edge, lower port to the west. Each
+# buffer's 512 data pins leave through the column in front of its pin edge: at 14 um, between two
+# channel mouths, global routing overflowed there. Along the macro row, 8 um above it, the rows
+# under the buffers were the only low-metal way east for the ports' buses, past three buffers for
+# port 0: on the release 1.2 layout they held 69 to 94% of their area in cells, global routing's
+# overflow stood at x 180 to 240 um, y 200 to 230 um, and 61 of the 62 pins over the transition
+# limit at SS lay there, on nets routed 3 to 5 times their bounding box, while the 26 um above the
+# buffers held almost no cell. Flush with the north edge, the buffers leave one corridor of 34 um
+# between them and the macro row, beside the registers and repeaters that use it. Their centres
+# then stand about 32 um from the row of VDD pads at y = 225 um, which the grid's drop budget
+# below counts.
 RECEIVE_PORTS = (0, 1, 2, 3)
 REGISTER_COLUMN = 22.0
-RECEIVE_LIFT = 8.0
 
 # Placement regions
 # The placer starts every cell at the core's centre, inside the macro row, and spreads whole units
@@ -99,10 +104,15 @@ CORNER_CLEARANCE = 1.0
 MACRO_GRID = 0.048
 
 # Power grid, with resistances in ohm per square and ohm per cut as sign-off takes them for the kit.
-# The grid aims at 2% of static drop a rail, which leaves 1% of the 3% limit to what the estimate
-# below leaves out.
+# The grid aims at 2.4% of static drop a rail, which leaves 0.6% of the 3% limit to what the
+# estimate below leaves out. With the receive buffers along the north edge and M9 at 4.55 um, M8 at
+# 5.0 um over the north strip, the estimate gave 2.00% on VDD at port 1's buffer and sign-off
+# measured 2.07% at port 2's; what the estimate leaves out is the drop in the rows at the line
+# buffers' north mouths, 2.40% (VDD) and 2.47% (VSS) there, which the M8 and M9 pitches barely
+# change. (Along the macro row, sign-off had measured 2.63% and 2.78% in the 8 um rows between the
+# buffers and the row, which the estimate does not model either.)
 SUPPLY = 0.70
-DROP_TARGET = 0.02
+DROP_TARGET = 0.024
 SHEET = {"M1": 1.268, "M2": 0.832, "M5": 0.463, "M6": 0.380, "M7": 0.401, "M8": 0.401, "M9": 0.401}
 CUT = {"V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8, "V6": 8.2, "V7": 8.2, "V8": 6.3}
 RAIL_WIDTH = 0.018
@@ -119,8 +129,17 @@ STRAP = {
 # sign-off run, with M8 at 16 um in the south strip (two straps) and M7 at 16.2 um, measured 4.8%
 # on VSS at the south receive buffers and 4.3% in the cells of the south-west corner, against the
 # estimate's 1.8%. M8 carries nothing else, so it starts at 6.4 um everywhere.
-M8_PITCHES = [6.4, 5.0]
+# A VDD strap and the VSS strap beside it, both 1.6 um wide, must stand 1.0 um apart on M8 and M9
+# (the kit's spacing table for wires 1.0 um wide and more over 1.8 um of run), so half a pitch
+# must exceed the width by that. M9 at 4.55 um (50 / 11) and M8 at 5.0 um left 0.67 and 0.9 um,
+# and detailed routing marked 183 spacing faults on M9 and 30 on M8 between the straps.
+M8_PITCHES = [6.4, 6.0, 5.4]
 M9_DIVISIONS = [7, 9, 11]
+WIDE_SPACING = 1.0
+
+
+def strap_pitch_fits(pitch, layer):
+    return pitch / 2 - STRAP[layer]["width"] >= WIDE_SPACING + 0.05
 V6_CUT_PITCH = 0.078
 V8_CUT_PITCH = 0.114
 
@@ -221,11 +240,11 @@ def macro_row(die, core, line_size):
     return keepout, row, places, channels, gap
 
 
-def receive_buffers(row, receive_size):
-    """Upright above the macro row, port 0 to the west, each with a register column in front of its
-    pin edge. The rows under them reach the channel mouths that they stand over."""
+def receive_buffers(core, receive_size):
+    """Upright along the north edge, port 0 to the west, each with a register column in front of its
+    pin edge. The corridor under them runs from the die ports' pins to the lanes."""
     width, height = receive_size
-    y = snap(row[3] + RECEIVE_LIFT, MACRO_GRID, math.ceil)
+    y = snap(core[3] - height, MACRO_GRID, math.floor)
     places = {}
     for port in RECEIVE_PORTS:
         x = snap(REGISTER_COLUMN + port * (width + REGISTER_COLUMN), MACRO_GRID)
@@ -400,11 +419,14 @@ def die_drop(core, row, receive, sizes, m9_pitch, budget, feeds):
 def plan_grid(core, row, receive, sizes, die):
     """The sparsest M9 pitch, then M8 pitch per band, whose whole-die drop meets the target on both rails."""
     target = DROP_TARGET * SUPPLY
+    m8_pitches = [pitch for pitch in M8_PITCHES if strap_pitch_fits(pitch, "M8")]
     bands = [("south", core[1], row[1]), ("row", row[1], row[3]), ("north", row[3], core[3])]
     for division in M9_DIVISIONS:
         m9_pitch = PAD_PITCH / division
+        if not strap_pitch_fits(m9_pitch, "M9"):
+            continue
         feeds = pads(die, m9_pitch)
-        pitches = {name: M8_PITCHES[0] for name, _, _ in bands}
+        pitches = {name: m8_pitches[0] for name, _, _ in bands}
         while True:
             budget = [{"name": name, "low": low, "high": high, "pitch": pitches[name]} for name, low, high in bands]
             drops = die_drop(core, row, receive, sizes, m9_pitch, budget, feeds)
@@ -412,11 +434,11 @@ def plan_grid(core, row, receive, sizes, die):
                     if max(drops[net]["regions"].get(name, 0.0) for net in drops) > target]
             if not over:
                 return m9_pitch, budget, drops
-            denser = [name for name in over if M8_PITCHES.index(pitches[name]) + 1 < len(M8_PITCHES)]
+            denser = [name for name in over if m8_pitches.index(pitches[name]) + 1 < len(m8_pitches)]
             if not denser:
                 break
             for name in denser:
-                pitches[name] = M8_PITCHES[M8_PITCHES.index(pitches[name]) + 1]
+                pitches[name] = m8_pitches[m8_pitches.index(pitches[name]) + 1]
     sys.exit("floorplan.py: no grid meets the drop target")
 
 
@@ -853,7 +875,7 @@ def main():
 
     die, core = outline()
     keepout, row, places, channels, gap = macro_row(die, core, line_size)
-    receive = receive_buffers(row, receive_size)
+    receive = receive_buffers(core, receive_size)
     fences = region_boxes(core, row)
     regions = pin_regions(die, row, keepout)
     m9_pitch, budget, drops = plan_grid(core, row, receive, sizes, die)
@@ -890,16 +912,16 @@ def main():
     capacity = sum(die_pins / pitch for pitch in pitches.values())
     print(f"die-port edge {die_pins:.1f} um, every second track of " + " and ".join(
         f"{layer} ({pitch:.3f} um)" for layer, pitch in pitches.items()) + f": {capacity:.0f} pin places for {DIE_PORT_PINS}")
-    band = core[3] - (receive[0][1] + sizes[RECEIVE_RAM][1]) - MACRO_HALO
+    band = receive[0][1] - row[3] - MACRO_HALO
     over = sizes[RECEIVE_RAM][1]
-    above_tracks = {layer: band / TRACK_PITCH[layer] for layer in ("M2", "M4", "M6")}
+    below_tracks = {layer: band / TRACK_PITCH[layer] for layer in ("M2", "M4", "M6")}
     over_tracks = over / TRACK_PITCH["M6"]
     columns = [receive[port + 1][0] - receive[port][0] - sizes[RECEIVE_RAM][0] for port in RECEIVE_PORTS[:-1]]
     print(f"receive buffers at x " + ", ".join(f"{x:.3f}" for x, _, _ in receive.values())
           + f", y {receive[0][1]:.3f}; register columns {receive[0][0] - core[0]:.1f} and "
           + ", ".join(f"{width:.1f}" for width in columns) + " um")
-    print(f"horizontal tracks above the receive buffers ({band:.1f} um of rows): "
-          + ", ".join(f"{layer} {count:.0f}" for layer, count in above_tracks.items())
+    print(f"horizontal tracks under the receive buffers ({band:.1f} um of rows): "
+          + ", ".join(f"{layer} {count:.0f}" for layer, count in below_tracks.items())
           + f"; over the buffers M6 {over_tracks:.0f}")
     print(f"grid M9 pitch {m9_pitch:.3f} um, {sum(len(points) for points in feeds.values())} feed points")
 

@@ -18,9 +18,10 @@ GAP = (30.0, 33.0)
 ROW_EDGE_MARGIN = 4.0
 LINE_RAM = "fakeram7_2048x39"
 RECEIVE_RAM = "fakeram7_64x256"
-# Each receive buffer stands within 10 um of the macro row with a register column of at least 12 um in front
+# Each receive buffer stands flush with the core's north edge (within 1 um), with a register column
+# of at least 20 um in front of its pin edge
 RECEIVE_COLUMN = 20.0
-RECEIVE_ROW_GAP = 10.0
+RECEIVE_EDGE_GAP = 1.0
 DIE_PORT_LAYERS = {"M4", "M6"}
 SOUTH_PORTS = re.compile(r"(core_clk|pix_clk|core_rst_n|pix_rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])")
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
@@ -377,13 +378,13 @@ def main():
         for port, box in enumerate(boxes):
             if receives[port]["orient"] != "N":
                 misses.append(f"receive buffer {port} is {receives[port]['orient']}, not N")
-            if not 0 <= box[1] - row[3] <= RECEIVE_ROW_GAP:
-                misses.append(f"receive buffer {port} does not stand on the macro row")
+            if not -0.005 <= core[3] - box[3] <= RECEIVE_EDGE_GAP:
+                misses.append(f"receive buffer {port} stands {core[3] - box[3]:.2f} um below the north edge")
             column = box[0] - west_edge
             if column < RECEIVE_COLUMN:
                 misses.append(f"receive buffer {port} has {column:.2f} um in front of its pin edge")
             west_edge = box[2]
-    check.expect("receive buffers on the macro row, side by side in port order", misses)
+    check.expect("receive buffers along the north edge, side by side in port order", misses)
 
     # Units in their strips
     misses = []
