@@ -28,6 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "Tap cells, row ends and clock buffers held in place: $firm_taps"
+source [file join [file dirname [info script]] repair_limits.tcl]
 source [file join [file dirname [info script]] eco_limits.tcl]
 source [file join [file dirname [info script]] eco_stretches.tcl]
 # The router's own repair and route finishing, kept with the tool's hooks

@@ -49,9 +49,25 @@ proc worst_slack_of {cell property} {
     return $worst
 }
 
+# Cells of the scan_en tree (flow/repair_limits.tcl builds it and holds it dont_touch)
+# Both modes hold scan_en by case analysis (func at 0, shift at 1), so sign-off times no path
+# through the tree, and the hold guard below does not apply to it. With the case lifted here, the
+# flow reads hold on the tree from the pixel clock's input delay into core-clock registers, a path
+# that neither mode times: 145 ps short on the layout with the receive buffers along the north
+# edge, where the guard then kept the tree's root a BUFx2 in RVT and its 56 um net at 82 ps.
+proc scan_enable_cells {} {
+    lassign [scan_enable_tree] nets cells
+    set members [dict create]
+    foreach name $cells {
+        dict set members $name 1
+    }
+    return $members
+}
+
 proc swap_slew_drivers {file hold_margin} {
     set swapped 0
     set kept 0
+    set tree [scan_enable_cells]
     for {set pass 0} {$pass < 2} {incr pass} {
         foreach name [slew_violators $file.$pass] {
             set cell [get_cells $name]
@@ -71,7 +87,8 @@ proc swap_slew_drivers {file hold_margin} {
             set hold_before [worst_slack_of $cell slack_min]
             replace_cell $cell $lower
             set hold [worst_slack_of $cell slack_min]
-            if {$hold ne "INF" && $hold < $hold_margin && ($hold_before eq "INF" || $hold < $hold_before)} {
+            if {![dict exists $tree $name] && $hold ne "INF" && $hold < $hold_margin
+                && ($hold_before eq "INF" || $hold < $hold_before)} {
                 replace_cell $cell [lindex [get_lib_cells */$master] 0]
                 incr kept
             } else {
@@ -111,11 +128,14 @@ proc larger_size {master} {
 proc size_slew_drivers {file hold_margin} {
     set block [ord::get_db_block]
     set changed [dict create]
+    set tree [scan_enable_cells]
     foreach name [slew_violators $file] {
         set cell [get_cells $name]
         set master [get_property $cell ref_name]
+        set in_tree [dict exists $tree $name]
         if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]
-            || [[[$block findInst $name] getMaster] isBlock] || [[$block findInst $name] isDoNotTouch]} {
+            || [[[$block findInst $name] getMaster] isBlock]
+            || ([[$block findInst $name] isDoNotTouch] && !$in_tree)} {
             continue
         }
         set larger [larger_size $master]
@@ -124,14 +144,20 @@ proc size_slew_drivers {file hold_margin} {
         }
         set setup_before [worst_slack_of $cell slack_max]
         set hold_before [worst_slack_of $cell slack_min]
+        if {$in_tree} {
+            unset_dont_touch $cell
+        }
         replace_cell $cell [lindex [get_lib_cells */$larger] 0]
         set hold [worst_slack_of $cell slack_min]
         set setup [worst_slack_of $cell slack_max]
-        if {($hold ne "INF" && $hold < $hold_margin && ($hold_before eq "INF" || $hold < $hold_before))
-            || ($setup ne "INF" && $setup < 0 && ($setup_before eq "INF" || $setup < $setup_before))} {
+        if {(!$in_tree && $hold ne "INF" && $hold < $hold_margin && ($hold_before eq "INF" || $hold < $hold_before))
+            || (!$in_tree && $setup ne "INF" && $setup < 0 && ($setup_before eq "INF" || $setup < $setup_before))} {
             replace_cell $cell [lindex [get_lib_cells */$master] 0]
         } else {
             dict set changed $name $master
+        }
+        if {$in_tree} {
+            set_dont_touch $cell
         }
     }
     if {![dict size $changed]} {
@@ -157,7 +183,14 @@ proc size_slew_drivers {file hold_margin} {
                 }
             }
             if {$hit} {
+                set kept_touch [$inst isDoNotTouch]
+                if {$kept_touch} {
+                    unset_dont_touch [get_cells $name]
+                }
                 replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+                if {$kept_touch} {
+                    set_dont_touch [get_cells $name]
+                }
                 dict set undone $name $master
                 dict unset changed $name
             }
