@@ -4,7 +4,10 @@ Design review
 The plan was reviewed once before design work by reviewers who had no part in
 it and saw only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed to remove it.
-A second review of the plan raised DR-15 to DR-20 after the RTL was written.
+A second review of the plan raised DR-15 to DR-20 after the RTL was written,
+and a review of floorplan revision 3 (receive buffers along the north edge)
+raised DR-23 to DR-26, by a reviewer who saw only the requirements and the
+plan.
 Four of these were already handled by the specification as it had changed
 since the plan was first written, and their rows give the reason instead of a
 fix. A row stays open until the test or run in its last column exists and
@@ -219,11 +222,12 @@ passes.
        edge at 0.048 um, and the V4 cuts to reach them would stand 0.024 to
        0.027 um apart against a spacing of 0.034 um.
      - high
-     - The four buffers stand upright side by side 8 um above the macro row,
-       port 0 to the west, each with a 22 um register column in front of its
-       pin edge. The rows under them reach the channel mouths that they
-       stand over. The floorplan generator places them and counts the
-       horizontal tracks over and above them before placement.
+     - The four buffers stand upright side by side, port 0 to the west, each
+       with a 22 um register column in front of its pin edge. Revision 2 put
+       them 8 um above the macro row; revision 3 puts them flush with the
+       north edge, so that a corridor of 34 um runs under them. The floorplan
+       generator places them and counts the horizontal tracks under and over
+       them before placement.
      - floorplan check (positions, orientation, port order, columns);
        global-route overflow at the buffer row; sign-off setup and hold on the
        port paths
@@ -234,11 +238,48 @@ passes.
        about 76 to 83 mW, which scales to about 2.4% and leaves little of the
        3% limit.
      - medium (estimate)
-     - The buffers stand along the macro row, their centres 6 um above the VDD pad row.
-       The generator solves the whole die's M8 and M9 mesh, fed at the pads'
-       straps, with each buffer's power drawn under its own outline, and
-       chooses the grid against a 2% budget per rail before placement.
+     - Revision 2 stood the buffers along the macro row. Revision 3 moves
+       them to the north edge for the corridor under them (DR-21) and makes
+       the mesh denser there. The generator solves the whole die's M8 and M9
+       mesh, fed at the pads' straps, with each buffer's power drawn under
+       its own outline, and chooses the grid against a 2.4% target per rail
+       before placement, among pitches that keep the strap spacing.
      - sign-off ``ir`` with the drop by region in the run record
+   * - DR-23
+     - With the buffers at the north edge, the Power section still gave the
+       drop of revision 2 (1.93% at the north edge, 0.88 to 1.09% at the
+       buffers) and no pitches for the north strip. The only figure for the
+       new place, 2.5 to 2.6%, is over the block's 2% share, and the model
+       read 0.6% low under dense logic.
+     - high
+     - The Power section gives the new pitches (M9 at 50 / 9 um, M8 at 6.0 um
+       over the north strip) and the generator's estimate per region, and
+       says that the block's 2% share is missed at the line buffers' north
+       mouths, which leaves the parent about 0.5%.
+     - sign-off ``ir``; integration notes for the parent's share
+   * - DR-24
+     - The floorplan check's rules in the Verification table (a gap of 25 to
+       28 um, die ports in the west 35%) did not match the floorplan (a gap
+       of 31 um, die ports up to x = 225 um).
+     - medium
+     - The table now states the rules that the check holds: a gap of 30 to
+       33 um, die ports in the west 60%, buffers flush with the north edge.
+     - floorplan check on the placed and routed design
+   * - DR-25
+     - Port 1's pins and some of port 2's face port 0's column and buffer.
+       Straight east over buffer 0, about 824 nets would meet 731 tracks of
+       M6, so a hundred or more must drop through port 0's 20.9 um column.
+     - low
+     - None in the plan; the generator prints track counts but not the
+       demand per buffer.
+     - sign-off ``electrical`` and ``routing`` in the north strip
+   * - DR-26
+     - The Repair margins section still placed the late transition misses in
+       the rows under the receive buffers, which revision 3 removed.
+     - low
+     - The section now describes those rows as revision 2's and the ECO as
+       it stands.
+     - none (text)
 
 Status
 ------

@@ -692,26 +692,41 @@ Receive buffers
 
 Two upright receive buffers (93.6 um) do not fit the 81 um strip, and turned
 R90 their 512 data pins would stand 0.048 um apart on a horizontal edge,
-closer than the V4 cuts allow (DR-21). So the four stand upright side by side
-along the macro row, port 0 to the west, at x = 21.984, 77.232, 132.480 and
-187.728 um and y = 207.696 um, 8 um above the row. Each has a register column
-of 22 um in front of its pin edge, through which its 512 data pins leave.
-The rows under the buffers reach the channel mouths that they stand over.
-Along the north edge the buffers would have stood 34 um from the VDD pad row
-at y = 225 um (DR-22). Here their centres lie 6 um above it.
+closer than the V4 cuts allow (DR-21). So the four stand upright side by side,
+port 0 to the west, at x = 21.984, 77.232, 132.480 and 187.728 um. Each has a
+register column of 22 um in front of its pin edge, through which its 512 data
+pins leave.
 
-Two placements decided this. With the buffers on the row, each between two
-channel mouths, the columns were 14.1 um wide and also held the mouths.
-Global routing then reached 156% beside port 1's buffer with the die ports
-mixed among the other units, and after the ports had a region of their own,
-the repair after global routing drove the column of port 2's buffer to 381%
-(85,757 of congestion in all). Lifting the buffers by 8 um alone brought the
-congestion before repair from 5,122 to 383.
+Revision 3 puts them along the north edge, flush with it (y = 234.0 to
+280.8 um), where revision 2 had them along the macro row, 8 um above it
+(y = 207.7 to 254.5 um). Between them and the row there is now one corridor
+of 34 um (32.3 um of rows after the row's halo: 898 tracks on M2, 674 on M4
+and 505 on M6), and over the buffers, whose obstructions end at M4, 731
+tracks on M6. The generator prints these counts before placement.
 
-The ports' beats run east over and above the buffers. Above them are 24.3 um
-of cell rows, 675 tracks on M2, 506 on M4 and 380 on M6, and over the
-buffers, whose obstructions end at M4, 731 tracks on M6. The generator
-prints these counts before placement.
+The ports' beats run east to the dispatcher at x = 225 um, past up to three
+other buffers, about 1,560 nets across the region's east edge after
+placement. With the buffers along the row, the only low-metal way east was
+the 8 um of rows under them or the 26 um above them, which stood away from the
+logic and were almost empty. On the layout of release 1.2 the rows under the
+buffers held 69 to 94% of their area in cells, global routing's overflow
+gathered at x = 180 to 240 um and y = 200 to 230 um, and 61 of the 62 pins
+over the transition limit at SS lay there, on nets routed 3 to 5 times their
+bounding box. Along the north edge, the same flow left 3 pins over the limit,
+none of them in the north strip (run record Closure at the causes, section
+Receive buffers along the north edge).
+
+The cost is supply drop. The buffers now stand about 32 um from the VDD pad
+row at y = 225 um, the last one inside the die (DR-22), and the grid's M9 and
+M8 pitches over the north strip are denser (Power).
+
+Two earlier placements are kept for the record. With the buffers on the row,
+each between two channel mouths, the columns were 14.1 um wide and also held
+the mouths. Global routing then reached 156% beside port 1's buffer with the
+die ports mixed among the other units, and after the ports had a region of
+their own, the repair after global routing drove the column of port 2's
+buffer to 381% (85,757 of congestion in all). Lifting the buffers by 8 um
+alone brought the congestion before repair from 5,122 to 383.
 
 Crossing the row
 ~~~~~~~~~~~~~~~~
@@ -886,13 +901,16 @@ Closure at the causes):
                           transitions and loads 5%     0.5 ps better than sign-off
    =====================  ===========================  ==============================================
 
-Most pins that end over the transition limit were under 45 ps on the
-placement's estimate. They sit in the rows under the receive buffers, where
-routes lead round the crowded rows, and a margin at placement cannot see
-them. A repair on the global routes buffered them, but the new buffers
-overflowed those rows (run record Closure at the causes), so the ECO takes
-them on the routed block instead, with threshold swaps in place and larger
-drivers, which change no wire or only the sized cell's own.
+On revision 2's layout, most pins that ended over the transition limit were
+under 45 ps on the placement's estimate. They sat in the rows under the
+receive buffers, where routes led round the crowded rows, and a margin at
+placement could not see them. A repair on the global routes buffered them,
+but the new buffers overflowed those rows (run record Closure at the causes).
+Revision 3 removed those rows. The ECO still takes what is left on the routed
+block, with threshold swaps in place and larger drivers, which change no wire
+or only the sized cell's own. The scan_en tree is among them. Both modes hold
+scan_en by case analysis, so its cells are swapped and sized without the
+hold guard that the other cells keep.
 
 The ECO holds the tap cells, the row ends and the clock tree's buffers in
 place (FIRM), so that the routed repair's legalization neither strips a short
@@ -932,44 +950,54 @@ at 60 mW and 85% of it in the north strip.
    M5      straps joining the rails and the macros' M4  0.12 every 5.4
            supply stripes
    M6, M7  sparse straps carrying the supply up         0.288 every 10.8, 0.544 every 10.8
-   M8      mesh                                         1.6 every 6.4
-   M9      mesh under the bump array                    1.6 every 7.143
+   M8      mesh                                         1.6 every 6.4, every 6.0 over the north strip
+   M9      mesh under the bump array                    1.6 every 5.556
    ======  ===========================================  ============================================
 
 The parent feeds the block from a bump array with 16 um pads, one pad for
 each rail every 50 um and the two rails offset by 25 um (VDD pads at
 x, y = 25, 75, ... um and VSS pads at 50, 100, ... um). The M9 pitch is
-50 / 7 um, so every pad has straps of its own rail under it, and sign-off is
+50 / 9 um, so every pad has straps of its own rail under it, and sign-off is
 fed at 240 points on those straps rather than along whole straps (DR-12). The
-drops of the parent and the block add and share the 3% limit, so we size the
-block's grid for 2% and leave 1% to the parent.
+drops of the parent and the block add and share the 3% limit. We aimed the
+block at 2% and the parent at 1%, and the block misses that share at the line
+buffers' north mouths (see below), so the parent is left about 0.5%.
+
+A VDD strap and the VSS strap beside it, both 1.6 um wide, must stand 1.0 um
+apart on M8 and M9, the kit's spacing for wires 1.0 um wide or more over
+1.8 um of run. So half a pitch must exceed 2.6 um. M9 at 50 / 11 um and M8 at
+5.0 um broke that rule (213 spacing faults between the straps in detailed
+routing), and the generator no longer offers such pitches.
 
 The generator solves each rail's M8 and M9 mesh over the whole die, fed at
 the pads' straps, with the logic spread over each strip, the line buffers'
 power over the row and each receive buffer's power drawn at the mesh nodes
 over its own outline, and adds the drop from M8 down to the rails from the
 local density. It takes the sparsest M9 and then M8 pitch whose drop meets
-2% in every region (DR-22). On the floorplan of the first routed run this
+2.4% in every region (DR-22). On the floorplan of the first routed run this
 model gave 2.31% at port 1's receive buffer on VDD, where sign-off measured
 2.25%, and 2.06% in the south-west on VSS, where sign-off measured 2.68%
 with the die ports' logic at the west edge, so it reads about 0.6% low where
-the logic is denser than the strip's mean.
+the logic is denser than the strip's mean. With the buffers along the north
+edge (revision 3) and M9 at 50 / 11 um, it gave 2.00% at port 1's buffer on
+VDD, and sign-off measured 2.07% at port 2's. What it leaves out is the rows
+at the line buffers' north mouths, where sign-off measured 2.40% on VDD and
+2.47% on VSS on that layout, and the pitches of M8 and M9 barely change
+those. Hence the 2.4% target.
 
 .. table:: Estimated static drop per rail (floorplan generator, at 0.70 V)
 
    ===========  ====================================  ====================================
    Region       VDD                                   VSS
    ===========  ====================================  ====================================
-   North strip  1.93% (north edge over port 1's       1.38% (west edge), 0.77 to 1.21% at
-                buffer), 0.88 to 1.09% at the buffers the buffers
-   Macro row    0.93%                                 1.17%
-   South strip  0.54%                                 0.89%
+   North strip  2.31% (north edge over port 1's       1.71% (west edge), 0.68 to 1.16% at
+                buffer), 1.82 to 1.99% at the buffers the buffers
+   Macro row    0.92%                                 1.09%
+   South strip  0.58%                                 0.88%
    ===========  ====================================  ====================================
 
-The north strip's worst point lies at its north edge, 55 um from the VDD pad
-row at y = 225 um, the last one inside the die. Along the north edge the
-buffers themselves would have stood there, and the same model gave 2.5 to
-2.6% at them with this grid.
+The north strip's worst point lies at its north edge over port 1's buffer,
+about 50 um from the VDD pad row at y = 225 um, the last one inside the die.
 
 Verification
 ------------
@@ -1129,9 +1157,10 @@ the floorplan check. Our own checks cover what the command does not measure.
                                                   apart from vias and pin access
    Floorplan check (floorplan and placed design)  utilization 60 to 64%, the keep-out's size, place
                                                   and layers, 5 and 3 units in their orientations,
-                                                  a gap of 25 to 28 um around the keep-out with
-                                                  rows on both sides, receive buffers, units in
-                                                  their strips (die ports in the west 35%, the
-                                                  pixel side in the east fifth), pin sides and die
-                                                  order, scan chains, signals on M1 to M7
+                                                  a gap of 30 to 33 um around the keep-out with
+                                                  rows on both sides, receive buffers flush with
+                                                  the north edge, units in their strips (die
+                                                  ports in the west 60%, the pixel side in the
+                                                  east fifth), pin sides and die order, scan
+                                                  chains, signals on M1 to M7
    =============================================  =================================================

@@ -1,6 +1,6 @@
 # Transitions on the routed block, by the threshold voltage of their drivers
-# Most pins over the limit sit in the rows under the receive buffers, on wires that lead three to
-# five times their bounding box round the crowded rows. A driver of the same size in a lower
+# Pins left over the limit after routing sit on long wires or on wires that lead round crowded
+# rows, which a margin at placement cannot foresee. A driver of the same size in a lower
 # threshold voltage has the same footprint and pins, so it is swapped in place and no wire
 # changes. A swap that makes a hold check worse and leaves it within the hold margin is taken back.
 

@@ -27,7 +27,7 @@ SOUTH_PORTS = re.compile(r"(core_clk|pix_clk|core_rst_n|pix_rst_n|scan_en|scan_i
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 
 # Strip of each unit, by the cell names' prefix (every level joined by a dot); first match wins.
-# The pixel domain keeps to the east fifth of the die and the die ports to its west 45%. A unit may
+# The pixel domain keeps to the east fifth of the die and the die ports to its west 60%. A unit may
 # have a few cells out of place (PLACE_SPREAD), which repair moved next to their loads. The pixel
 # FIFO's words and write side are in the core domain, and the two synchronizers into the core
 # clock that feed fence control stand beside it.
