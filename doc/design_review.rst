@@ -312,15 +312,10 @@ rows rest on the routed block and its sign-off run.
        rail, measures 2.71% on VDD and 2.76% on VSS against the 3% limit on
        the release layout (run record Sign-off)
    * - DR-13
-     - reopened: the first routed run measured 250 to 430 ps on the beat nets
-       over the row (580 pins over 75 ps at SS). With revision 2 no net
-       crosses the row (floorplan check, 0 of 133,971 nets on the routed
-       design of release 1.1). Sign-off's ``electrical`` check still fails
-       on 164 pins at SS in the release 1.1 run (912 at release 1.0). None
-       crosses the row: 137 of the 147 cells behind them stand in the rows
-       under the receive buffers and 14 pins are scan outputs behind the
-       crossing buffers (run record Closure at the causes). The row stays
-       open until a run passes that check
+     - closed: with revision 2 no net crosses the row (floorplan check, 0 of
+       131,875 nets on the routed design of release 1.3), and sign-off's
+       ``electrical`` check passes on release 1.3 with no pin over the
+       transition limit at any corner (run record Closure at the causes)
    * - DR-14
      - closed: each macro clock pin has its own leaf buffer, and sign-off's
        ``clocks`` check passes. The write path's report of release 1.0 showed
@@ -332,16 +327,27 @@ rows rest on the routed block and its sign-off run.
        the 150 ps of tree that the two do not share (run record Closure at
        the causes)
    * - DR-21
-     - closed: the floorplan check passes on the placed and routed design
-       (four buffers 8 um above the row in port order, 22 um columns),
-       detailed routing ends with no violations, and global-route congestion
-       at the buffers fell from 85,757 to 719; setup at SS on the port paths
-       passes, the open setup miss is on the write crossbar's select
+     - closed: on release 1.3 (revision 3, buffers flush with the north edge)
+       the floorplan check passes on the placed and routed design, detailed
+       routing ends with no violations, and sign-off's ``electrical`` and
+       ``slack`` checks pass
    * - DR-22
-     - closed: sign-off's ``ir`` check passes on both rails, 1.48 to 1.91% at
-       the receive buffers (estimates) and 2.76% worst, at the east units'
-       north mouths, against the 3% limit; the block's 2% budget is missed
-       there (run record Sign-off)
+     - closed: sign-off's ``ir`` check passes on release 1.3, 2.28% on VDD at
+       port 2's receive buffer and 2.38% on VSS at the west line buffer's
+       north mouth, against the 3% limit; the block's 2% share is missed, so
+       the parent has about 0.6% left (integration notes)
+   * - DR-23
+     - closed as DR-22; the Power section gives the pitches and estimates of
+       revision 3
+   * - DR-24
+     - closed: the Verification table states the check's rules, and the check
+       passes on release 1.3
+   * - DR-25
+     - open in the plan (no demand per buffer is printed); on release 1.3 no
+       pin in the north strip is over the transition limit and detailed
+       routing is clean
+   * - DR-26
+     - closed (text)
    * - DR-15 to DR-20
      - closed by the named bench runs, which pass; ``fence_reposts`` and
        ``first_flip`` failed on the RTL before the fixes of DR-16 and DR-20

@@ -48,10 +48,11 @@ rail every 50 um. The static drop of the block itself is signed off with feed
 points on the M9 straps under those pads, so the top must place its bumps on
 that grid (its origin is given with the block's views). Because the drops of
 the levels add, the top's own drop and the block's must share the 3% budget.
-The block's own static drop, measured by sign-off on the release layout, is
-2.71% on VDD and 2.76% on VSS at worst, both in the rows just above the macro
-row at the east units' north mouths, and under 1.2% in the macro row and the
-south strip. Near those mouths the top has only about 0.25% left.
+The block's own static drop, measured by sign-off on the layout of release
+1.3, is 2.28% on VDD at the receive buffer of port 2, along the north edge
+about 32 um from the last VDD pad row, and 2.38% on VSS in the rows just above
+the macro row at the west line buffer's north mouth. The top has about 0.6%
+left there.
 
 Pin plan
 --------

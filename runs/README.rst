@@ -326,3 +326,27 @@ beside the flow's own.
      - 128,234 standard cells, 6,668 taps and row ends
      -
      - Closure at the causes, After release 1.1, Release 1.2
+   * - T1: receive buffers along the north edge, densest grid
+     - ``383229d`` floorplan with ``37c7037``'s ECO
+     - GDS, sign-off ``placement``, ``lvs``, ``slack``, ``electrical``,
+       ``ir``; 3 / 0 / 0 pins over the transition limit, all on the scan_en
+       tree's root net
+     - +0.8 (flow), +9.2 (sign-off)
+     - 0
+     - +5.3 (flow), +5.4 (sign-off, FF)
+     - 752
+     - 213 spacing faults between the M8 and M9 straps
+     -
+     -
+     - Closure at the causes, Receive buffers along the north edge
+   * - release 1.3, clean checkout, ``make signoff``
+     - ``5a73d64``
+     - GDS, sign-off (SIGNOFF PASS, 28 checks)
+     - +0.5 (flow), +5.7 (sign-off)
+     - 0
+     - +5.1 (flow), +2.0 (sign-off, FF)
+     - 623
+     - 0 router violations, no wiring faults
+     - 128,271 standard cells, 6,628 taps and row ends
+     -
+     - Closure at the causes, Receive buffers along the north edge, Release 1.3

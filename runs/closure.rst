@@ -485,3 +485,122 @@ paths into the line buffers have more slack than it (sign-off, ps):
 
 An HB1 delay cell still stands on it as a setup buffer, as on release 1.1's
 worst path.
+
+Receive buffers along the north edge
+------------------------------------
+
+Release 1.2's 62 pins over the limit were a floorplan cause, and we read it
+from its routed block. Cell area per 10 um bin stood at 69 to 94% in the 8 um
+of rows between the macro row and the receive buffers and at 93 to 96% in the
+register columns, while the 26 um of rows above the buffers held 0 to 7%.
+After placement, 1,562 nets crossed x = 223 um in the north strip (800 of
+them driven by the placement repair's buffers and 568 by setup repair's),
+which are the die ports' beats on their way to the dispatcher. East of port
+3's buffer they had M2 and M4 only under the buffers or above them, and M6
+over them. Global routing's overflow gathered there (651 of its 702 edges in
+the north strip west of x = 240 um, tightest at (187, 203) um), and the nets
+over the limit ran 3 to 5 times their bounding box round the crowded rows.
+
+Floorplan revision 3 (``f5a563d``) puts the four buffers flush with the north
+edge, which leaves one corridor of 34 um between them and the macro row. The
+same flow then left the corridor's lowest rows at 3 to 30% and the rows just
+under the buffers at 74 to 98%, and 1,544 nets crossed x = 223 um. Global
+routing still reports 623 edges of overflow, 558 of them at the hand-off to
+the dispatcher (x = 220 to 240 um, y = 220 to 240 um) and at the die-port
+pins, but detailed routing ends clean and sign-off finds no pin over the
+limit in the north strip.
+
+The buffers now stand about 32 um from the last VDD pad row, so the power
+grid had to follow. The first run of revision 3 (T1) took the generator's
+densest grid, M9 at 50 / 11 um and M8 at 5.0 um over the north strip, and
+detailed routing marked 213 spacing faults between the VDD and VSS straps
+(183 on M9, 30 on M8): 1.6 um wires must stand 1.0 um apart, and those
+pitches left 0.67 and 0.9 um. The generator now offers only pitches that keep
+the spacing and aims at 2.4% (plan, Power), and chose M9 at 50 / 9 um and M8
+at 6.0 um over the north strip.
+
+T1 also left three pins over the limit at SS, all on one net of the scan_en
+tree in the south strip: its root, a BUFx2 in RVT, drove 56 um to two
+buffers at 82 ps. The ECO's threshold swap had been taken back by its hold
+guard, which read 145 ps of hold miss through the tree from the pixel clock's
+input delay into core-clock registers, a path that neither mode times since
+both hold scan_en by case analysis. The tree's cells are now swapped and
+sized without that guard (``383229d``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Floorplan and grid
+     - Global-route overflow
+     - Flow setup / hold (ps)
+     - Sign-off setup SS / hold FF (ps)
+     - Pins over 75 ps, SS / TT / FF
+     - IR drop VDD / VSS
+     - Routing
+   * - release 1.2
+     - buffers on the row; M9 50 / 7, M8 6.4
+     - 702
+     - +3.60 / +4.98
+     - +9.4 / +4.4
+     - 62 / 8 / 4
+     - 2.63 / 2.78%
+     - clean
+   * - T1
+     - buffers at the north edge; M9 50 / 11, M8 5.0 north
+     - 752
+     - +0.79 / +5.29
+     - +9.2 / +5.4
+     - 3 / 0 / 0
+     - 2.40 / 2.47%
+     - 213 spacing faults on M8 and M9
+   * - release 1.3
+     - buffers at the north edge; M9 50 / 9, M8 6.0 north; scan_en tree in the ECO
+     - 623
+     - +0.52 / +5.13
+     - +5.7 / +2.0
+     - 0 / 0 / 0
+     - 2.28 / 2.38%
+     - clean
+
+T1's sign-off ran ``--only placement,lvs,slack,electrical,ir``, and a run of
+``--only clocks`` on it had not ended after 45 minutes and was stopped. The
+flow's own clock limit (50 ps at SS) reads 36 clock pins over it on the
+release 1.3 layout, up to 62.4 ps at the receive buffers' leaf buffers, which
+now stand further from the tree. Sign-off's ``clocks`` check, whose limit is
+60 ps at TT, passes.
+
+Release 1.3
+~~~~~~~~~~~
+
+``make signoff PNR_CORES=8 SIGNOFF_CORES=8`` on a clean clone of ``5a73d64``
+(``383229d`` with the stale pending row for transitions removed) with an
+empty build folder, 99 minutes up to the views' check. The routed block was
+byte for byte that of the same flow on ``383229d``. The ECO swapped 32
+drivers to a lower threshold voltage, sized 10 (2 taken back beside routing
+faults) and added no long-net repeater; flow setup +0.52 ps, hold +5.13 ps, no
+routing violations and no wiring fault. Every own check passed (floorplan 16
+of 16 with 0 of 131,875 nets across the row, routed nets, supplies, macros,
+slack, scan 16 of 16, reset, SLVT 8.9%, write path, clock layers 97.2%), and
+so did the views' check.
+
+.. code-block:: text
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS scanout_assembler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's worst slacks in ``func``: setup +5.7 ps at SS (from
+``u_tile_dispatch.width_sum[107]`` to ``tile_legal[3]``), +111.5 ps at TT and
++144.7 ps at FF; hold +26.7, +14.8 and +2.0 ps, the last from
+``die3_req_ready`` to ``req_data[22]`` of port 3. ``shift`` setup +7,465 ps.
+Worst transition 73.6 ps at SS. Static drop 2.28% on VDD at port 2's receive
+buffer and 2.38% on VSS at the west line buffer's north mouth. 128,271 placed
+cells without fill (58.4% from synthesis, 25.6% setup repair, 13.1% slew and
+load repair, 2.3% hold, ``make cell-origins``).
+
+``signoff run --release`` was started on the same layout while these records
+were written and had not finished; it is not recorded here.
