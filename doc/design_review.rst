@@ -255,7 +255,7 @@ passes.
      - The Power section gives the new pitches (M9 at 50 / 9 um, M8 at 6.0 um
        over the north strip) and the generator's estimate per region, and
        says that the block's 2% share is missed at the line buffers' north
-       mouths, which leaves the parent about 0.5%.
+       mouths, which leaves the parent about 0.6%.
      - sign-off ``ir``; integration notes for the parent's share
    * - DR-24
      - The floorplan check's rules in the Verification table (a gap of 25 to

@@ -712,9 +712,9 @@ logic and were almost empty. On the layout of release 1.2 the rows under the
 buffers held 69 to 94% of their area in cells, global routing's overflow
 gathered at x = 180 to 240 um and y = 200 to 230 um, and 61 of the 62 pins
 over the transition limit at SS lay there, on nets routed 3 to 5 times their
-bounding box. Along the north edge, the same flow left 3 pins over the limit,
-none of them in the north strip (run record Closure at the causes, section
-Receive buffers along the north edge).
+bounding box. Along the north edge, release 1.3 has no pin over the limit
+(run record Closure at the causes, section Receive buffers along the north
+edge).
 
 The cost is supply drop. The buffers now stand about 32 um from the VDD pad
 row at y = 225 um, the last one inside the die (DR-22), and the grid's M9 and
@@ -961,7 +961,8 @@ x, y = 25, 75, ... um and VSS pads at 50, 100, ... um). The M9 pitch is
 fed at 240 points on those straps rather than along whole straps (DR-12). The
 drops of the parent and the block add and share the 3% limit. We aimed the
 block at 2% and the parent at 1%, and the block misses that share at the line
-buffers' north mouths (see below), so the parent is left about 0.5%.
+buffers' north mouths (2.28% on VDD and 2.38% on VSS on release 1.3), so
+the parent is left about 0.6%.
 
 A VDD strap and the VSS strap beside it, both 1.6 um wide, must stand 1.0 um
 apart on M8 and M9, the kit's spacing for wires 1.0 um wide or more over
