@@ -21,7 +21,7 @@ CHECKS_FAULTS = $(CHECKS_ROOT)/build/checks_faults
 CHECKS_GCD = $(CHECKS_ROOT)/build/checks_gcd
 
 .PHONY: checks checks-netlist scan-shift reset-check reset-check-rtl reset-check-netlist cell-mix \
-	write-path clock-layers clock-layers-gcd checks-faults
+	write-path clock-layers clock-layers-gcd checks-faults buffer-crossings
 
 checks: scan-shift reset-check cell-mix write-path
 
@@ -68,6 +68,16 @@ clock-layers:
 	mkdir -p $(CHECKS_ROOT)/build/checks_clock
 	CLOCK_DB=$(CHECKS_ROUTED) CLOCK_REPORT=$(CHECKS_ROOT)/build/checks_clock/clock_layers.rpt \
 		$(CHECKS_ENGINE) -no_init -exit $(CHECKS_ROOT)/scripts/clock_layers.tcl
+
+# Report, not a check: routed nets across each receive buffer, its register column and the
+# corridor under it, by layer, against the tracks there. It fails only on a missing or unrouted
+# database.
+buffer-crossings:
+	@test -x "$(CHECKS_ENGINE)" || { echo "checks.mk: laypnr not found"; exit 1; }
+	mkdir -p $(CHECKS_ROOT)/build/checks_crossings
+	CROSS_DB=$(CHECKS_ROUTED) CROSS_REPORT=$(CHECKS_ROOT)/build/checks_crossings/buffer_crossings.rpt \
+		$(CHECKS_ENGINE) -no_init -threads 1 -exit $(CHECKS_ROOT)/scripts/buffer_crossings.tcl
+	cat $(CHECKS_ROOT)/build/checks_crossings/buffer_crossings.rpt
 
 # The stock gcd example, routed once with the platform's clock layers and once with the clock
 # above M5, as a failing and a passing case for the clock-layer report
