@@ -55,6 +55,7 @@ own-checks:
 	-$(MAKE) cell-mix CHECKS_STAGE=6_final
 	-$(MAKE) write-path CHECKS_STAGE=6_final
 	-$(MAKE) clock-layers
+	-$(MAKE) buffer-crossings
 
 # The views' check needs the sign-off run's slacks, so it runs after that run
 own-views:

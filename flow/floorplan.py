@@ -923,6 +923,23 @@ def main():
     print(f"horizontal tracks under the receive buffers ({band:.1f} um of rows): "
           + ", ".join(f"{layer} {count:.0f}" for layer, count in below_tracks.items())
           + f"; over the buffers M6 {over_tracks:.0f}")
+    # Demand east past each buffer: the die-port pins that face the buffer's height but belong to a
+    # port further east, spread evenly over their port's part of the edge, and the read data of the
+    # buffer itself and those west of it on its way to the dispatcher. Over the buffer only M6 is
+    # free; the rest must take the register column west of it or the corridor under it.
+    port_pins = DIE_PORT_PINS / len(RECEIVE_PORTS)
+    read_bits = 256
+    demand = []
+    for buffer in RECEIVE_PORTS:
+        low, high = receive[buffer][1], receive[buffer][1] + over
+        facing = 0.0
+        for port, (pattern, edge, (pin_low, pin_high)) in enumerate(regions[:len(RECEIVE_PORTS)]):
+            if port > buffer:
+                facing += port_pins * max(0.0, min(high, pin_high) - max(low, pin_low)) / (pin_high - pin_low)
+        demand.append((facing, (buffer + 1) * read_bits))
+    print("demand east past each receive buffer, facing pins of ports further east + read data: "
+          + ", ".join(f"{buffer} {facing:.0f} + {read}" for buffer, (facing, read) in enumerate(demand))
+          + f"; tracks M6 {over_tracks:.0f} over, corridor {sum(below_tracks.values()):.0f}")
     print(f"grid M9 pitch {m9_pitch:.3f} um, {sum(len(points) for points in feeds.values())} feed points")
 
 
