@@ -270,8 +270,11 @@ passes.
        Straight east over buffer 0, about 824 nets would meet 731 tracks of
        M6, so a hundred or more must drop through port 0's 20.9 um column.
      - low
-     - None in the plan; the generator prints track counts but not the
-       demand per buffer.
+     - The generator prints, for each buffer, the facing pins of ports
+       further east and the read data that pass it, beside the tracks over
+       it and in the corridor (buffer 0: 433 pins and 256 bits against 731
+       M6 tracks over it). ``make buffer-crossings`` counts the routed nets
+       across each buffer, its column and the corridor.
      - sign-off ``electrical`` and ``routing`` in the north strip
    * - DR-26
      - The Repair margins section still placed the late transition misses in
@@ -343,9 +346,13 @@ rows rest on the routed block and its sign-off run.
      - closed: the Verification table states the check's rules, and the check
        passes on release 1.3
    * - DR-25
-     - open in the plan (no demand per buffer is printed); on release 1.3 no
-       pin in the north strip is over the transition limit and detailed
-       routing is clean
+     - closed: on the release layout 364 nets cross buffer 0 on M6 (50% of
+       its 731 tracks), 776 its register column (26% of the tracks on M2, M4
+       and M6) and 985 the corridor under it (47%); the corridor is fullest
+       under buffer 3, 1,180 nets (57%, M6 at 70%). Detailed routing is
+       clean and no pin in the north strip is over the transition limit
+       (run record Closure at the causes, section Demand at the receive
+       buffers)
    * - DR-26
      - closed (text)
    * - DR-15 to DR-20

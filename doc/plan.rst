@@ -702,7 +702,15 @@ Revision 3 puts them along the north edge, flush with it (y = 234.0 to
 (y = 207.7 to 254.5 um). Between them and the row there is now one corridor
 of 34 um (32.3 um of rows after the row's halo: 898 tracks on M2, 674 on M4
 and 505 on M6), and over the buffers, whose obstructions end at M4, 731
-tracks on M6. The generator prints these counts before placement.
+tracks on M6. The generator prints these counts before placement, with the
+demand east past each buffer: the die-port pins that face it but belong to a
+port further east (433 at buffer 0, 109 at buffer 1, taking each port's 324
+pins as spread evenly over its part of the edge) and the read data of the
+buffers up to it (256 bits a buffer). On the routed release layout, 364 nets
+cross buffer 0 on M6, half its tracks, and the rest take its register column
+(776 nets, 26% of the tracks there) or the corridor (985, 47%). The corridor
+is fullest under buffer 3, with 1,180 nets on 57% of its tracks and M6 at 70%
+(``make buffer-crossings``).
 
 The ports' beats run east to the dispatcher at x = 225 um, past up to three
 other buffers, about 1,560 nets across the region's east edge after

@@ -350,3 +350,17 @@ beside the flow's own.
      - 128,271 standard cells, 6,628 taps and row ends
      -
      - Closure at the causes, Receive buffers along the north edge, Release 1.3
+   * - release 1.3 rebuilt, clean checkout, ``make signoff``, then
+       ``signoff run --release``
+     - ``4751e52``
+     - GDS, sign-off (SIGNOFF PASS, 28 checks), release run (SIGNOFF PASS,
+       29 checks with record)
+     - +0.5 (flow), +5.7 (sign-off)
+     - 0
+     - +5.1 (flow), +2.0 (sign-off, FF)
+     -
+     - 0 router violations, no wiring faults
+     - 128,271 standard cells
+     -
+     - Closure at the causes, Demand at the receive buffers, Release 1.3
+       rebuilt, and the release run

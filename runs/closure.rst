@@ -603,4 +603,88 @@ cells without fill (58.4% from synthesis, 25.6% setup repair, 13.1% slew and
 load repair, 2.3% hold, ``make cell-origins``).
 
 ``signoff run --release`` was started on the same layout while these records
-were written and had not finished; it is not recorded here.
+were written and had not finished when they landed. It was run again on a
+rebuild of the layout (Release 1.3 rebuilt, below).
+
+Demand at the receive buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review of revision 3 asked how many of the die ports' nets must pass each
+receive buffer, since port 1's pins and some of port 2's face buffer 0 and a
+straight route east over it meets only its 731 tracks of M6. The floorplan
+generator now prints its estimate before placement, and ``make
+buffer-crossings`` (``scripts/buffer_crossings.tcl``) counts the routed nets
+that cross a vertical line at each buffer's centre, at the centre of its
+register column, and at its centre in the corridor below, once a net and
+layer. On the rebuilt release layout (``4751e52``):
+
+.. code-block:: text
+
+    demand east past each receive buffer, facing pins of ports further east
+    + read data: 0 433 + 256, 1 109 + 512, 2 0 + 768, 3 0 + 1024; tracks M6
+    731 over, corridor 2077
+
+.. list-table:: Routed nets across each cut, M2 + M4 + M6 (share of the tracks)
+   :header-rows: 1
+
+   * - Buffer
+     - Over it (M6 only)
+     - Its register column
+     - Corridor under it
+   * - 0
+     - 364 (50%)
+     - 776 (26%)
+     - 985 (47%)
+   * - 1
+     - 249 (34%)
+     - 414 (14%)
+     - 1,062 (51%)
+   * - 2
+     - 251 (34%)
+     - 458 (15%)
+     - 1,133 (55%)
+   * - 3
+     - 291 (40%)
+     - 425 (14%)
+     - 1,180 (57%)
+
+The router put half of buffer 0's M6 tracks to use and sent the rest of the
+ports' traffic down the columns and along the corridor. The corridor is
+fullest under buffer 3, where M4 holds 463 nets on 673 tracks (69%) and M6
+355 on 505 (70%), just west of the hand-off to the dispatcher where global
+routing's overflow gathers. The track counts are raw, before the power
+straps and the cells' pins take their share, so the shares are lower bounds.
+Detailed routing is clean there and no pin is over the transition limit.
+
+Release 1.3 rebuilt, and the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff PNR_CORES=8 SIGNOFF_CORES=8`` on a clean clone of ``4751e52``
+(release 1.3's ``5a73d64`` with documents only on top) and an empty build
+folder, on a new machine, took 56 minutes to the views' check: about 5 for
+synthesis and the layout, 47 for sign-off, and the rest for the views. It
+ends in SIGNOFF PASS with the same 28 checks, and its ``--record`` left
+``runs/signoff.csv`` byte for byte as committed (setup +5.721 ps, hold
++2.014 ps, 1,174,080 um of wire). Every own check and the views' check
+passed again.
+
+``signoff run signoff/scanout_assembler.toml --release -j 8`` then ran on that
+layout alone, in 55 minutes:
+
+.. code-block:: text
+
+    PASS  slack        48 of 48 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 3 (all): rtl/tile_dispatch.sv:409: u_tile_dispatch.state[4] stuck at 0 in 'state[p] == IDLE', ...
+            note: survivor 26 (all): rtl/fence_ctrl.sv:563: 'band_writable[lane_tile_buffer[i]]' stuck at 1, ...
+    PASS  drc          3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS scanout_assembler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release only the design's own bench counts for mutants, so the fence
+control mutant that the extra ``lock_edge`` run kills survives there, as on
+release 1.0 (28 of 30, 93.3%, against 85%). The record check compares the
+figures with the committed ``runs/signoff.csv`` and passes on all 18.
