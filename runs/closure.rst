@@ -688,3 +688,11 @@ At a release only the design's own bench counts for mutants, so the fence
 control mutant that the extra ``lock_edge`` run kills survives there, as on
 release 1.0 (28 of 30, 93.3%, against 85%). The record check compares the
 figures with the committed ``runs/signoff.csv`` and passes on all 18.
+
+The ``--only clocks`` run that had not ended on T1 was tried again on the
+rebuilt layout, alone but for a CI run, with a limit of 40 minutes. It had
+not hung: the clocks check waits for sign-off's timing audit (``audit.tcl``
+for each mode at SS), which took 30.5 minutes there and 34 minutes in the
+release run. The audit printed its last line 5 seconds before the limit
+stopped the run, so that run gave no verdict. A ``--only clocks`` run needs
+about 45 minutes.
