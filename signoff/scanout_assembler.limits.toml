@@ -7,6 +7,8 @@ cells = 164000
 
 [limits]
 ir_drop_pct = 3.0
+# Automotive grade maximum transition on clock nets; sign-off measures it at registers' clock pins at TT
+clock_slew_ps = 50
 
 # Signals on M1 to M7, M8 and M9 for power only
 [routing]
