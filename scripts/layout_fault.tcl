@@ -1,4 +1,5 @@
-# Copy of a routed database with known faults for one layout check: routed nets, supply or macros
+# Copy of a routed database with known faults for one layout check: routed nets, supply, macros or
+# clock slews
 
 proc fail {message} {
     puts "layout fault: $message"
@@ -175,6 +176,33 @@ switch $::env(FAULT) {
         set top [expr {[[$block getCoreArea] yMax] - [[$lifted getMaster] getHeight]}]
         move_macro $lifted $x [expr {$top + [dbu 0.048]}]
         puts "lifted g_port\[0\].u_die_port.u_receive_ram.u_sram to 0.048 um over the core's north edge"
+    }
+    clock {
+        # The core clock's leaf buffer with the most register loads becomes an RVT BUFx2, wires kept
+        set weakest ""
+        set most 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_leaf_* [$inst getName]]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set loads [llength [[$output getNet] getITerms]]
+            if {$loads > $most} {
+                set most $loads
+                set weakest $inst
+            }
+        }
+        if {$weakest eq ""} {
+            fail "no leaf buffer of the clock tree"
+        }
+        set held [$weakest isDoNotTouch]
+        $weakest setDoNotTouch 0
+        $weakest swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+        $weakest setDoNotTouch $held
+        puts "made [$weakest getName] a BUFx2_ASAP7_75t_R, with [expr {$most - 1}] loads"
     }
     default {
         fail "unknown fault $::env(FAULT)"
