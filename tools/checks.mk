@@ -312,3 +312,52 @@ views-check-fault:
 		--sdc $(VIEWS_DIR)/constraints/func_SS.sdc --corner SS,1)
 	$(call expect,views_slack_delay,^FAIL slack: output_setup/func/SS,\
 		$(VIEWS_CHECK) slack --report $(VIEWS_SIGNOFF) $(VIEWS_FAULTS)/slack_func_SS.tsv,1)
+
+# Clock-network transitions: every pin of the clock trees against the grade's clock-path limit,
+# in each mode at each corner, timed by laypnr (scripts/clock_slew.tcl). CLOCK_SLEW_SOURCE picks
+# the parasitics: 'signoff' reads sign-off's extraction of each corner, 'flow' the router's own
+# extraction of the final block (the final report's) for every corner.
+CLOCK_SLEW_SOURCE ?= flow
+CLOCK_SLEW_MODES ?= func shift
+CLOCK_SLEW_CORNERS ?= SS TT FF
+CLOCK_SLEW_LIMIT ?= 50
+CLOCK_SLEW_DB ?= $(CHECKS_ROUTED)
+CLOCK_SLEW_FLOW_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
+CLOCK_SLEW_SIGNOFF_SPEF ?= $(CHECKS_ROOT)/build/signoff/scanout_assembler/parasitics
+CLOCK_SLEW_WORK ?= $(CHECKS_ROOT)/build/checks_clock_slew/$(CLOCK_SLEW_SOURCE)
+clock_slew_spef = $(if $(filter signoff,$(CLOCK_SLEW_SOURCE)),$(CLOCK_SLEW_SIGNOFF_SPEF)/$(1).spef,$(CLOCK_SLEW_FLOW_SPEF))
+
+# $(1) mode, $(2) corner; the run's status is added to the shell's failure count
+define clock_slew_run
+	SLEW_LIBS="$$(echo '$(call pnr_corner_libs,CORNER)' | sed "s/_CORNER_/_$(2)_/g")" \
+	SLEW_DB=$(CLOCK_SLEW_DB) SLEW_SPEF=$(call clock_slew_spef,$(2)) SLEW_SDC=$(CHECKS_ROOT)/constraints/$(1).sdc \
+	SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) SLEW_NAME=$(1)/$(2) SLEW_REPORT=$(CLOCK_SLEW_WORK)/$(1)_$(2).rpt \
+		$(CHECKS_ENGINE) -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/clock_slew.tcl \
+		> $(CLOCK_SLEW_WORK)/$(1)_$(2).log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^(PASS|FAIL) clock slew|^  (worst|over)' $(CLOCK_SLEW_WORK)/$(1)_$(2).log \
+		|| { echo "FAIL clock slew $(1)/$(2): no verdict, last lines of $(CLOCK_SLEW_WORK)/$(1)_$(2).log:"; \
+			tail -5 $(CLOCK_SLEW_WORK)/$(1)_$(2).log; failed=$$((failed + 1)); };
+endef
+
+.PHONY: clock-slew clock-slew-fault
+clock-slew:
+	@test -x "$(CHECKS_ENGINE)" || { echo "checks.mk: laypnr not found"; exit 1; }
+	@mkdir -p $(CLOCK_SLEW_WORK)
+	@failed=0; \
+	$(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,$(CLOCK_SLEW_CORNERS),$(call clock_slew_run,$(mode),$(corner)))) \
+	if [ $$failed -ne 0 ]; then echo "FAIL clock slew: $$failed of the mode and corner runs failed"; exit 1; fi; \
+	echo "PASS clock slew: every clock pin at or under $(CLOCK_SLEW_LIMIT) ps in $(CLOCK_SLEW_MODES) at $(CLOCK_SLEW_CORNERS) ($(CLOCK_SLEW_SOURCE) parasitics)"
+
+# The same check on a copy of the routed database whose first leaf buffer of the core clock is an
+# RVT BUFx2 (scripts/layout_fault.tcl, fault 'clock'), and on parasitics that do not exist
+clock-slew-fault:
+	$(call layout_fault,clock)
+	$(call expect,clock_slew_fault,^FAIL clock slew func/SS: .* clock pins over 50 ps,\
+		$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DB=$(CHECKS_FAULTS)/clock.odb CLOCK_SLEW_MODES=func \
+		CLOCK_SLEW_CORNERS=SS CLOCK_SLEW_WORK=$(CHECKS_FAULTS)/clock_slew,1)
+	$(call expect_also,clock_slew_fault,^  worst driver .* clkbuf_leaf_.*/Y$$)
+	$(call expect_also,clock_slew_fault,^  over .* register .*/CLK$$)
+	$(call expect,clock_slew_no_spef,^FAIL clock slew func/SS: no parasitics,\
+		$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_MODES=func CLOCK_SLEW_CORNERS=SS \
+		CLOCK_SLEW_FLOW_SPEF=$(CHECKS_FAULTS)/missing.spef CLOCK_SLEW_WORK=$(CHECKS_FAULTS)/clock_slew_missing,1)
+	rm -f $(CHECKS_FAULTS)/clock.odb
