@@ -56,11 +56,14 @@ own-checks:
 	-$(MAKE) write-path CHECKS_STAGE=6_final
 	-$(MAKE) clock-layers
 	-$(MAKE) buffer-crossings
+	-$(MAKE) clock-slew
 
-# The views' check needs the sign-off run's slacks, so it runs after that run
+# The views' check needs the sign-off run's slacks, and the clock pins' transitions are read again
+# on sign-off's extraction, so both run after that run
 own-views:
 	-$(MAKE) views
 	-$(MAKE) views-check VIEWS_SIGNOFF=$(SIGNOFF_REPORT)
+	-$(MAKE) clock-slew CLOCK_SLEW_SOURCE=signoff
 
 # Detailed routing's violations, and the same check on a report with two
 ROUTE_DRC = build/pnr/reports/asap7/scanout_assembler/base/5_route_drc.rpt

@@ -69,6 +69,8 @@ step routed_nets make routed-nets
 step supply make supply-check
 step macros make macro-check
 step layout_faults make layout-faults
+step clock_slew make clock-slew
+step clock_slew_fault make clock-slew-fault
 
 # Sign-off's verdict is its last line
 if wait $function_job && tail -1 build/ci/signoff_function.log | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)'; then
