@@ -78,9 +78,19 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
 # so latency costs port paths about a sixth of itself. From the same placement, RVT buffers gave
 # 437 to 459 ps of latency and -63 ps of setup slack before repair, LVT 378 to 425 ps and -48 ps,
 # SLVT 288 to 337 ps and -34 ps. The tree's 900 or so buffers add under 1% to the SLVT share.
+export CTS_NET_SIZES = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr full \
-	-buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-	-root_buf BUFx24_ASAP7_75t_SL
+	-buf_list {$(CTS_NET_SIZES)} -root_buf BUFx24_ASAP7_75t_SL
+# Clock-net transitions. The grade holds every clock pin to 50 ps, and the tree builder aims only
+# at the registers' clock pins. Left at its own fanout (up to 32 below the last branch), the release
+# 1.3 tree's nets into the leaf buffers ran 130 to 200 um and read 45 to 65 ps at their far pins,
+# already at this stage. With the fanout of every tree net held to 16 while the tree is built
+# (flow/cts_macros.tcl) they read 38 to 42 ps. Behind the tree, the drivers of nets still over
+# CTS_NET_SLEW are sized up (flow/cts_slew.tcl). The aim is 50 ps less the largest growth from
+# this stage's estimate to sign-off's extraction, 9.2 ps, measured on release 1.3 (plan, section
+# Clock tree).
+export CTS_TREE_FANOUT = 16
+export CTS_NET_SLEW = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # Hold in ps, against crosstalk and the extraction's spread from the router's estimate

@@ -34,3 +34,9 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 puts "Macro clock pins taken off the tree: [llength $::macro_clock_pins]"
+
+# Fanout of the tree's nets
+# Held while the tree is built, so that the nets into the leaf buffers stay short (CTS_TREE_FANOUT
+# in flow/config.mk), and lifted again behind the tree (flow/cts_repair.tcl) before any repair of
+# the data nets.
+set_max_fanout $::env(CTS_TREE_FANOUT) [current_design]

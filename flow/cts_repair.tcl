@@ -3,7 +3,12 @@
 # is built, so the constraints are read again before setup and hold repair.
 
 set flow_dir [file dirname [info script]]
+# The tree's fanout bound (flow/cts_macros.tcl) is lifted: the SDC has no fanout limit, and the
+# timer has no command that takes one back, so it is set far above any net's fanout. The stages'
+# own SDC copies carry that line.
+set_max_fanout 1000000 [current_design]
 source [file join $flow_dir cts_macro_leaves.tcl]
+source [file join $flow_dir cts_slew.tcl]
 
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
