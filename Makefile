@@ -32,11 +32,13 @@ function:
 # in signoff/pending; the run goes on, so that one pass shows every open item.
 SIGNOFF_CORES ?= 8
 SIGNOFF_REPORT = build/signoff/scanout_assembler/report.json
-.PHONY: signoff layout own-checks own-views routed-picture
-# Picture of the routed block, M2 to M7 in the kit's colours
-routed-picture:
-	$(or $(PYTHON_EXE),python3) flow/routed_picture.py build/pnr/final.gds runs/routed.png \
-		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+.PHONY: signoff layout own-checks own-views clock-picture
+# Picture of the clock trees over the floorplan, from the routed DEF
+CLOCK_PICTURE_DEF ?= build/pnr/results/asap7/scanout_assembler/base/6_final.def
+CLOCK_PICTURE ?= runs/clock_tree.png
+clock-picture:
+	$(or $(PYTHON_EXE),python3) flow/clock_picture.py $(CLOCK_PICTURE_DEF) $(CLOCK_PICTURE) \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 layout:
 	$(MAKE) synth
