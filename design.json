@@ -69,7 +69,7 @@
       "+test=repeat +lanes=2",
       "+test=core_reset +lanes=2",
       "+test=pixel_reset +lanes=2",
-      "+test=status +lanes=2",
+      "+test=status+lock_edge +lanes=2",
       "+test=reset_inflight +lanes=2",
       "+test=fence_reposts +lanes=2",
       "+test=map_move +lanes=2",

@@ -13,7 +13,7 @@ CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
 BINARY := $(BUILD)/Vscanout_assembler_tb
 
 # Runs, as plusargs with commas for spaces
-RUNS := test=workload test=stress,seed=1 test=repeat test=core_reset test=pixel_reset test=status \
+RUNS := test=workload test=stress,seed=1 test=repeat test=core_reset test=pixel_reset test=status+lock_edge \
         test=reset_inflight test=fence_reposts test=map_move test=release_lost test=pixel_reset_deadline \
         test=first_flip test=lock_edge
 
@@ -41,11 +41,13 @@ run: $(BINARY)
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
-# The lock_edge run on a copy of the RTL whose completion check ignores the band's writable
-# bit in one lane, lane 0 and then lane 1. A tile of that lane whose 16th pair comes in the lock
-# cycle or the one after is then not counted as dropped, and the run must fail on dropped_tiles.
+# The lock_edge run, and the status run that ends with it, on a copy of the RTL whose completion
+# check ignores the band's writable bit in one lane, lane 0 and then lane 1. A tile of that lane
+# whose 16th pair comes in the lock cycle or the one after is then not counted as dropped, and
+# each run must fail on dropped_tiles in its lock_edge part.
 FAULT := $(dir $(BUILD))lock_edge_fault
 FAULT_TERM := band_writable\[lane_tile_buffer\[i\]\]
+FAULT_TESTS := lock_edge status+lock_edge
 
 lock-edge-fault: lock-edge-fault-0 lock-edge-fault-1
 
@@ -57,8 +59,12 @@ lock-edge-fault-%:
 	test "$$(diff $(RTL_DIR)/rtl/fence_ctrl.sv $(FAULT)$*/rtl/fence_ctrl.sv | grep -c '^>')" = 1
 	diff $(RTL_DIR)/rtl/fence_ctrl.sv $(FAULT)$*/rtl/fence_ctrl.sv | grep '^>'
 	$(MAKE) build BUILD=$(FAULT)$*/sim RTL_DIR=$(FAULT)$*
-	cd $(ROOT) && $(FAULT)$*/sim/Vscanout_assembler_tb +test=lock_edge +lanes=$(LANES) +cases=$(CASES) \
-	  +period_ns=$(PERIOD_NS) > $(FAULT)$*/lock_edge.log 2>&1 || true
-	! grep -q '^BENCH PASS' $(FAULT)$*/lock_edge.log
-	grep -q '^BENCH FAIL die 0: status register 2 reads' $(FAULT)$*/lock_edge.log
-	grep -E 'edge tiles|BENCH' $(FAULT)$*/lock_edge.log
+	@cd $(ROOT) && for tests in $(FAULT_TESTS); do \
+	  log=$(FAULT)$*/$$tests.log; \
+	  $(FAULT)$*/sim/Vscanout_assembler_tb +test=$$tests +lanes=$(LANES) +cases=$(CASES) \
+	    +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  echo "+test=$$tests, lane $* faulty:"; \
+	  grep -E '^test |edge tiles|BENCH' $$log; \
+	  if grep -q '^BENCH PASS' $$log; then exit 1; fi; \
+	  sed -n '/^test lock_edge,/,$$p' $$log | grep -q '^BENCH FAIL die 0: status register 2 reads' || exit 1; \
+	done

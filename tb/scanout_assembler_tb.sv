@@ -84,6 +84,7 @@ module scanout_assembler_tb;
   display_agent display;
   random_source plan_random;
 
+  string tests[$];
   string test;
   int seed;
   int lanes;
@@ -91,6 +92,8 @@ module scanout_assembler_tb;
   int showings;
   int start_line;
   realtime watchdog_ns;
+  realtime watchdog_end;
+  bit sequence_done;
 
   // A die sees the resync message in the cycle it is offered and keeps ready
   // low for it until its link is empty. Other messages take the ready chosen
@@ -1131,8 +1134,8 @@ module scanout_assembler_tb;
     bench::frames[newer].held_region_gate = 1_000_000;
   endfunction
 
-  // Figures and checks of what the run exercised
-  task automatic finish();
+  // Checks of what the test exercised
+  task automatic close_test();
     realtime gpixels;
     realtime fill_rate;
     int answers_before;
@@ -1166,7 +1169,6 @@ module scanout_assembler_tb;
     $display("words checked %0d, decisions %0d (%0d flips, %0d repeats, %0d blank), tile requests %0d %0d %0d %0d",
              display.words_checked, bench::decisions, bench::flips_seen, bench::repeats_seen, bench::blanks_seen,
              dies[0].requests, dies[1].requests, dies[2].requests, dies[3].requests);
-    $display("FIGURE cycles %0d", bench::core_cycles);
     if (test == "workload") begin
       if (display.figure_cycles == 0 || bench::fill_cycles_total == 0) fail("no scanout or fill measured");
       gpixels = display.figure_pixels / (display.figure_cycles * pix_period);
@@ -1178,13 +1180,33 @@ module scanout_assembler_tb;
       $display("FIGURE scanout_gpixels_per_s %.5f", gpixels);
       $display("FIGURE fill_pixels_per_lane_cycle %.4f", fill_rate);
     end
-    if (!failed) $display("BENCH PASS");
-    $finish;
+  endtask
+
+  // Tests named in +test=, joined by '+'
+  function automatic void read_tests(string list);
+    int from = 0;
+    tests.delete();
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list[k] == "+") begin
+        if (k == from) fail($sformatf("an empty test name in +test=%s", list));
+        tests.push_back(list.substr(from, k - 1));
+        from = k + 1;
+      end
+  endfunction
+
+  // Reset release as at power-up, the pixel side first
+  task automatic release_resets();
+    #(9.13);
+    pix_rst_n = 1;
+    #(3.37);
+    core_rst_n = 1;
+    bench::core_reset_released();
   endtask
 
   initial begin
     realtime period_ns;
-    test = "workload";
+    string list;
+    list = "workload";
     seed = 1;
     lanes = 4;
     cases = "tests/cases";
@@ -1203,54 +1225,81 @@ module scanout_assembler_tb;
       die_tile_valid[p] = 0;
       die_tile_data[p] = '0;
     end
-    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("test=%s", list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("cases=%s", cases));
     if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns;
-    plan_random = new(seed * 31 + 5);
+    read_tests(list);
     load_tiles(cases);
-    configure();
-    $display("test %s, seed %0d, %0d lanes, %0d x %0d bands, line %0d pixel clocks, %0d blank lines, deadline line %0d",
-             test, seed, lanes, bench::run_timing.h_words, bench::run_timing.v_bands, bench::h_total,
-             bench::run_timing.vblank_lines, bench::run_timing.deadline_line);
 
-    // Clocks, asynchronous to each other
-    fork
-      forever #(core_period / 2) core_clk = ~core_clk;
-      begin
-        #(0.2903);
-        forever #(pix_period / 2) pix_clk = ~pix_clk;
+    foreach (tests[i]) begin
+      test = tests[i];
+
+      // A later test starts from both resets, with new dies, display and
+      // scoreboard, as from power-up. The clocks run on.
+      if (i > 0) begin
+        core_rst_n = 0;
+        pix_rst_n = 0;
+        bench::core_reset_asserted();
+        display.abort();
+        wait_cycles(16);
       end
-      begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog: %0d of %0d frames shown after %0t", bench::showings_done, showings, $realtime));
-      end
-    join_none
 
-    // Power-on reset
-    #(9.13);
-    pix_rst_n = 1;
-    #(3.37);
-    core_rst_n = 1;
-    bench::core_reset_released();
+      plan_random = new(seed * 31 + 5);
+      configure();
+      $display("test %s, seed %0d, %0d lanes, %0d x %0d bands, line %0d pixel clocks, %0d blank lines, deadline line %0d",
+               test, seed, lanes, bench::run_timing.h_words, bench::run_timing.v_bands, bench::h_total,
+               bench::run_timing.vblank_lines, bench::run_timing.deadline_line);
+      watchdog_end = $realtime + watchdog_ns;
 
-    fork
-      case (test)
-        "repeat": run_repeat();
-        "core_reset": run_core_reset();
-        "pixel_reset": run_pixel_reset();
-        "status": run_status();
-        "reset_inflight": run_reset_inflight();
-        "fence_reposts": run_fence_reposts();
-        "release_lost": run_release_lost();
-        "pixel_reset_deadline": run_pixel_reset_deadline();
-        "first_flip": run_first_flip();
-        "lock_edge": run_lock_edge();
-        default: ;
-      endcase
-    join_none
-    finish();
+      // Clocks, asynchronous to each other, and the watchdog of the test under way
+      if (i == 0)
+        fork
+          forever #(core_period / 2) core_clk = ~core_clk;
+          begin
+            #(0.2903);
+            forever #(pix_period / 2) pix_clk = ~pix_clk;
+          end
+          forever begin
+            #(1000.0);
+            if ($realtime >= watchdog_end)
+              fail($sformatf("watchdog: %0d of %0d frames of test %s shown after %0t", bench::showings_done, showings,
+                             test, $realtime));
+          end
+        join_none
+
+      release_resets();
+
+      sequence_done = 0;
+      fork
+        begin
+          case (test)
+            "repeat": run_repeat();
+            "core_reset": run_core_reset();
+            "pixel_reset": run_pixel_reset();
+            "status": run_status();
+            "reset_inflight": run_reset_inflight();
+            "fence_reposts": run_fence_reposts();
+            "release_lost": run_release_lost();
+            "pixel_reset_deadline": run_pixel_reset_deadline();
+            "first_flip": run_first_flip();
+            "lock_edge": run_lock_edge();
+            default: ;
+          endcase
+          sequence_done = 1;
+        end
+      join_none
+      close_test();
+
+      // The next test's reset would cut a sequence still running
+      if (i < tests.size() - 1 && !sequence_done)
+        fail($sformatf("bench setup: the sequence of test %s outlasted its frames", test));
+    end
+
+    $display("FIGURE cycles %0d", bench::core_cycles);
+    if (!failed) $display("BENCH PASS");
+    $finish;
   end
 
 endmodule

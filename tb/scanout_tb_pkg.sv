@@ -468,6 +468,8 @@ package scanout_tb_pkg;
     static int expected[COUNTERS];
     static int slack[COUNTERS];
 
+    // Clock edges since time 0, over all tests of a run. The lock_edge run
+    // derives core cycles from the time, so these are never cleared.
     static longint core_cycles;
     static longint pix_cycles;
     static int core_resets;
@@ -513,10 +515,19 @@ package scanout_tb_pkg;
       showings_done = 0;
       display_frame = -1;
       display_line = 0;
+      latched = -1;
+      requests_since.delete();
+      owed_frame.delete();
+      owed_decision.delete();
+      display_word = 0;
+      display_first_showing = 0;
+      shown_count.delete();
       foreach (expected[i]) expected[i] = 0;
       foreach (slack[i]) slack[i] = 0;
-      core_cycles = 0;
-      pix_cycles = 0;
+      frames.delete();
+      word_overrides.delete();
+      tile_overrides.delete();
+      edge_tiles.delete();
       core_resets = 0;
       pixel_resets = 0;
       fill_open = 0;
