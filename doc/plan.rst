@@ -836,6 +836,27 @@ drives registers, since the tree builder's names do not tell leaves from the
 buffers above them. The tree is built of SLVT buffers, which shortened its latency by
 about 90 ps against LVT at a cost of under 1% of the SLVT share.
 
+The grade limits every clock pin to 50 ps, not only the registers' clock
+pins, and the tree builder aims only at those. Left to its own fanout, up to
+32 below the last branch, it built nets into the leaf buffers with up to 28
+loads over 130 to 200 um. On release 1.3 these read 61 to 65 ps at their far
+pins already with the placement estimate, and the mouth buffers, which hang
+on the same nets, were the worst. The tree's nets are therefore held to a
+fanout of 16 while it is built, which brings those nets to 38 to 45 ps and
+doubles the leaf buffers to about 990. Behind the tree, the driver of every
+net whose worst pin is over the aim is sized up within the tree's own
+buffers, round by round.
+
+The aim at this stage follows from the growth to sign-off. On release 1.3 we
+timed every clock pin with the placement estimate after the tree and again
+with sign-off's SS extraction of the routed block. The largest growth was
+9.2 ps (43.3 to 52.4 ps at a leaf buffer's input, on a 142 um net whose
+bounding box is 56 um), and the largest ratio 1.21. Detours of the M6 and M7
+routes and the via stacks down to the pins account for it. The aim is
+therefore 50 - 9.2, rounded down to 40 ps (``CTS_NET_SLEW``). Routing then
+holds every net above the leaves to M6 and M7, since the router took the
+layer rule only as a preference on some of the shorter nets.
+
 Timing budgets
 --------------
 
@@ -1106,11 +1127,13 @@ eight runs at ``LANES = 2``, the ``stress`` run with two seeds.
      - pixel resets while bands are being filled, followed by a flip and by
        a repeat
      - pixel reset rules
-   * - ``status``
+   * - ``status+lock_edge``
      - a status read while ``die0_req_ready`` is held low and the credits
        are used up, a second read that is refused, single and double ECC
-       errors
-     - DR-6
+       errors; then, after both resets, tiles whose last pair lands around
+       a band's lock, with ``dropped_tiles`` and ``late_bands`` read after
+       each lock
+     - DR-6, completion and band locks
    * - ``reset_inflight``
      - core resets of 10 to 16 cycles while die 2 streams tiles over an
        80-cycle link, with dies that learn of the reset only from the resync
