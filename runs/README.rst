@@ -364,3 +364,49 @@ beside the flow's own.
      -
      - Closure at the causes, Demand at the receive buffers, Release 1.3
        rebuilt, and the release run
+   * - clock tree settings on release 1.3's placement (nine runs)
+     - ``0a0aacc`` with settings from the command line
+     - clock tree and its repair
+     - -63.3 (fanout 16) to -98.4
+     - -0.7 to -1.5
+     - +2.1 to +6.2 (flow)
+     -
+     -
+     - 334 to 1,464 clock buffers
+     -
+     - Clock-net transitions, Tree builder settings
+   * - R1: tree fanout 16, drivers sized to 40 ps
+     - ``1077cc0``
+     - GDS, sign-off ``slack``, ``electrical``; worst clock pin 46.4 ps at SS
+     - +4.1 (flow), +4.5 (sign-off)
+     - 0
+     - +5.8 (flow), +4.6 (sign-off, FF)
+     - 675
+     -
+     -
+     -
+     - Clock-net transitions, Fix
+   * - R2: clock nets above the leaves held to M6 and M7
+     - ``72e2386``
+     - GDS, sign-off ``slack``, ``electrical``; worst clock pin 45.5 ps at SS
+     - +0.6 (flow), +4.2 (sign-off)
+     - 0
+     - +5.7 (flow), +4.9 (sign-off, FF)
+     - 675
+     -
+     -
+     -
+     - Clock-net transitions, Fix
+   * - release 1.4, clean checkout, ``make signoff``, then
+       ``signoff run --release``
+     - ``4ed4a2d``, recorded as ``ea97159``
+     - GDS, sign-off (SIGNOFF PASS, 28 checks), release run (SIGNOFF PASS,
+       29 checks with record)
+     - +0.6 (flow), +4.2 (sign-off)
+     - 0
+     - +5.7 (flow), +4.9 (sign-off, FF)
+     - 675
+     - 0 router violations, no wiring faults
+     - 129,151 standard cells, 6,628 taps and row ends
+     -
+     - Clock-net transitions

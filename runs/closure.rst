@@ -269,13 +269,10 @@ Of the 147 cells behind the 164 pins at SS, 137 stand in the rows under the
 receive buffers; 14 of the pins are ``scan_out`` ports, behind the crossing
 buffers in the gap.
 
-The routed block (``runs/routed.png``, ``make routed-picture``, M2 to M7 from
-the GDS; since ``a971f1c`` the picture is of release 1.2): the dense wiring
-above the macro row at the west end is the rows under and beside the receive
-buffers.
-
-.. image:: routed.png
-   :width: 640
+A picture of the routed block, M2 to M7 from the GDS, stood here until
+release 1.4, when the picture of the clock trees replaced it (run record
+Clock-net transitions). Its densest wiring, above the macro row at the west
+end, was the rows under and beside the receive buffers.
 
 The ECO's incremental routes of the sized drivers left six rings of wire,
 which the routed-net check failed on (``net16862`` and five more, all in the
