@@ -127,14 +127,19 @@ passes.
        gap beside the keep-out. Read addresses come from a register at each
        unit's north mouth. Every crossing wire has a strong driver on one side
        and a register on the other.
-     - sign-off ``electrical`` check; clock-layer report
+     - sign-off ``electrical`` check for the data nets; the clock slew check
+       (``make clock-slew``) for every clock pin, on sign-off's extraction;
+       clock-layer report
    * - DR-14
      - A 25 fF macro clock pin on a register leaf gives 45 to 63 ps of clock
        transition.
      - medium
      - Each macro clock pin gets its own leaf buffer at its mouth, balanced to
        the registers that write it.
-     - sign-off ``electrical`` and ``clocks`` checks
+     - the clock slew check (``make clock-slew``) for every clock pin, mouth
+       buffers and the nets they hang on included, in both modes at SS, TT
+       and FF on sign-off's extraction; sign-off ``clocks`` for the balance
+       at the port registers
    * - DR-15
      - A core reset alone ends while a die still has beats of a tile on its
        link. Taken as new traffic, they break the port's packet framing, and
@@ -216,6 +221,22 @@ passes.
        each end of the keep-out, and pass beside it.
      - floorplan check rule that no net has pins on both sides of the row, on
        the placed and the routed design; sign-off ``electrical``
+   * - DR-14 reopened
+     - Release 1.3 moved DR-14's failing case one net up. Each mouth buffer
+       hangs on the net that feeds its nearest leaf buffer, and the tree
+       builder held only the registers' clock pins to the limit. Those nets
+       carried 18 to 28 leaf buffers over 130 to 200 um, and on sign-off's
+       SS extraction 45 clock pins read over 50 ps, 63.4 ps at port 2's
+       mouth buffer, while sign-off's ``electrical`` and ``clocks`` checks
+       passed, since neither reads those pins against the clock limit.
+     - high
+     - The tree's nets are held to a fanout of 16 while it is built, and the
+       driver of every clock net over 40 ps at the placement estimate is
+       sized up; 40 ps is the 50 ps limit less the 9.2 ps measured from that
+       estimate to sign-off's extraction (plan, section Clock tree). Clock
+       nets above the leaves are held to M6 and M7.
+     - the clock slew check on sign-off's extraction in ``make signoff``, and
+       on the flow's extraction in CI
    * - DR-21
      - Two upright receive buffers need 93.6 um of height against an 81 um
        north strip. Turned R90, their 512 data pins would lie on a horizontal
@@ -312,16 +333,24 @@ rows rest on the routed block and its sign-off run.
        pass
    * - DR-12
      - closed: sign-off's ``ir`` check, fed at the 120 bump points of each
-       rail, measures 2.71% on VDD and 2.76% on VSS against the 3% limit on
-       the release layout (run record Sign-off)
+       rail, measures 2.36% on VDD and 2.54% on VSS against the 3% limit on
+       release 1.4 (run record Clock-net transitions); release 1.0 read
+       2.71% and 2.76%
    * - DR-13
      - closed: with revision 2 no net crosses the row (floorplan check, 0 of
-       131,875 nets on the routed design of release 1.3), and sign-off's
-       ``electrical`` check passes on release 1.3 with no pin over the
-       transition limit at any corner (run record Closure at the causes)
+       132,755 nets on the routed design of release 1.4), sign-off's
+       ``electrical`` check passes on release 1.4 with no data pin over
+       75 ps at any corner, and the clock slew check reads no clock pin over
+       50 ps, the trunk's included (run record Clock-net transitions)
    * - DR-14
-     - closed: each macro clock pin has its own leaf buffer, and sign-off's
-       ``clocks`` check passes. The write path's report of release 1.0 showed
+     - closed again by release 1.4 (DR-14 reopened): ``make signoff`` on
+       ``4ed4a2d`` reads every one of the 18,187 clock pins at or under
+       50 ps in both modes at SS, TT and FF on sign-off's extraction, 45.5 ps
+       at worst, and the mouth buffers' inputs 41.6 ps at worst; sign-off's
+       ``clocks`` check passes (run record Clock-net transitions). Before
+       that it was closed on release 1.3 as follows. Each macro clock pin has
+       its own leaf buffer, and sign-off's ``clocks`` check passes. The write
+       path's report of release 1.0 showed
        the macro's clock 47 ps ahead of the register that writes it, which
        looked like a leaf balanced to its neighbours rather than to its
        writers. Timed without the derates, the 20 macro leaves arrive at

@@ -12,11 +12,14 @@ Clocks and resets
 ``core_clk`` (1.35 GHz) and ``pix_clk`` (594 MHz) are asynchronous and enter
 on the south edge. In scan shift both come from the tester at 100 MHz.
 
-The core clock's tree reaches the registers 321 to 333 ps after the pin
-(skew 12.3 ps, SS estimate of the tree builder on release 1.1) and the pixel
-clock's 60 to 62 ps. The port budgets count from the registers' mean clock arrival, so the
-top balances its die adapters and the display pipe against that latency;
-the timing views carry it in their arcs.
+The core clock's tree reaches the registers 306.5 to 316.7 ps after the pin
+(skew 10.2 ps, SS estimate of the tree builder on release 1.4, 15 ps earlier
+than on release 1.3) and the pixel clock's 68.7 to 69.2 ps. The port budgets
+count from the registers' mean clock arrival, so the top balances its die
+adapters and the display pipe against that latency; the timing views carry
+it in their arcs. Every pin of both trees, buffers and macro clock pins
+included, is within the grade's 50 ps at SS, TT and FF on sign-off's
+extraction (45.5 ps at worst on release 1.4).
 
 ``core_rst_n`` and ``pix_rst_n`` may be asserted asynchronously. Each is
 released inside the block through a two-flop synchronizer, so the top needs no
@@ -49,10 +52,12 @@ points on the M9 straps under those pads, so the top must place its bumps on
 that grid (its origin is given with the block's views). Because the drops of
 the levels add, the top's own drop and the block's must share the 3% budget.
 The block's own static drop, measured by sign-off on the layout of release
-1.3, is 2.28% on VDD at the receive buffer of port 2, along the north edge
-about 32 um from the last VDD pad row, and 2.38% on VSS in the rows just above
-the macro row at the west line buffer's north mouth. The top has about 0.6%
-left there.
+1.4, is 2.36% on VDD at the mouth buffer of line buffer 2 of band 1 (x = 297,
+y = 200 um) and 2.54% on VSS at the west line buffer's mouth buffer
+(x = 26, y = 200 um), both in the rows just above the macro row. The top has
+about 0.46% left there. Release 1.3 read 2.28% and 2.38%, before the mouth
+buffers grew from BUFx8 to BUFx12f and larger for the clock transition
+limit.
 
 Pin plan
 --------
