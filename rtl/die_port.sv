@@ -49,7 +49,9 @@ module die_port #(
 );
 
   // Reset stage
+  // verilator lint_off SYNCASYNCNET
   logic unit_rst_n;
+  // verilator lint_on SYNCASYNCNET
 
   reset_stage u_reset_stage (
     .clk       (clk),
@@ -135,7 +137,9 @@ module die_port #(
   assign take_release = load && choose_release;
   assign take_request = load && choose_request;
 
-  always_ff @(posedge clk) begin
+  // The port's valid and credit flags clear at once with the reset, so the die
+  // takes nothing after it is asserted
+  always_ff @(posedge clk or negedge unit_rst_n) begin
     if (!unit_rst_n) begin
       req_valid <= 1'b0;
     end else if (load) begin
@@ -245,7 +249,6 @@ module die_port #(
       buffer_full <= 1'b0;
       buffer_nonempty <= 1'b0;
       read_pending <= 1'b0;
-      tile_credit <= 1'b0;
       beat_dropped <= 1'b0;
     end else begin
       if (write) begin
@@ -260,8 +263,15 @@ module die_port #(
         buffer_nonempty <= buffer_count != 7'd1;
       end
       read_pending <= read;
-      tile_credit <= read;
       beat_dropped <= pin_valid && beats_enabled && buffer_full;
+    end
+  end
+
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
+      tile_credit <= 1'b0;
+    end else begin
+      tile_credit <= read;
     end
   end
 
