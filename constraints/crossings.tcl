@@ -39,9 +39,10 @@ set_max_delay -ignore_clock_latency $pixel_period -from $fifo_words -to $pixel_r
 # The word is stable for the whole read, so hold against the pixel clock does not apply.
 set_false_path -hold -from $fifo_words -to $pixel_registers
 
-# Reset synchronizers fed by the other domain
-# Each FIFO side asserts its reset when the other side's reset is asserted, at any time, and
-# releases it through the synchronizer's two stages. Bounded like the first stages above.
+# Reset synchronizer fed by the core reset
+# The FIFO's read side asserts its reset when the core reset is asserted, at any time, and
+# releases it through the synchronizer's two stages. Bounded like the first stages above. The
+# pixel reset enters the core clock through an ordinary first stage, found above.
 set peer_resets [crossing_registers async_pins *_peer_reset.*]
 set_max_delay -ignore_clock_latency $faster_period -to $peer_resets
 # Release is resynchronized by the second stage, so removal against the other clock is moot.

@@ -81,7 +81,7 @@ REGIONS = [
     ("north_ports", ["g_port[*].u_die_port.*"]),
     ("north", ["g_lane[*].u_lane.*", "u_tile_dispatch.*", "u_request_gen.*", "u_fence_ctrl.*",
                "u_write_xbar.*", "u_config_regs.*", *SCANOUT_NORTH,
-               "u_display_port.u_vblank_sync.*", "u_pixel_fifo.u_write_peer_reset.*"]),
+               "u_display_port.u_vblank_sync.*", "u_pixel_fifo.u_write_peer_sync.*"]),
     ("pixel", ["u_display_port.*", "u_pix_reset_sync.*", "u_pixel_fifo.read_*", "u_pixel_fifo.u_read_peer_reset.*",
                "u_pixel_fifo.u_write_pointer_sync.*"]),
     ("south", ["u_scanout.*", "u_pixel_fifo.*", "u_core_reset_sync.*"]),

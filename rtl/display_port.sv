@@ -9,6 +9,7 @@ module display_port (
 
   // Pixel FIFO read side
   input  logic        fifo_valid,
+  input  logic        fifo_head,
   input  logic [60:0] fifo_data,
   input  logic        fifo_restart,
   output logic        fifo_pop,
@@ -49,12 +50,14 @@ module display_port (
   logic vsync_seen;
   logic running;
   logic head_starts_frame;
+  logic head_wanted;
   logic head_usable;
   logic head_drop;
   logic load;
 
   assign head_starts_frame = fifo_data[60] && (vsync_seen || vsync);
-  assign head_usable = fifo_valid && (running || head_starts_frame);
+  assign head_wanted = running || head_starts_frame;
+  assign head_usable = fifo_valid && head_wanted;
   assign head_drop = fifo_valid && !running && !head_starts_frame;
 
   always_ff @(posedge clk) begin
@@ -72,10 +75,17 @@ module display_port (
   end
 
   // Output registers
+  // The valid flag clears at once with the pixel reset. A core reset empties
+  // the FIFO between pixel edges, so fifo_valid enters only the valid flag,
+  // and the word and its first flag load from the head flag, which moves only
+  // on pixel edges.
+  logic word_load;
+
   assign load = !disp_valid || disp_ready;
   assign fifo_pop = (load && head_usable) || head_drop;
+  assign word_load = load && fifo_head && head_wanted;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       disp_valid <= 1'b0;
     end else if (load) begin
@@ -83,16 +93,16 @@ module display_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       disp_first <= 1'b0;
-    end else if (load && head_usable) begin
+    end else if (word_load) begin
       disp_first <= fifo_data[60];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load && head_usable) begin
+    if (word_load) begin
       disp_data <= fifo_data[59:0];
     end
   end

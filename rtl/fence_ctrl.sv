@@ -210,9 +210,9 @@ module fence_ctrl #(
 
   logic decide;
 
-  // The pixel reset is registered beside its loads, so the long wire from the FIFO's
-  // synchronizer gets a whole cycle. The FIFO's write side sees the reset a cycle earlier and
-  // drops what scanout writes meanwhile, so this acts like a pixel reset one core cycle later.
+  // The pixel reset comes from the FIFO's two-flop synchronizer and is registered again beside
+  // its loads, so the long wire gets a whole cycle. The FIFO's write side sees it a cycle
+  // earlier and drops what scanout writes meanwhile.
   always_ff @(posedge clk) begin
     abort <= pixel_in_reset;
   end

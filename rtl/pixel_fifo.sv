@@ -1,8 +1,11 @@
 // Asynchronous FIFO of 16 words from the core clock to the pixel clock. The
 // words sit in flops, and each side passes its Gray-coded pointer to the other
-// through a two-flop synchronizer. Each side also takes the other side's reset
-// through a reset synchronizer, so the FIFO is held empty while either domain
-// is in reset.
+// through a two-flop synchronizer. Each side is also held in reset while the
+// other side's domain is, so the FIFO is held empty while either domain is in
+// reset. The read side must stop at once on a core reset, so it takes the core
+// reset through a reset synchronizer. The write side takes the pixel reset as a
+// level through a two-flop synchronizer, so nothing in the core clock sees its
+// assertion between edges.
 module pixel_fifo (
   // Write side, core clock
   input  logic        write_clk,
@@ -17,6 +20,7 @@ module pixel_fifo (
   input  logic        read_rst_n,
   input  logic        read_pop,
   output logic        read_valid,
+  output logic        read_head,
   output logic [60:0] read_data,
   output logic        write_reset_seen
 );
@@ -34,18 +38,22 @@ module pixel_fifo (
     .rst_n_out (write_own_rst_n)
   );
 
-  reset_sync u_write_peer_reset (
-    .clk       (write_clk),
-    .rst_n_in  (read_rst_n),
-    .rst_n_out (write_peer_rst_n)
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_write_peer_sync (
+    .clk   (write_clk),
+    .rst_n (write_rst_n),
+    .d     (read_rst_n),
+    .q     (write_peer_rst_n)
   );
 
   assign write_side_rst_n = write_own_rst_n && write_peer_rst_n;
   assign read_reset_seen = !write_peer_rst_n;
 
-  // Read pointer into the write clock. Both pointer synchronizers clear with
-  // the far side's reset only, because while their own side is in reset its
-  // pointers are held and the chain settles to the far pointer anyway.
+  // Read pointer into the write clock. Each pointer synchronizer clears with
+  // its own side's reset only. While the far side is in reset its pointer is
+  // cleared on its own clock, and the chain settles to it before this side
+  // leaves reset.
   logic [4:0] read_gray;
   logic [4:0] read_gray_synced;
   logic [4:0] read_binary_seen;
@@ -54,7 +62,7 @@ module pixel_fifo (
     .WIDTH (5)
   ) u_read_pointer_sync (
     .clk   (write_clk),
-    .rst_n (write_peer_rst_n),
+    .rst_n (write_rst_n),
     .d     (read_gray),
     .q     (read_gray_synced)
   );
@@ -121,7 +129,7 @@ module pixel_fifo (
     .WIDTH (5)
   ) u_write_pointer_sync (
     .clk   (read_clk),
-    .rst_n (read_peer_rst_n),
+    .rst_n (read_rst_n),
     .d     (write_gray),
     .q     (write_gray_synced)
   );
@@ -131,7 +139,12 @@ module pixel_fifo (
   logic [4:0] read_binary_next;
   logic       read_accept;
 
-  assign read_valid = read_gray != write_gray_synced;
+  // The FIFO reads as empty from the moment the core reset is asserted. The
+  // head flag changes only on pixel edges, so the display's output register
+  // loads a whole word or keeps its own whatever the reset does near an edge,
+  // and only its valid flag takes the reset between edges.
+  assign read_head = read_gray != write_gray_synced;
+  assign read_valid = read_head && read_peer_rst_n;
   assign read_accept = read_pop && read_valid;
   assign read_binary_next = read_binary + {4'd0, read_accept};
   assign read_data = memory[read_binary[3:0]];

@@ -58,10 +58,12 @@ module scanout_assembler #(
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  // Resets. Each also clears the other domain's synchronizers asynchronously,
-  // as a reset crossing into that domain. The core reset reaches the units only
-  // through their own reset stages (u_reset_stage in each unit), which keeps
-  // this synchronizer's load small and lets it stand at the reset pin.
+  // Resets. The core reset also clears the pixel FIFO's read side at once,
+  // through a reset synchronizer of the pixel clock, and the pixel reset reaches
+  // the core clock as a level through a two-flop synchronizer in the FIFO. The
+  // core reset reaches the units only through their own reset stages
+  // (u_reset_stage in each unit), which keeps this synchronizer's load small and
+  // lets it stand at the reset pin.
   // verilator lint_off SYNCASYNCNET
   logic core_reset_n;
   logic pix_reset_n;
@@ -489,6 +491,7 @@ module scanout_assembler #(
   logic [60:0] fifo_write_data;
   logic        fifo_pop;
   logic        fifo_valid;
+  logic        fifo_head;
   logic [60:0] fifo_read_data;
   logic        core_in_reset;
 
@@ -525,6 +528,7 @@ module scanout_assembler #(
     .read_rst_n       (pix_reset_n),
     .read_pop         (fifo_pop),
     .read_valid       (fifo_valid),
+    .read_head        (fifo_head),
     .read_data        (fifo_read_data),
     .write_reset_seen (core_in_reset)
   );
@@ -534,6 +538,7 @@ module scanout_assembler #(
     .clk          (pix_clk),
     .rst_n        (pix_reset_n),
     .fifo_valid   (fifo_valid),
+    .fifo_head    (fifo_head),
     .fifo_data    (fifo_read_data),
     .fifo_restart (core_in_reset),
     .fifo_pop     (fifo_pop),

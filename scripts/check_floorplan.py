@@ -37,7 +37,7 @@ UNIT_STRIPS = [
     (r"u_scanout\.(read_address|read_enable|u_read_reset_stage\.|blank|band|room|word|penultimate_|line\[|unit\[|first_pending|in_flight|address_|walk_)", "north"),
     (r"u_core_reset_sync\.", "south"),
     (r"u_display_port\.u_vblank_sync\.", "north"),
-    (r"u_pixel_fifo\.u_write_peer_reset\.", "north"),
+    (r"u_pixel_fifo\.u_write_peer_sync\.", "north"),
     (r"g_lane\[\d+\]\.u_lane\.", "north"),
     (r"u_tile_dispatch\.", "north"),
     (r"u_request_gen\.", "north"),

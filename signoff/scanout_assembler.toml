@@ -53,9 +53,16 @@ reason = "the pixel reset is asserted asynchronously at its pin and released thr
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.rst_n_out", "u_pix_reset_sync.rst_n_out"]
+from = ["u_core_reset_sync.rst_n_out"]
+to = ["u_pixel_fifo.u_read_peer_reset.rst_n_out", "u_pixel_fifo.u_read_peer_reset.stage"]
 modes = ["func"]
-reason = "each side of the pixel FIFO is reset with the other side, through a reset synchronizer of its own clock (peer reset)"
+reason = "the core reset clears the pixel FIFO's read side at once, through a reset synchronizer of the pixel clock, so the display takes no word after it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pix_reset_sync.rst_n_out"]
+to = ["u_pixel_fifo.u_write_peer_sync.stage"]
+reason = "the pixel reset reaches the core clock only as a level through a two-flop synchronizer, so fence control's frame decision and the FIFO's write side never capture its assertion between core edges"
 
 [[crossing]]
 scheme = "synchroniser"
