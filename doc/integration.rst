@@ -32,6 +32,13 @@ the port, but only once every beat it sent before the reset has reached the
 port, and it sends no beat while the message is offered. The block sends no
 credit pulses after reset, so nothing is lost.
 
+Each reset acts on the outputs at once, with no clock edge needed: from the
+moment ``core_rst_n`` falls every ``die<p>_req_valid`` and
+``die<p>_tile_credit`` is low, and from the moment ``pix_rst_n`` falls
+``disp_valid`` is low. A core reset alone leaves the word in the display
+output register valid until the display pipe takes it, and no other word
+follows until the first word of a frame that starts after the reset.
+
 Keep-out
 --------
 
@@ -110,7 +117,9 @@ Scan
 Scan shift uses ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``. Each
 chain stays within one clock domain. Chains 0 to 14 hold 1,051 or 1,052
 flops of the core clock and chain 15 holds the pixel clock's 76, 15,849 scan
-flops in all. The synchronizers and reset stages are left out of the chains.
+flops in all. The synchronizers, the reset stages and the ten port flags that clear
+asynchronously (request valid and tile credit of each die port, ``disp_valid``
+and ``disp_first``) are left out of the chains.
 SDFH has only an inverted output, so the data are inverted at every stage.
 There is no capture mode of the block's own. The shift constraints time the
 chains at 100 MHz; in functional mode the chain ports are budgeted against

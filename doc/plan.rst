@@ -448,6 +448,56 @@ resync message only once every beat it sent before has reached the port, and
 it sends no beat while the resync is offered (same section, item 1). The port
 ignores beats until the cycle after its resync message has been taken.
 
+Resets between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset may fall at any time and is released through a two-flop reset
+synchronizer of its own clock. The pixel FIFO is the one unit that sees both,
+and each of its sides is held in reset while the other domain is. The two
+directions are built differently, because only the display side must stop at
+once.
+
+The core reset enters the pixel clock through a reset synchronizer
+(``u_read_peer_reset``), whose output falls with the reset. It gates the
+FIFO's valid at once, so the display is handed no word after the reset, and it
+clears the read pointer and the display port's frame alignment on the next
+pixel edge. The display port's output word and first flag load from the FIFO's
+head flag, which moves only on pixel edges. Of the flops outside the core
+reset, only ``disp_valid`` therefore sees the reset between edges. If the reset
+falls in its setup window, ``disp_valid`` settles either way within the pixel
+cycle, and it is always paired with a whole word: the next FIFO word, as if the
+reset had come just after the edge, or none. A word already in the output
+register stays valid until the display takes it, so the output registers are
+not cleared by the core reset.
+
+The pixel reset enters the core clock as a level through a two-flop
+synchronizer (``u_write_peer_sync``), so its assertion and its release both
+reach the FIFO's write side and fence control on core edges. The write side may
+take words from scanout for two more cycles. They are dropped with the write
+pointer's reset, and the read side is in its own reset by then. Fence control
+registers the level once more before it gates the frame decision, so a flip is
+made whole or not at all. The sign-off crossing list names this synchronizer as
+the pixel reset's only way into the core clock.
+
+.. table:: Where one domain's reset reaches the other clock
+
+   ========================== ===================================== ================================
+   Source                     Reaches                               As
+   ========================== ===================================== ================================
+   core reset                 ``u_read_peer_reset``                 asynchronous clear
+   ``u_read_peer_reset``      FIFO valid, then ``disp_valid``       gate, settles with a whole word
+   ``u_read_peer_reset``      read pointer, frame alignment         synchronous reset, held at least
+                                                                    one more pixel edge
+   pixel reset                ``u_write_peer_sync``                 data of a two-flop synchronizer
+   ``u_write_peer_sync``      write pointer and level, fence        synchronous, core clock
+                              control's ``abort``
+   ========================== ===================================== ================================
+
+The request valid and tile credit of each die port and ``disp_valid`` and
+``disp_first`` clear asynchronously with their own domain's reset, so they are
+low from the moment it is asserted. These ten flops have no scan twin and stay
+out of the chains.
+
 Coefficient bounds
 ------------------
 
@@ -1017,14 +1067,14 @@ those. Hence the 2.4% target.
 
 .. table:: Estimated static drop per rail (floorplan generator, at 0.70 V)
 
-   ===========  ====================================  ====================================
-   Region       VDD                                   VSS
-   ===========  ====================================  ====================================
-   North strip  2.31% (north edge over port 1's       1.71% (west edge), 0.68 to 1.16% at
-                buffer), 1.82 to 1.99% at the buffers the buffers
-   Macro row    0.92%                                 1.09%
-   South strip  0.58%                                 0.88%
-   ===========  ====================================  ====================================
+   ===========  =====================================  ====================================
+   Region       VDD                                    VSS
+   ===========  =====================================  ====================================
+   North strip  2.31% (north edge over port 1's        1.71% (west edge), 0.68 to 1.16% at
+                buffer), 1.82 to 1.99% at the buffers  the buffers
+   Macro row    0.92%                                  1.09%
+   South strip  0.58%                                  0.88%
+   ===========  =====================================  ====================================
 
 The north strip's worst point lies at its north edge over port 1's buffer,
 about 50 um from the VDD pad row at y = 225 um, the last one inside the die.
