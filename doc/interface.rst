@@ -140,7 +140,8 @@ boundaries ``cb[0..6]`` (in tile columns) and seven band boundaries
 ``bb[0..6]`` (in bands). Tile (band ``b``, column ``c``) lies in region
 ``8 * |{k : b >= bb[k]}| + |{k : c >= cb[k]}|``, so boundaries that are not
 ascending still give a defined region. The region-to-die map names the die
-that renders each of the 64 regions.
+that renders each of the 64 regions. Each frame has its own grid and map, and
+both come to the block with the frame's fences (Fences and the region map).
 
 Tile channel (die to block)
 ---------------------------
@@ -238,7 +239,8 @@ Each is one beat (beats minus 1 = 0).
    * - Packet
      - Fields
    * - fence (2)
-     - frame tag in 15:8, region in 21:16
+     - frame tag in 15:8, region in 21:16, the frame's grid with ``cb[k]`` in
+       bits ``64+9k+8 : 64+9k`` and ``bb[k]`` in bits ``128+10k+9 : 128+10k``
    * - configuration (3)
      - register address in 15:8, data in 255:128
    * - status read (4)
@@ -327,24 +329,28 @@ increments ``config_refused``.
      - at the next frame start
    * - 0x01
      - MAP
-     - none: writes are refused (see Region map)
+     - none: writes are refused
      -
      -
    * - 0x02
      - GRID_COLUMNS
-     - ``cb[k]`` in bits ``9k+8 : 9k``
-     - ``cb[k] = 60 (k+1)``
-     - at the next flip
+     - none: writes are refused
+     -
+     -
    * - 0x03
      - GRID_BANDS
-     - ``bb[k]`` in bits ``10k+9 : 10k``
-     - ``bb[k] = 68 (k+1)``
-     - at the next flip
+     - none: writes are refused
+     -
+     -
    * - 0x04
      - ECC_INJECT
      - ``mask`` 77:0, ``address`` 90:80, ``line`` 97:96, ``band`` 98
      - 0 (disarmed)
      - at once
+
+Writes to MAP, GRID_COLUMNS and GRID_BANDS are refused because a frame's map
+and grid come with its fences, which tie them to that frame (Fences and the
+region map).
 
 TIMING is refused unless ``h_words`` is a multiple of 4 from 4 to 1920,
 ``v_bands`` is from 2 to 540, ``deadline_line`` is below ``vblank_lines``, and
@@ -482,41 +488,51 @@ holds pixels 0 and 1 of line 0.
 Fences and the region map
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block keeps 64 fence bits for the pending frame, one per region, and
-records with each bit the port on which that fence arrived. A fence sets its
-region's bit if its frame tag is the pending frame's. A second fence for a
-region that is already in replaces the recorded port. The block also keeps
-bits and ports for an older candidate frame, the one before the pending frame,
-which is used after a core reset (below).
+The block keeps 64 fence bits for the pending frame, one per region, records
+with each bit the port on which that fence arrived, and keeps one copy of the
+grid that the fences carry. A fence sets its region's bit if its frame tag is
+the pending frame's. A second fence for a region that is already in replaces
+the recorded port. Every fence that is taken for a frame, because it sets a
+bit, replaces a port or makes the frame pending, also replaces the frame's
+grid copy, so the last fence taken sets the grid. A fence that is ignored
+changes nothing. The block also keeps bits, ports and a grid copy for an older
+candidate frame, the one before the pending frame, which is used after a core
+reset (below).
 
-The recorded ports are the frame's region-to-die map: at the flip they become
-the displayed map, from which the frame's tiles are requested, and a repeated
-frame keeps it. A die must therefore fence exactly the regions it renders.
-We derive the map from the fences because a map written by die 0 cannot be
-tied to the frame it belongs to: after a core reset die 0 re-sends one
-configuration while the dies re-post fences of two frames, and the older frame
-could flip with the newer frame's map, so a die would be asked for a region it
-never rendered. The protocol models found this case. Writes to the MAP
-address are refused.
+The recorded ports are the frame's region-to-die map. At the flip they become
+the displayed map and the grid copy becomes the displayed grid, from which the
+frame's tiles are requested, and a repeated frame keeps both. A die must
+therefore fence exactly the regions it renders, and every fence of a frame
+must carry the same grid, the one that frame was rendered with. Every die
+knows that grid anyway, because it needs it to find its own tiles.
+
+We take the map and the grid from the fences because a map or grid written by
+die 0 cannot be tied to the frame it belongs to. For example, frame ``f`` is
+displayed and die 0 has rendered ``f + 1`` when a core reset comes. After the
+reset every die re-posts the fences of ``f``, and ``f + 1`` may not be
+complete yet, so either frame can be the next one flipped in. A map or grid
+that die 0 writes after the reset would be right for only one of them, and a
+die could be asked for a tile of a region it did not render in that frame.
+The fences of each frame carry that frame's grid and, by their ports, its map.
 
 After a core reset the dies re-post the fences of the frames they hold, and
 a die that lost a release in the reset can still hold a frame that the others
 have freed. The pending tag then follows the newest fence. In the no-frame
 state (see Resets) a fence whose tag is 1 to 127 ahead of the pending tag
 (modulo 256) makes it pending. If it is exactly one ahead, the old pending
-frame's bits become the older candidate's; otherwise both are cleared. A
-fence with no tag yet pending sets the tag, a fence for the older candidate
-sets its bit there, and any other fence is ignored. When the decision of
-step 4 comes, the pending frame is flipped in if complete, else the older
-candidate if complete, and the pending frame then keeps its bits; otherwise a
-blank frame is sent.
+frame's bits, ports and grid copy become the older candidate's; otherwise both
+sets of bits are cleared. A fence with no tag yet pending sets the tag, a
+fence for the older candidate sets its bit there, and any other fence is
+ignored. When the decision of step 4 comes, the pending frame is flipped in if
+complete, else the older candidate if complete, and the pending frame then
+keeps its bits; otherwise a blank frame is sent.
 
 With a frame displayed, the pending frame is the one after it, and a fence
 for the frame after the pending one still makes that frame pending once, with
-the old pending frame's bits as the older candidate's. This is needed when the
-first flip after a reset has taken the older candidate, because a die that
-took the release before the reset can then already hold the second frame
-after the displayed one and post its fences. The decision takes the same
+the old pending frame's bits, ports and grid copy as the older candidate's.
+This is needed when the first flip after a reset has taken the older
+candidate, because a die that took the release before the reset can then
+already hold the second frame after the displayed one and post its fences. The decision takes the same
 order as above, with a repeat in place of the blank frame, and a flip of
 either candidate clears the older candidate. Any other fence is ignored. For
 example, frame 7 is displayed and die 1 lost the release of 6 in a core reset,
@@ -546,9 +562,9 @@ Where requests meet
    * - a fence for the displayed frame or an older one
      - ignored
    * - a configuration packet during a frame
-     - GRID changes the pending copy only, and the displayed frame and its
-       repeats keep their map and grid. TIMING applies from the next frame
-       start. ECC_INJECT applies at once.
+     - TIMING applies from the next frame start and ECC_INJECT at once. MAP
+       and GRID writes are refused, and the displayed frame and its repeats
+       keep their map and grid.
    * - a status read with requests queued
      - the answer is sent ahead of the queued requests on port 0
    * - a flip with tile requests still queued
@@ -582,10 +598,10 @@ power-up, and reads no such word through the ECC check.
 
 Each port first sends a resync message, before anything else. A die must
 ignore the block until it takes that message, then assume 64 credits, send
-its first beat no earlier than the next cycle, re-send the configuration
-(die 0) and re-post the fences of every frame it holds. Beats that reach a
-port before its resync message has been taken are ignored and return no
-credit. A die sends no beat while a resync message is offered to it, and
+its first beat no earlier than the next cycle, re-send TIMING (die 0) and
+re-post the fences of every frame it holds, each with its frame's grid. Beats
+that reach a port before its resync message has been taken are ignored and
+return no credit. A die sends no beat while a resync message is offered to it, and
 takes the resync only when every beat it sent before has reached the port (a
 die behind a link with latency holds ``die<p>_req_ready`` low until its link
 is empty), so no old beat can arrive after the resync and be taken for a new

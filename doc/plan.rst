@@ -28,10 +28,10 @@ band. During vertical blank both buffer bands are filled with bands 0 and 1
 of the coming frame. A tile passes these units in order.
 
 1. The request generator (``request_gen``) walks the 480 columns of the band
-   being filled. A four-stage pipeline finds each tile's region in the 8 x 8
-   region grid and the die that the displayed region map names for it (see
-   Fence control), and pushes a request into that die's 8-entry queue. The walk stalls while the
-   queue is full.
+   being filled. A four-stage pipeline finds each tile's region in the
+   displayed 8 x 8 region grid and the die that the displayed region map names
+   for it (see Fence control), and pushes a request into that die's 8-entry
+   queue. The walk stalls while the queue is full.
 2. Each die port (``die_port``) sends requests from an output register whose
    load enable is the only logic behind ``die<p>_req_ready``. Tile beats are
    registered at the pins and written into the port's 64 x 256 receive
@@ -403,8 +403,30 @@ at most three consecutive frames between them, and the two sets hold the two
 newest. A die that holds ``req_ready`` low while a release is offered delays
 the next flip, so a frame can be repeated for that reason alone.
 
-GRID writes still go live at the next flip and can race it in the same way.
-That case is open (Tile protocol models, section What the models leave out).
+The grid is handled like the map. Every fence carries its frame's grid, and
+fence control keeps a grid copy beside each of the two fence sets. A fence
+that is taken for a candidate writes that candidate's copy, the copy moves
+with the bits when the pending set becomes the older one, and a flip loads
+the flipped candidate's copy into the displayed grid, which the request
+generator reads. The configuration registers refuse GRID_COLUMNS and
+GRID_BANDS as they refuse MAP. A written grid has the same fault as a written
+map: after a core reset with two candidate frames it is right for at most
+one of them, whatever the order of die 0's writes. After a core reset the
+displayed grid holds ``cb[k] = 60 (k+1)`` and ``bb[k] = 68 (k+1)``, which
+nothing reads before the first flip.
+
+The grid is 133 bits wide, so we register it at every step. The dispatcher
+registers the granted port's grid bits beside the fence's tag and region,
+fence control holds them once more, and the candidate copies are written in
+the cycle after the fence from that hold and from three registered write
+flags (to the pending copy, to the older copy, pending to older). The wide
+write enables thus come from flops and stay off the fence decision. The late
+write cannot meet a decision, because a fence holds off the decision in the
+next cycle while the complete flags catch up, and an assertion checks this.
+The displayed grid is loaded at the flip pulse, one cycle after the decision,
+with a registered flag that picks the older candidate's copy. A fence taken
+in the decision cycle writes its copy only at the end of the following cycle,
+so the flipped frame's copy is still there when it is loaded.
 
 Flips and releases
 ~~~~~~~~~~~~~~~~~~

@@ -297,10 +297,11 @@ request port's output register is folded into the queue, so a request loaded
 before a flip is dropped by the flush instead of reaching the die ahead of
 the release (decision 6 argues that this is harmless). The four configurations are checked apart: map
 changes are not combined with resets or with a third band, and out-of-order
-answers are not combined with resets. GRID changes, configuration and status
-packets, the pixel reset and the display side's restart, ECC, counters and
-malformed packets are not modelled. GRID changes race the flip in the same
-way as MAP writes did in counterexample 2, and are still open. The pipeline
-model follows one lane and one column of one buffer band, abstracts the
-epoch to two values and the unpack and lifting steps to any number of
+answers are not combined with resets. The region grid is not modelled, since
+every column is its own region. The grid follows the same rule as the map
+(decision 4), because fence control records it from the fences beside the
+ports, but no model checks it. Configuration and status packets, the pixel
+reset and the display side's restart, ECC, counters and malformed packets are
+not modelled. The pipeline model follows one lane and one column of one
+buffer band, abstracts the epoch to two values and the unpack and lifting steps to any number of
 cycles, and does not model LANES = 5 (where a lane waits for slot 0).

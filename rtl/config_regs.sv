@@ -1,10 +1,10 @@
 // Configuration registers, status counters and the status answer.
 //
-// Port 0's configuration packets write the pending copies of TIMING and the
-// grid, which go live at the next frame start (TIMING) or flip (the grid),
-// and ECC_INJECT, which acts at once. MAP writes are refused, because the
-// displayed map is taken from the ports on which a frame's fences arrived.
-// A TIMING write is checked over three pipelined cycles before it lands.
+// Port 0's configuration packets write the pending copy of TIMING, which goes
+// live at the next frame start, and ECC_INJECT, which acts at once. MAP and
+// grid writes are refused, because fence control records each frame's map and
+// grid from its fences. A TIMING write is checked over three pipelined cycles
+// before it lands.
 module config_regs #(
   parameter int LANES = 4,
   parameter int DROP_SOURCES = LANES + 1,
@@ -38,10 +38,6 @@ module config_regs #(
   output logic [9:0]               v_bands,
   output logic [15:0]              line_cycles,
   output logic [7:0]               deadline_line,
-
-  // Displayed grid
-  output logic [62:0]              grid_columns,
-  output logic [69:0]              grid_bands,
 
   // Error injection
   output logic                     inject_armed,
@@ -88,42 +84,17 @@ module config_regs #(
                                        - (FILL_CYCLES + RESET_LINE_CYCLES - 1) / RESET_LINE_CYCLES;
 
   localparam logic [7:0] ADDRESS_TIMING = 8'h00;
-  localparam logic [7:0] ADDRESS_GRID_COLUMNS = 8'h02;
-  localparam logic [7:0] ADDRESS_GRID_BANDS = 8'h03;
   localparam logic [7:0] ADDRESS_ECC_INJECT = 8'h04;
-
-  // Reset values
-  function automatic logic [62:0] reset_columns();
-    logic [62:0] value;
-    for (int k = 0; k < 7; k++) begin
-      value[9*k +: 9] = 9'(60 * (k + 1));
-    end
-    return value;
-  endfunction
-
-  function automatic logic [69:0] reset_bands();
-    logic [69:0] value;
-    for (int k = 0; k < 7; k++) begin
-      value[10*k +: 10] = 10'(68 * (k + 1));
-    end
-    return value;
-  endfunction
 
   // Write decode
   logic write_timing;
-  logic write_columns;
-  logic write_bands;
   logic write_inject;
   logic write_unknown;
 
   assign write_timing = config_valid && config_address == ADDRESS_TIMING;
-  assign write_columns = config_valid && config_address == ADDRESS_GRID_COLUMNS;
-  assign write_bands = config_valid && config_address == ADDRESS_GRID_BANDS;
   assign write_inject = config_valid && config_address == ADDRESS_ECC_INJECT;
   assign write_unknown = config_valid
                          && !write_timing
-                         && !write_columns
-                         && !write_bands
                          && !write_inject;
 
   // TIMING check pipeline
@@ -244,30 +215,6 @@ module config_regs #(
         v_bands <= pending_v_bands;
         line_cycles <= pending_line_cycles;
         deadline_line <= pending_deadline_line;
-      end
-    end
-  end
-
-  // Pending and displayed grid
-  logic [62:0]  pending_columns;
-  logic [69:0]  pending_bands;
-
-  always_ff @(posedge clk) begin
-    if (!unit_rst_n) begin
-      pending_columns <= reset_columns();
-      pending_bands <= reset_bands();
-      grid_columns <= reset_columns();
-      grid_bands <= reset_bands();
-    end else begin
-      if (write_columns) begin
-        pending_columns <= config_data[62:0];
-      end
-      if (write_bands) begin
-        pending_bands <= config_data[69:0];
-      end
-      if (flip) begin
-        grid_columns <= pending_columns;
-        grid_bands <= pending_bands;
       end
     end
   end

@@ -4,18 +4,22 @@
 // 480-bit bitmap that the lanes' done pulses fill, and is displayed when full
 // or at its deadline. Once a frame has been read out, the pending frame is
 // flipped in when its 64 fences are in, or the displayed one is repeated at
-// the frame deadline. After a core reset, blank frames run until the first flip.
+// the frame deadline. A candidate frame's region map and grid are recorded
+// from its fences and become the displayed ones at its flip. After a core
+// reset, blank frames run until the first flip.
 module fence_ctrl #(
   parameter int LANES = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
 
-  // Fences from dispatch, with the port they arrived on
+  // Fences from dispatch, with the port they arrived on and the frame's grid
   input  logic                   fence_valid,
   input  logic [7:0]             fence_frame,
   input  logic [5:0]             fence_region,
   input  logic [1:0]             fence_port,
+  input  logic [62:0]            fence_columns,
+  input  logic [69:0]            fence_bands,
 
   // Lane completions
   input  logic [LANES-1:0]       lane_done,
@@ -31,8 +35,10 @@ module fence_ctrl #(
   output logic [1:0][9:0]        band_number,
   output logic [1:0][479:0]      band_complete,
 
-  // Displayed map, die of region r in bits 2r+1:2r
+  // Displayed map, die of region r in bits 2r+1:2r, and displayed grid
   output logic [127:0]           map,
+  output logic [62:0]            grid_columns,
+  output logic [69:0]            grid_bands,
 
   // Live timing, with columns = h_words / 4
   input  logic [8:0]             columns,
@@ -243,6 +249,9 @@ module fence_ctrl #(
   logic             fence_before;
   logic             fence_forward;
   logic             fence_moves;
+  logic             fence_to_pending;
+  logic             fence_to_older;
+  logic             pending_to_older;
 
   // Fence tag against the pending tag, without and with a flip in this cycle
   // A flip moves the pending tag on by one. Both cases are compared from flops, and the
@@ -273,6 +282,9 @@ module fence_ctrl #(
     next_older = older_fences;
     next_older_ports = older_ports;
     next_displayed_ports = displayed_ports;
+    fence_to_pending = 1'b0;
+    fence_to_older = 1'b0;
+    pending_to_older = 1'b0;
 
     // Flip first, so a fence in the same cycle meets the new pending frame
     if (decide_flip) begin
@@ -304,14 +316,18 @@ module fence_ctrl #(
       if (next_pending_valid && fence_at) begin
         next_fences[fence_region] = 1'b1;
         next_fence_ports[fence_region] = fence_port;
+        fence_to_pending = 1'b1;
       end else if (next_older_open && fence_before) begin
         next_older[fence_region] = 1'b1;
         next_older_ports[fence_region] = fence_port;
+        fence_to_older = 1'b1;
       end else if (fence_moves) begin
+        fence_to_pending = 1'b1;
         // A step of one keeps the frame before as the older candidate
         if (next_pending_valid && fence_next) begin
           next_older = next_fences;
           next_older_ports = next_fence_ports;
+          pending_to_older = 1'b1;
         end else begin
           next_older = '0;
         end
@@ -358,6 +374,86 @@ module fence_ctrl #(
   end
 
   assign map = displayed_ports;
+
+  // Grid copies of the two candidates
+  // A taken fence writes its candidate's copy one cycle late, from a held copy of the fence
+  // grid and registered write flags, to keep the wide enables off the fence decision. No
+  // decision can read a copy meanwhile, because a fence holds off the next cycle's decision.
+  logic [62:0] held_columns;
+  logic [69:0] held_bands;
+  logic        write_pending_grid;
+  logic        write_older_grid;
+  logic        shift_older_grid;
+  logic [62:0] pending_columns;
+  logic [69:0] pending_bands;
+  logic [62:0] older_columns;
+  logic [69:0] older_bands;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      write_pending_grid <= 1'b0;
+      write_older_grid <= 1'b0;
+      shift_older_grid <= 1'b0;
+    end else begin
+      write_pending_grid <= fence_to_pending;
+      write_older_grid <= fence_to_older;
+      shift_older_grid <= pending_to_older;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fence_valid) begin
+      held_columns <= fence_columns;
+      held_bands <= fence_bands;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_pending_grid) begin
+      pending_columns <= held_columns;
+      pending_bands <= held_bands;
+    end
+    if (shift_older_grid) begin
+      older_columns <= pending_columns;
+      older_bands <= pending_bands;
+    end else if (write_older_grid) begin
+      older_columns <= held_columns;
+      older_bands <= held_bands;
+    end
+  end
+
+  // Grid reset values
+  function automatic logic [62:0] reset_columns();
+    logic [62:0] value;
+    for (int k = 0; k < 7; k++) begin
+      value[9*k +: 9] = 9'(60 * (k + 1));
+    end
+    return value;
+  endfunction
+
+  function automatic logic [69:0] reset_bands();
+    logic [69:0] value;
+    for (int k = 0; k < 7; k++) begin
+      value[10*k +: 10] = 10'(68 * (k + 1));
+    end
+    return value;
+  endfunction
+
+  // Displayed grid, loaded at the flip pulse from the candidate that was flipped in
+  logic flip_older;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      grid_columns <= reset_columns();
+      grid_bands <= reset_bands();
+    end else if (flip && flip_older) begin
+      grid_columns <= older_columns;
+      grid_bands <= older_bands;
+    end else if (flip) begin
+      grid_columns <= pending_columns;
+      grid_bands <= pending_bands;
+    end
+  end
 
   // Fences in for the status register, counted by an adder tree
   logic [31:0][1:0] fence_pairs;
@@ -444,6 +540,7 @@ module fence_ctrl #(
       walk_start <= 1'b0;
       walk_blank <= 1'b0;
       walk_abort <= 1'b0;
+      flip_older <= 1'b0;
     end else begin
       frame_start <= decide_flip || decide_older || decide_deadline;
       queue_flush <= decide_flip || decide_older || decide_deadline;
@@ -453,6 +550,7 @@ module fence_ctrl #(
       walk_start <= phase == START && !abort;
       walk_blank <= start_kind == START_BLANK;
       walk_abort <= abort;
+      flip_older <= decide_older;
     end
   end
 
@@ -652,6 +750,8 @@ module fence_ctrl #(
         else $error("band shown while still writable");
       assert (!(decide_flip && !(&fences)) && !(decide_older && !(&older_fences)))
         else $error("frame flipped in before all its fences and ports were recorded");
+      assert (!((decide_flip || decide_older) && (write_pending_grid || write_older_grid || shift_older_grid)))
+        else $error("frame decided while a fence's grid was still being recorded");
       assert (!release_set || release_tag == displayed_frame - 8'd1)
         else $error("release does not name the frame before the one flipped in");
       assert (!((phase == WAIT_VBLANK || phase == ENDED) && (|assigned || |band_writable)))

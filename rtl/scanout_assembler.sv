@@ -138,6 +138,8 @@ module scanout_assembler #(
   logic [7:0]        fence_frame;
   logic [5:0]        fence_region;
   logic [1:0]        fence_port;
+  logic [62:0]       fence_columns;
+  logic [69:0]       fence_bands;
 
   logic [1:0]        band_writable;
   logic [1:0][7:0]   band_frame;
@@ -284,6 +286,8 @@ module scanout_assembler #(
     .fence_frame    (fence_frame),
     .fence_region   (fence_region),
     .fence_port     (fence_port),
+    .fence_columns  (fence_columns),
+    .fence_bands    (fence_bands),
     .config_valid   (config_valid),
     .config_address (config_address),
     .config_data    (config_data),
@@ -402,6 +406,8 @@ module scanout_assembler #(
     .fence_frame      (fence_frame),
     .fence_region     (fence_region),
     .fence_port       (fence_port),
+    .fence_columns    (fence_columns),
+    .fence_bands      (fence_bands),
     .lane_done        (lane_done),
     .lane_intact      (lane_intact),
     .lane_tile_frame  (lane_tile_frame),
@@ -413,6 +419,8 @@ module scanout_assembler #(
     .band_number      (band_number),
     .band_complete    (band_complete),
     .map              (map),
+    .grid_columns     (grid_columns),
+    .grid_bands       (grid_bands),
     .columns          (columns),
     .v_bands          (v_bands),
     .line_cycles      (line_cycles),
@@ -465,8 +473,6 @@ module scanout_assembler #(
     .v_bands           (v_bands),
     .line_cycles       (line_cycles),
     .deadline_line     (deadline_line),
-    .grid_columns      (grid_columns),
-    .grid_bands        (grid_bands),
     .inject_armed      (inject_armed),
     .inject_mask       (inject_mask),
     .inject_address    (inject_address),

@@ -32,11 +32,13 @@ module tile_dispatch #(
   input  logic [1:0][479:0]       band_complete,
   input  logic [8:0]              columns,
 
-  // Fences, one per cycle
+  // Fences, one per cycle, with the frame's grid
   output logic                    fence_valid,
   output logic [7:0]              fence_frame,
   output logic [5:0]              fence_region,
   output logic [1:0]              fence_port,
+  output logic [62:0]             fence_columns,
+  output logic [69:0]             fence_bands,
 
   // Port 0 configuration writes and status reads
   output logic                    config_valid,
@@ -504,6 +506,14 @@ module tile_dispatch #(
     config_address <= frame[0];
     config_data <= head_data[0][226:128];
     status_index <= frame[0];
+  end
+
+  // Fence grid, taken only with a fence
+  always_ff @(posedge clk) begin
+    if (fence_grant_valid) begin
+      fence_columns <= head_data[fence_grant][126:64];
+      fence_bands <= head_data[fence_grant][197:128];
+    end
   end
 
   // A lane takes only beats of the port bound to it
