@@ -66,15 +66,15 @@
     "plusargs": [
       "+test=workload +lanes=2",
       "+test=stress +seed=1 +lanes=2",
-      "+test=repeat +lanes=2",
+      "+test=repeat+core_reset_fifo +lanes=2",
       "+test=core_reset +lanes=2",
       "+test=pixel_reset +lanes=2",
       "+test=status+lock_edge +lanes=2",
       "+test=reset_inflight +lanes=2",
       "+test=fence_reposts +lanes=2",
       "+test=map_move +lanes=2",
-      "+test=release_lost +lanes=2",
-      "+test=pixel_reset_deadline +lanes=2",
+      "+test=release_lost+grid_reset +lanes=2",
+      "+test=pixel_reset_deadline+reset_outputs +lanes=2",
       "+test=first_flip +lanes=2"
     ]
   },

@@ -15,7 +15,7 @@ BINARY := $(BUILD)/Vscanout_assembler_tb
 # Runs, as plusargs with commas for spaces
 RUNS := test=workload test=stress,seed=1 test=repeat test=core_reset test=pixel_reset test=status+lock_edge \
         test=reset_inflight test=fence_reposts test=map_move test=release_lost test=pixel_reset_deadline \
-        test=first_flip test=lock_edge
+        test=first_flip test=lock_edge test=core_reset_fifo test=reset_outputs test=grid_reset
 
 .PHONY: all build run lock-edge-fault
 all: run

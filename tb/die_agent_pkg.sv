@@ -46,6 +46,7 @@ package die_agent_pkg;
     int late_cycles;
     int late_until_raster;
     int link_latency;
+    int credit_latency;
     bit hold_for_release;
     bit junk_in_reset;
     bit resync_only;
@@ -96,6 +97,7 @@ package die_agent_pkg;
     int read_index;
     realtime read_time;
     int answers;
+    logic [31:0] last_answer;
 
     // Order of messages after a hold of req_ready
     bit order_check;
@@ -108,11 +110,13 @@ package die_agent_pkg;
     int least_credits;
     int requests_of[int];
 
-    // Beats on the link to the port, with the beat's place in its packet
+    // Beats on the link to the port, with the beat's place in its packet, and
+    // credit pulses on their way back
     bit link_valid[$];
     beat_t link_data[$];
     int link_beat[$];
     int beat_out;
+    bit credit_link[$];
 
     // Pins for the next cycle
     bit ready_out;
@@ -132,6 +136,7 @@ package die_agent_pkg;
       late_cycles = 0;
       late_until_raster = -1;
       link_latency = 0;
+      credit_latency = 0;
       hold_for_release = 0;
       junk_in_reset = 0;
       resync_only = 0;
@@ -184,8 +189,11 @@ package die_agent_pkg;
     endfunction
 
     // One core clock edge: pins sampled before the edge, pins driven after it.
-    // The beat chosen in a cycle reaches the port link_latency cycles later.
+    // The beat chosen in a cycle reaches the port link_latency cycles later,
+    // and a credit pulse reaches the die credit_latency cycles after the port.
     function void step(bit reset_n, bit req_valid, logic [63:0] req_data, bit req_ready, bit credit);
+      credit_link.push_back(credit);
+      credit = credit_link.size() > credit_latency ? credit_link.pop_front() : 1'b0;
       decide(reset_n, req_valid, req_data, req_ready, credit);
       link_valid.push_back(valid_out);
       link_data.push_back(data_out);
@@ -420,7 +428,7 @@ package die_agent_pkg;
       if (band >= bench::run_timing.v_bands || column >= bench::columns())
         fail($sformatf("%s: tile request for band %0d, column %0d outside the frame", name(), band, column));
       if (bench::frames[frame].owner(band, column) != port)
-        fail($sformatf("%s: tile request for frame %0d band %0d column %0d, region %0d, which die %0d renders",
+        fail($sformatf("%s: tile request for frame %0d band %0d column %0d, region %0d, which die %0d renders (a die is asked only for tiles of regions it rendered in that frame, by that frame's map and grid)",
                        name(), frame, band, column, bench::frames[frame].region(band, column),
                        bench::frames[frame].owner(band, column)));
       if (!bench::request_plausible(frame, valid_since))
@@ -498,6 +506,7 @@ package die_agent_pkg;
       if (!bench::status_ok(index, value, read_time, expectation))
         fail($sformatf("%s: status register %0d reads %h, expected %s", name(), index, value, expectation));
       $display("[%0t] status %0d = %0h", $realtime, index, value);
+      last_answer = value;
       read_outstanding = 0;
       answers++;
     endfunction

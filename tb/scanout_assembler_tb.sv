@@ -13,6 +13,11 @@ module scanout_assembler_tb;
   localparam int LOCK_EDGE_SPLIT = 8;
   localparam int LOCK_EDGE_LEAD = 52;
 
+  // Die of the fill_bound run: answer time and link latency each way, in core
+  // cycles
+  localparam int FILL_ANSWER_CYCLES = 1950;
+  localparam int FILL_LINK_CYCLES = 4;
+
   // Frame plan styles
   localparam int STYLE_DEFAULT = 0;
   localparam int STYLE_SPREAD = 1;
@@ -149,7 +154,6 @@ module scanout_assembler_tb;
     for (int n = first; n < first + count; n++) begin
       plan = new(n);
       plan.entries = entries;
-      plan.send_config = style != STYLE_DEFAULT;
       if (style != STYLE_DEFAULT) begin
         for (int r = 0; r < REGIONS; r++) plan.map[r] = 2'(plan_random.range(0, DIES - 1));
         places.delete();
@@ -244,6 +248,7 @@ module scanout_assembler_tb;
   function automatic void configure();
     timing_t timing;
     timing_t refused;
+    int choices[$];
     int first = 1;
     int line_pixels = 96;
     case (test)
@@ -293,6 +298,24 @@ module scanout_assembler_tb;
           "fence_reposts": showings = 8;
           default: showings = 6;
         endcase
+        start_line = 0;
+      end
+      "core_reset_fifo", "reset_outputs": begin
+        timing = make_timing(20, 3, 96, 3, 2);
+        showings = test == "core_reset_fifo" ? 8 : 5;
+        start_line = 0;
+      end
+      "grid_reset": begin
+        timing = make_timing(64, 3, 96, 3, 2);
+        showings = 4;
+        start_line = 0;
+      end
+      "fill_bound": begin
+        timing = make_timing(1920, 2, 2200, 0, 0);
+        timing.vblank_lines = RESET_VBLANK_LINES;
+        timing.deadline_line = RESET_VBLANK_LINES - fill_lines(lanes, timing.line_cycles);
+        line_pixels = 2200;
+        showings = 3;
         start_line = 0;
       end
       default: fail($sformatf("unknown test %s", test));
@@ -455,6 +478,41 @@ module scanout_assembler_tb;
         dies[0].reads_after_sync = '{STATUS_CONFIG_REFUSED, STATUS_ECC_CORRECTED, STATUS_ECC_UNCORRECTABLE, STATUS_STATE};
         watchdog_ns = 3_000_000;
       end
+      "core_reset_fifo", "reset_outputs": begin
+        plan_frames(1, 24, STYLE_MAPS, ENTRIES);
+        set_dies(8, 40, 100, 0, 200);
+        if (test == "core_reset_fifo") begin
+          bench::frames[2].held_region = 0;
+          bench::frames[2].held_region_gate = 1_000_000;
+        end
+        watchdog_ns = 2_000_000;
+      end
+      "grid_reset": begin
+        plan_frames(1, 4, STYLE_DEFAULT, ENTRIES);
+        for (int n = 1; n <= 4; n++) begin
+          for (int r = 0; r < REGIONS; r++) bench::frames[n].map[r] = 2'(r % DIES);
+          pair_grid(bench::frames[n], n % 2);
+          bench::frames[n].send_config = 1;
+        end
+        bench::frames[3].fence_gate[1] = 1_000_000;
+        set_dies(8, 60, 90, 10, 300);
+        foreach (dies[p]) dies[p].link_latency = 3;
+        watchdog_ns = 1_000_000;
+      end
+      "fill_bound": begin
+        if (bench::run_timing.line_cycles != RESET_LINE_CYCLES) fail("bench setup: the line is not the reset TIMING's");
+        plan_frames(1, 3, STYLE_DEFAULT, ENTRIES);
+        full_width_entries(choices);
+        for (int n = 1; n <= 3; n++) bench::frames[n].entry_choices = choices;
+        bench::frames[2].held_region = 63;
+        bench::frames[2].held_region_gate = 1_000_000;
+        set_dies(FILL_ANSWER_CYCLES + FILL_LINK_CYCLES, FILL_ANSWER_CYCLES + FILL_LINK_CYCLES, 100, 0, 0);
+        foreach (dies[p]) begin
+          dies[p].link_latency = FILL_LINK_CYCLES;
+          dies[p].credit_latency = FILL_LINK_CYCLES;
+        end
+        watchdog_ns = 3_000_000;
+      end
       default: ;
     endcase
   endfunction
@@ -462,7 +520,6 @@ module scanout_assembler_tb;
   // Every region of a frame to one die, with the reset grid
   function automatic void whole_map(int frame, int die);
     for (int r = 0; r < REGIONS; r++) bench::frames[frame].map[r] = 2'(die);
-    bench::frames[frame].send_config = 0;
     for (int k = 0; k < 7; k++) begin
       bench::frames[frame].column_bound[k] = 60 * (k + 1);
       bench::frames[frame].band_bound[k] = 68 * (k + 1);
@@ -916,6 +973,231 @@ module scanout_assembler_tb;
     bench::frames[4].held_region_gate = 0;
   endtask
 
+  // Display port after a core reset. Only the word in the output register at
+  // the reset may come out before the first word of a frame that starts after
+  // the reset, which must follow a disp_vsync seen since the reset.
+  bit restart_watch;
+  bit restart_vsync;
+  bit restart_held;
+  bit restart_held_taken;
+  logic [59:0] restart_held_data;
+  bit restart_held_first;
+  realtime restart_time;
+  int restart_count;
+  int reset_tries;
+
+  // Called in the time step of the fall, before core_rst_n changes
+  function automatic void restart_arm();
+    restart_watch = 1;
+    restart_vsync = 0;
+    restart_held = disp_valid;
+    restart_held_taken = 0;
+    restart_held_data = disp_data;
+    restart_held_first = disp_first;
+    restart_time = $realtime;
+  endfunction
+
+  function automatic void restart_check(bit transfer);
+    string event_text = transfer ? "display took word" : "disp_valid high with word";
+    string vsync_text = restart_vsync ? "after" : "before";
+    string held_text = "with no word in the output register at the reset";
+    if (!disp_valid) return;
+    if (restart_held && disp_data == restart_held_data && disp_first == restart_held_first) return;
+    if (restart_vsync && disp_first) return;
+    if (restart_held_taken) held_text = "after the output register's word was taken";
+    else if (restart_held) held_text = "while the output register held another word";
+    fail($sformatf("%0s %h, disp_first %0d, %0s disp_vsync and %0s, after the core reset at %0t: only the word in the output register at the reset may come before the first word of a frame started after the reset (Interface specification, Resets: the pixel FIFO is held empty while either domain is in reset)",
+                   event_text, disp_data, disp_first, vsync_text, held_text, restart_time));
+  endfunction
+
+  always @(negedge pix_clk) if (restart_watch) restart_check(0);
+
+  // Pins as sampled at the edge
+  always @(posedge pix_clk)
+    if (restart_watch) begin
+      restart_check(disp_ready);
+      if (disp_valid && disp_ready) begin
+        if (restart_held && disp_data == restart_held_data && disp_first == restart_held_first) begin
+          restart_held = 0;
+          restart_held_taken = 1;
+        end else begin
+          restart_watch = 0;
+          restart_count++;
+        end
+      end
+      if (disp_vsync) restart_vsync = 1;
+    end
+
+  task automatic wait_restart();
+    int limit = 0;
+    while (restart_watch) begin
+      @(negedge pix_clk);
+      if (++limit > 200000) fail("no frame started at the display port within 200,000 pixel clocks of a core reset");
+    end
+  endtask
+
+  // The display has taken every word of frame 1, so the FIFO is empty and
+  // disp_valid low. Frame 2 lacks a fence, so no frame starts before the
+  // deadline 3 lines into the blank, and the reset comes well before it.
+  task automatic fifo_reset_empty(int pixel_cycles, int length, realtime phase);
+    while (!(display.mode == MODE_FRAME && bench::display_frame == 1 && display.line == bench::active_lines() - 1
+             && display.words == bench::run_timing.h_words))
+      @(negedge pix_clk);
+    repeat (pixel_cycles) @(negedge pix_clk);
+    @(posedge pix_clk);
+    #(phase);
+    if (disp_valid) fail("bench setup: a word is offered at the display port after the last word of frame 1");
+    $display("[%0t] core reset of %0d cycles with the pixel FIFO empty, %0d pixel clocks after the last word",
+             $realtime, length, pixel_cycles);
+    restart_arm();
+    core_reset(length * core_period + 0.13);
+    wait_restart();
+    reset_tries++;
+  endtask
+
+  // Reset in an active line of frame 1 while the display takes a word in
+  // every cycle, so a word waits in the output register and the FIFO is full
+  task automatic fifo_reset_busy(int line, int word, int length, realtime phase);
+    while (!(display.mode == MODE_FRAME && bench::display_frame == 1 && display.line == line && display.active
+             && display.words >= word && display.words < bench::run_timing.h_words - 1))
+      @(negedge pix_clk);
+    @(posedge pix_clk);
+    #(phase);
+    if (!disp_valid || !disp_ready) fail("bench setup: no word offered to a ready display at the core reset");
+    $display("[%0t] core reset of %0d cycles in line %0d of frame 1, word %h in the output register", $realtime,
+             length, line, disp_data);
+    restart_arm();
+    core_reset(length * core_period + 0.21);
+    wait_restart();
+    reset_tries++;
+  endtask
+
+  // Frame 2 is held one fence short until the last reset, so frame 1 is
+  // flipped in again after each one
+  task automatic run_core_reset_fifo();
+    int empty_waits[5] = '{3, 20, 100, 140, 180};
+    int empty_lengths[5] = '{3, 60, 17, 35, 8};
+    realtime empty_phases[5] = '{0.07, 0.55, 1.02, 1.49, 0.31};
+    int busy_lines[4] = '{2, 5, 7, 3};
+    int busy_words[4] = '{3, 11, 16, 0};
+    int busy_lengths[4] = '{5, 41, 12, 60};
+    realtime busy_phases[4] = '{0.12, 0.83, 1.37, 0.45};
+    restart_count = 0;
+    reset_tries = 0;
+    foreach (empty_waits[i]) fifo_reset_empty(empty_waits[i], empty_lengths[i], empty_phases[i]);
+    foreach (busy_lines[i]) fifo_reset_busy(busy_lines[i], busy_words[i], busy_lengths[i], busy_phases[i]);
+    bench::frames[2].held_region_gate = 0;
+    $display("%0d core resets, each followed by a frame start at the display port", restart_count);
+  endtask
+
+  function automatic void outputs_low(bit core, bit pixel, string moment);
+    for (int p = 0; p < DIES; p++) begin
+      if (core && die_req_valid[p])
+        fail($sformatf("die%0d_req_valid high %s (Interface specification, Resets: the reset is asserted asynchronously, and during a core reset every die<p>_req_valid is low)",
+                       p, moment));
+      if (core && die_tile_credit[p])
+        fail($sformatf("die%0d_tile_credit high %s (Interface specification, Resets: the reset is asserted asynchronously, and during a core reset every die<p>_tile_credit is low)",
+                       p, moment));
+    end
+    if (pixel && disp_valid)
+      fail($sformatf("disp_valid high %s (Interface specification, Resets: the reset is asserted asynchronously, and during a pixel reset disp_valid is low)",
+                     moment));
+  endfunction
+
+  // Core reset in the middle of a cycle in which a die is offered a tile
+  // request with its ready high, or in which a credit pulse is under way.
+  // Only mid-frame, between frame decisions.
+  task automatic core_reset_at_offer(bit credit, int length, realtime phase);
+    int limit = 0;
+    int port = -1;
+    string offer = credit ? "a credit pulse" : "a tile request offered";
+    while (port < 0) begin
+      @(negedge core_clk);
+      if (++limit > 500000) fail($sformatf("bench setup: no cycle with %0s mid-frame", offer));
+      if (display.mode == MODE_FRAME && bench::display_line >= 3 && bench::display_line <= 9 && !bench::deciding)
+        for (int p = 0; p < DIES; p++)
+          if (credit ? die_tile_credit[p]
+                     : die_req_valid[p] && die_req_ready[p] && die_req_data[p][3:0] == 4'(MESSAGE_REQUEST))
+            port = p;
+    end
+    #(phase);
+    $display("[%0t] core reset of %0d cycles, %0.3f ns after the falling core_clk edge, with %0s on die %0d",
+             $realtime, length, phase, offer, port);
+    fork
+      core_reset(length * core_period);
+      begin
+        #(0.001);
+        outputs_low(1, 0, "1 ps after core_rst_n fell, before any core_clk edge");
+        @(posedge core_clk);
+        for (int p = 0; p < DIES; p++) begin
+          if (die_req_valid[p] && die_req_ready[p])
+            fail($sformatf("die %0d took message %h at the first core_clk edge after core_rst_n fell (Interface specification, Resets: no port accepts a transfer while the logic behind it is in reset)",
+                           p, die_req_data[p]));
+          if (die_tile_credit[p])
+            fail($sformatf("die%0d_tile_credit high at the first core_clk edge after core_rst_n fell (Interface specification, Resets: during a core reset every die<p>_tile_credit is low)",
+                           p));
+        end
+      end
+    join
+    reset_tries++;
+    wait_next_line(2);
+  endtask
+
+  // Pixel reset alone in the middle of a cycle in which the display takes a word
+  task automatic pixel_reset_at_offer(int length, realtime phase);
+    int limit = 0;
+    do begin
+      @(negedge pix_clk);
+      if (++limit > 200000) fail("bench setup: no word offered to a ready display mid-frame");
+    end while (!(disp_valid && disp_ready && display.mode == MODE_FRAME && bench::display_line >= 2
+                 && bench::display_line <= 6 && !bench::deciding));
+    #(phase);
+    $display("[%0t] pixel reset of %0d cycles, %0.3f ns after the falling pix_clk edge, word %h offered", $realtime,
+             length, phase, disp_data);
+    fork
+      pixel_reset(length * pix_period);
+      begin
+        #(0.001);
+        outputs_low(0, 1, "1 ps after pix_rst_n fell, before any pix_clk edge");
+        @(posedge pix_clk);
+        if (disp_valid && disp_ready)
+          fail($sformatf("display took word %h at the first pix_clk edge after pix_rst_n fell (Interface specification, Resets: no port accepts a transfer while the logic behind it is in reset)",
+                         disp_data));
+      end
+    join
+    reset_tries++;
+    wait_next_line(2);
+  endtask
+
+  task automatic run_reset_outputs();
+    realtime core_phases[4] = '{0.03, 0.29, 0.17, 0.08};
+    int core_lengths[4] = '{12, 7, 25, 16};
+    realtime pixel_phases[3] = '{0.05, 0.41, 0.77};
+    int pixel_lengths[3] = '{4, 9, 6};
+    reset_tries = 0;
+    foreach (core_phases[i]) core_reset_at_offer(0, core_lengths[i], core_phases[i]);
+    for (int i = 0; i < 3; i++) core_reset_at_offer(1, core_lengths[3 - i], core_phases[i]);
+    foreach (pixel_phases[i]) pixel_reset_at_offer(pixel_lengths[i], pixel_phases[i]);
+  endtask
+
+  // Power-up with both resets low from time 0, checked before the first core
+  // edge (0.37 ns) and the first pixel edge (1.13 ns). Verilator starts every
+  // variable at 0, so in this simulator the check cannot fail. Random power-up
+  // values (--x-initial unique) do not help, because a reset net that starts
+  // low then sees no falling edge, and a block with asynchronous resets fails
+  // as well.
+  initial begin
+    #(0.2);
+    if (tests.size() > 0 && tests[0] == "reset_outputs")
+      outputs_low(1, 1, "at power-up with both resets low from time 0, before the first clock edge");
+  end
+
+  // The reset runs' sequences must be over before the final status reads
+  function automatic void check_reset_tries();
+    if ((test == "core_reset_fifo" || test == "reset_outputs") && !sequence_done)
+      fail($sformatf("bench setup: the resets of test %s outlasted its frames, %0d done", test, reset_tries));
+  endfunction
+
   // Band 0 of each frame waits for two tiles, always the same 5-beat entry:
   // the target from die 0 and a witness from die 1. Each sits in a column whose
   // words all differ from what the buffer band holds from the frame before,
@@ -956,7 +1238,6 @@ module scanout_assembler_tb;
 
   // Regions: columns from LOCK_EDGE_SPLIT on to die 1, the rest to die 0
   function automatic void split_columns(frame_plan plan);
-    plan.send_config = 1;
     for (int k = 0; k < 7; k++) plan.column_bound[k] = k == 0 ? LOCK_EDGE_SPLIT : bench::columns();
     for (int r = 0; r < REGIONS; r++) plan.map[r] = r == 1 ? 2'd1 : 2'd0;
   endfunction
@@ -1134,6 +1415,214 @@ module scanout_assembler_tb;
     bench::frames[newer].held_region_gate = 1_000_000;
   endfunction
 
+  // Grids of the grid_reset run: column boundaries after every second tile
+  // column, one column later with a shift of 1, and band boundaries after
+  // bands 0 and 1
+  function automatic void pair_grid(frame_plan plan, int shift);
+    for (int k = 0; k < 7; k++) begin
+      plan.column_bound[k] = 2 * (k + 1) + shift;
+      plan.band_bound[k] = k < 4 ? 1 : 2;
+    end
+  endfunction
+
+  function automatic int tiles_of(int frame, int die);
+    int count = 0;
+    for (int band = 0; band < bench::run_timing.v_bands; band++)
+      for (int column = 0; column < bench::columns(); column++) if (owner(frame, band, column) == die) count++;
+    return count;
+  endfunction
+
+  function automatic int requests_of(int die, int frame);
+    return dies[die].requests_of.exists(frame) ? dies[die].requests_of[frame] : 0;
+  endfunction
+
+  // Each die is asked for exactly the tiles of one showing that it renders
+  function automatic void check_requests(int frame, int earlier[DIES]);
+    foreach (dies[p])
+      if (requests_of(p, frame) - earlier[p] != tiles_of(frame, p))
+        fail($sformatf("die %0d got %0d tile requests for a showing of frame %0d, expected %0d by that frame's grid (the grid is that of the frame)",
+                       p, requests_of(p, frame) - earlier[p], frame, tiles_of(frame, p)));
+  endfunction
+
+  // Frame 2 has grid A and is displayed, frame 3 has grid B, and dies 0, 2
+  // and 3 have posted their fences of frame 3 while die 1 is still rendering
+  // it. After a core reset the dies re-post both frames, and die 0 also
+  // writes grid B by configuration, as dies did before the grid came with
+  // the fences. Frame 2 must flip in again as the older candidate with grid
+  // A, and frame 3 must follow with grid B.
+  task automatic run_grid_reset();
+    int earlier[DIES];
+    wait_line(2, 4);
+    if (bench::frames[3].fenced_count != REGIONS - bench::frames[3].regions_of(1))
+      fail("bench setup: dies 0, 2 and 3 have not posted their fences of frame 3 before the reset");
+    #(0.219);
+    foreach (dies[p]) earlier[p] = requests_of(p, 2);
+    $display("[%0t] core reset of 20 cycles, %0d fences of frame 3 sent", $realtime, bench::frames[3].fenced_count);
+    core_reset(20 * core_period);
+
+    // Die 1 renders frame 3 once frame 2 is on screen again
+    while (bench::decisions < 3) @(negedge core_clk);
+    if (bench::displayed != 2) fail("bench setup: frame 2 is not the frame flipped in after the reset");
+    wait_line(2, 2);
+    bench::frames[3].fence_gate[1] = 0;
+
+    while (bench::decisions < 4) @(negedge core_clk);
+    check_requests(2, earlier);
+    if (bench::displayed != 3) fail("bench setup: frame 3 is not flipped in once die 1 has fenced it");
+    wait_line(3, 2);
+    read_status('{STATUS_CONFIG_REFUSED});
+    foreach (dies[p]) earlier[p] = 0;
+    while (bench::decisions < 5) @(negedge core_clk);
+    check_requests(3, earlier);
+  endtask
+
+  // Tiles of 5 beats whose twelve widths are all 12
+  function automatic void full_width_entries(output int entries[$]);
+    entries.delete();
+    for (int entry = 0; entry < ENTRIES; entry++)
+      if (entry_beats(entry) == ENTRY_BEATS && tile_beats[entry * ENTRY_BEATS][111:64] == {12{4'd12}})
+        entries.push_back(entry);
+    if (entries.size() == 0) fail("bench setup: the tile store has no 5-beat tile with all widths 12");
+  endfunction
+
+  // A TIMING write on port 0, and whether config_refused stayed at its count.
+  // The bench's own fill time decides nothing here, so the read may show one
+  // refusal more or not.
+  task automatic probe_timing(timing_t timing, inout int refused, output bit taken);
+    dies[0].tx.push_back(config_packet(REGISTER_TIMING, timing_data(timing)));
+    while (dies[0].tx.size() > 0 || dies[0].current != null) @(negedge core_clk);
+    wait_cycles(40);
+    bench::expected[STATUS_CONFIG_REFUSED] = refused;
+    bench::slack[STATUS_CONFIG_REFUSED] = 1;
+    read_status('{STATUS_CONFIG_REFUSED});
+    taken = dies[0].last_answer == refused;
+    refused = int'(dies[0].last_answer);
+  endtask
+
+  // The block's FILL_CYCLES, the smallest line_cycles that TIMING takes with
+  // one line from the deadline to the end of vertical blank
+  task automatic find_fill_cycles(inout int refused, output int found);
+    timing_t probe = bench::run_timing;
+    int low = 1;
+    int high = 65535;
+    int middle;
+    bit taken;
+    probe.deadline_line = probe.vblank_lines - 1;
+    probe.line_cycles = low;
+    probe_timing(probe, refused, taken);
+    if (taken) fail("TIMING is taken with a product (vblank_lines - deadline_line) * line_cycles of 1");
+    probe.line_cycles = high;
+    probe_timing(probe, refused, taken);
+    if (!taken) fail("TIMING is refused with a product (vblank_lines - deadline_line) * line_cycles of 65535");
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      probe.line_cycles = middle;
+      probe_timing(probe, refused, taken);
+      if (taken) high = middle;
+      else low = middle;
+    end
+    found = high;
+  endtask
+
+  // Port 0 pins, half a cycle before each edge: the first tile request of
+  // the frame that is taken, and the credit of the last beat of the frame's
+  // bands 0 and 1. The receive buffer returns credits in beat order, so the
+  // count must start with every beat credited.
+  task automatic measure_fill(int frame, output realtime start, output realtime finish);
+    int tiles = 0;
+    int beats_left = 0;
+    bit fill_packet = 0;
+    longint beats = 0;
+    longint credits = 0;
+    longint last_beat = -1;
+    start = -1;
+    finish = -1;
+    while (finish < 0) begin
+      @(negedge core_clk);
+      if (start < 0 && die_req_valid[0] && die_req_ready[0] && die_req_data[0][3:0] == 4'(MESSAGE_REQUEST)
+          && die_req_data[0][15:8] == 8'(frame))
+        start = $realtime;
+      if (die_tile_valid[0]) begin
+        beats++;
+        if (beats_left == 0) begin
+          beats_left = int'(die_tile_data[0][6:4]) + 1;
+          fill_packet = die_tile_data[0][3:0] == 4'(PACKET_TILE) && die_tile_data[0][15:8] == 8'(frame)
+                        && die_tile_data[0][25:16] < 2;
+        end
+        beats_left--;
+        if (beats_left == 0 && fill_packet) begin
+          tiles++;
+          if (tiles == 2 * bench::columns()) last_beat = beats;
+        end
+      end
+      if (die_tile_credit[0]) begin
+        credits++;
+        if (last_beat >= 0 && credits >= last_beat) finish = $realtime;
+      end
+    end
+  endtask
+
+  // Fill of bands 0 and 1 from one die at the latest deadline that TIMING
+  // takes, against the block's own FILL_CYCLES
+  task automatic run_fill_bound();
+    int refused;
+    int fill;
+    int measured;
+    bit taken;
+    timing_t latest;
+    realtime start;
+    realtime finish;
+
+    // Search and the final TIMING before the first vertical blank, so that
+    // no probe goes live
+    while (!dies[0].synced || dies[0].tx.size() > 0 || dies[0].current != null) @(negedge core_clk);
+    bench::slack[STATUS_CONFIG_REFUSED] = 1;
+    read_status('{STATUS_CONFIG_REFUSED});
+    refused = int'(dies[0].last_answer);
+    find_fill_cycles(refused, fill);
+    latest = bench::run_timing;
+    latest.deadline_line = latest.vblank_lines - (fill + latest.line_cycles - 1) / latest.line_cycles + 1;
+    probe_timing(latest, refused, taken);
+    if (taken) fail($sformatf("TIMING with deadline line %0d is taken, beyond the block's FILL_CYCLES of %0d",
+                              latest.deadline_line, fill));
+    latest.deadline_line--;
+    probe_timing(latest, refused, taken);
+    if (!taken) fail($sformatf("TIMING with deadline line %0d is refused, within the block's FILL_CYCLES of %0d",
+                               latest.deadline_line, fill));
+    if (bench::vblank_rises > 0) fail("bench setup: the TIMING search outlasted the first active lines");
+    bench::pending = latest;
+    bench::run_timing = latest;
+    bench::expected[STATUS_CONFIG_REFUSED] = refused;
+    bench::slack[STATUS_CONFIG_REFUSED] = 0;
+    $display("FILL_CYCLES found %0d, latest deadline line %0d of %0d blank lines of %0d cycles", fill,
+             latest.deadline_line, latest.vblank_lines, latest.line_cycles);
+
+    // Frame 2's last fence reaches the port about 60 cycles before the
+    // deadline, once every beat of frame 1 is credited
+    wait_line(1, 1);
+    if (dies[0].credits != CREDITS || !dies[0].link_quiet() || dies[0].current != null || dies[0].tx.size() > 0)
+      fail("bench setup: die 0 is not idle before frame 2's fill");
+    fork
+      measure_fill(2, start, finish);
+      begin
+        while (!(bench::deciding && bench::decisions == 1)) @(negedge core_clk);
+        while ($realtime < bench::deadline_time - (60 + FILL_LINK_CYCLES) * core_period) @(negedge core_clk);
+        bench::frames[2].held_region_gate = 0;
+      end
+    join
+    while (bench::decisions < 2) @(negedge core_clk);
+    if (bench::displayed != 2) fail("bench setup: frame 2 is not flipped in");
+    if (start >= bench::deadline_time) fail("bench setup: the first tile request of frame 2 came after the deadline");
+
+    measured = int'((finish - start) / core_period + 0.5);
+    $display("fill of bands 0 and 1 of frame 2: %0d core cycles, first request %0d cycles before the deadline, last fence sent %0d cycles before it; FILL_CYCLES %0d",
+             measured, int'((bench::deadline_time - start) / core_period),
+             int'((bench::deadline_time - bench::frames[2].last_fence) / core_period), fill);
+    if (measured > fill)
+      fail($sformatf("bands 0 and 1 of frame 2 filled in %0d cycles from the first tile request to the credit of their last beat, beyond the block's FILL_CYCLES of %0d (Scanout assembler interface, Configuration registers)",
+                     measured, fill));
+  endtask
+
   // Checks of what the test exercised
   task automatic close_test();
     realtime gpixels;
@@ -1141,6 +1630,7 @@ module scanout_assembler_tb;
     int answers_before;
 
     while (bench::showings_done < showings - 1) @(negedge core_clk);
+    check_reset_tries();
     while (!(display.mode == MODE_FRAME && bench::display_line >= 1)) @(negedge core_clk);
     answers_before = dies[0].answers;
     for (int index = 0; index <= STATUS_STATE; index++) dies[0].reads.push_back(index);
@@ -1285,6 +1775,10 @@ module scanout_assembler_tb;
             "pixel_reset_deadline": run_pixel_reset_deadline();
             "first_flip": run_first_flip();
             "lock_edge": run_lock_edge();
+            "core_reset_fifo": run_core_reset_fifo();
+            "reset_outputs": run_reset_outputs();
+            "grid_reset": run_grid_reset();
+            "fill_bound": run_fill_bound();
             default: ;
           endcase
           sequence_done = 1;

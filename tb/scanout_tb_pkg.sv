@@ -174,16 +174,6 @@ package scanout_tb_pkg;
     return value;
   endfunction
 
-  function automatic packet fence_packet(int frame, int region);
-    packet item = new(PACKET_FENCE);
-    beat_t value = header(PACKET_FENCE, frame & 255);
-    value[21:16] = 6'(region);
-    item.beats.push_back(value);
-    item.frame = frame;
-    item.region = region;
-    return item;
-  endfunction
-
   function automatic packet config_packet(int address, logic [127:0] data);
     packet item = new(PACKET_CONFIG);
     beat_t value = header(PACKET_CONFIG, address);
@@ -281,14 +271,18 @@ package scanout_tb_pkg;
     int band_bound[7];
     int unsigned seed;
     int entries;
+
+    // Grid and map writes by die 0, which the block refuses
     bit send_config;
     bit send_map;
+
     int fence_gate[DIES];
     int held_region;
     int held_region_gate;
     bit held_region_to_blank;
     int pinned_columns[$];
     int pinned_entry;
+    int entry_choices[$];
 
     // Fences sent since the last core reset
     bit fenced[REGIONS];
@@ -344,10 +338,13 @@ package scanout_tb_pkg;
       return int'(map[region(band, column)]);
     endfunction
 
+    // An entry of 0 to entries - 1, or one of entry_choices if any are given
     function int entry(int band, int column);
+      int hashed;
       if (band == 0)
         foreach (pinned_columns[i]) if (pinned_columns[i] == column) return pinned_entry;
-      return int'(mix(seed ^ mix(band * 32'h0001_0193 + column * 32'h0100_0000 + 1)) % entries);
+      hashed = int'(mix(seed ^ mix(band * 32'h0001_0193 + column * 32'h0100_0000 + 1)) % entries);
+      return entry_choices.size() > 0 ? entry_choices[hashed % entry_choices.size()] : hashed;
     endfunction
 
     function logic [127:0] map_data();
@@ -584,7 +581,8 @@ package scanout_tb_pkg;
         timing = timing_of(beat[255:128]);
         if (timing_legal(timing, lanes)) pending = timing;
         else expected[STATUS_CONFIG_REFUSED]++;
-      end else if (address == REGISTER_MAP || address > REGISTER_ECC_INJECT) begin
+      end else if (address != REGISTER_ECC_INJECT) begin
+        // MAP, both grid registers and unknown addresses
         expected[STATUS_CONFIG_REFUSED]++;
       end
     endfunction
@@ -806,6 +804,7 @@ package scanout_tb_pkg;
       if (index < COUNTERS) begin
         low = expected[index] > 65535 ? 65535 : expected[index];
         expectation = slack[index] > 0 ? $sformatf("%0d to %0d", low, low + slack[index]) : $sformatf("%0d", low);
+        if (index == STATUS_CONFIG_REFUSED) expectation = {expectation, ", with every MAP and grid write refused"};
         return value >= low && value <= low + slack[index];
       end
       if (index == STATUS_STATE) begin
@@ -849,5 +848,25 @@ package scanout_tb_pkg;
       end
     endfunction
   endclass
+
+  // A fence carries its frame's grid, the reset grid for a frame not planned
+  function automatic packet fence_packet(int frame, int region);
+    packet item = new(PACKET_FENCE);
+    beat_t value = header(PACKET_FENCE, frame & 255);
+    frame_plan plan;
+    logic [127:0] columns;
+    logic [127:0] bands;
+    if (bench::frames.exists(frame)) plan = bench::frames[frame];
+    else plan = new(frame);
+    columns = plan.columns_data();
+    bands = plan.bands_data();
+    value[21:16] = 6'(region);
+    value[126:64] = columns[62:0];
+    value[197:128] = bands[69:0];
+    item.beats.push_back(value);
+    item.frame = frame;
+    item.region = region;
+    return item;
+  endfunction
 
 endpackage

@@ -1,11 +1,11 @@
 #!/bin/bash
-# Elaborate the block at LANES = 2 and 5 and run short bench runs on each
+# Elaborate the block at LANES = 2 and 5 and run bench runs on each, the fill bound among them
 set -uo pipefail
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 build="${BUILD:-$root/build/lanes_test}"
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 bench=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['bench']['files']))")
-runs=("+test=stress +seed=3" "+test=repeat")
+runs=("+test=stress +seed=3" "+test=repeat" "+test=fill_bound")
 passed=0
 failed=0
 
