@@ -208,8 +208,8 @@ this position of the transformed 4 x 8 tile (row, column):
    * - HH
      - (2m+1, 2n+1)
 
-The transform is the reversible 5/3 lifting of JPEG 2000, one level, on each
-channel separately, with the tile edge as a symmetric boundary. For a forward
+The transform is one level of the lifting steps of the reversible 5/3 filter
+of JPEG 2000 (ISO/IEC 15444-1, Annex F), on each channel separately, with the tile edge as a symmetric boundary. For a forward
 step on samples ``x[0..N-1]`` (``N`` = 8 on a row, 4 on a column), with
 ``x[N] = x[N-2]`` and ``d[-1] = d[0]``::
 
@@ -218,8 +218,9 @@ step on samples ``x[0..N-1]`` (``N`` = 8 on a row, 4 on a column), with
 
 ``s[i]`` goes to position ``2i`` and ``d[i]`` to ``2i+1``. The encoder
 subtracts 512 from each 10-bit channel value, runs the step on each of the 4
-rows, then on each of the 8 columns. The decoder runs the inverse steps in the
-opposite order (columns, then rows)::
+rows, then on each of the 8 columns. This 2D order is the transpose of Annex
+F's, so a tile transformed in the Annex F order does not decode. The decoder
+runs the inverse steps in the opposite order (columns, then rows)::
 
     x[2i]   = s[i] - floor((d[i-1] + d[i] + 2) / 4)
     x[2i+1] = d[i] + floor((x[2i] + x[2i+2]) / 2)
@@ -247,9 +248,9 @@ Each is one beat (beats minus 1 = 0).
      - status register index in 15:8
 
 Configuration and status reads are taken on port 0 only. On another port they
-are dropped and counted as protocol errors. A packet of an unknown type, or a
-tile whose length or widths break the rules above, is read out by its length
-field, dropped, and counted as a protocol error. The die must keep the length
+are dropped and counted as protocol errors. A packet of an unknown type, a
+tile whose length or widths break the rules above, or a fence, configuration
+or status read whose length field is not 0, is read out by its length field, dropped, and counted as a protocol error. The die must keep the length
 field right, or the block loses the packet framing of that port until the next
 core reset.
 
@@ -388,7 +389,8 @@ ECC_INJECT arms a one-shot error. Writing a non-zero mask arms it; the mask is
 then XORed into the first line-buffer write of buffer band ``band``, line
 ``line`` (0 to 3) and word address ``address`` (the pair index ``x/2``), bits
 38:0 into the even pixel's code word and 77:39 into the odd one's, and the
-register disarms. A mask of 0 disarms it.
+register disarms. A mask of 0 disarms it. The line buffer clear after a core
+reset does not take the mask.
 
 Status registers
 ----------------
@@ -459,14 +461,17 @@ of the display.
 1. A *frame start* happens at a flip, at a repeat, or at the start of a blank
    frame. At it, pending TIMING goes live, the request queues are emptied, and
    both buffer bands are given bands 0 and 1 of the frame to display, whose
-   tiles are then requested from the dies that the displayed map names.
+   tiles are then requested from the dies that the displayed map names. Band
+   ``b`` is held in buffer band ``b mod 2``.
 2. The buffer band that holds band ``b`` is displayed when all its tiles are
    written or at its deadline, whichever comes first. Band 0's deadline is the
    end of vertical blank (``disp_vblank`` falling); band ``b`` > 0's is the
    moment its predecessor has been read out completely. A band displayed
    before it is complete counts in ``late_bands``, and its missing tiles show
    the buffer's older contents, which are blank pixels after a core reset
-   (see Resets). Once displayed, a band takes no more writes.
+   (see Resets). A tile whose writes are under way at the deadline keeps the
+   pairs written before it, and the rest of its column shows the older
+   contents. Once displayed, a band takes no more writes.
 3. When band ``b`` has been read out, its buffer band is given band ``b + 2``
    (if the frame has one) and those tiles are requested.
 4. When the frame's last band has been read out, the frame is *ended*. The
@@ -479,6 +484,8 @@ of the display.
    ``deadline_line`` whole lines (of ``line_cycles``) after ``disp_vblank``
    rises, the displayed frame is repeated with its own map and counted in
    ``repeated_frames``. A flip may still happen at any time before the deadline.
+   A frame that ends after the deadline of its vertical blank is decided at
+   once.
 
 The scanout side reads the line buffers at up to 2 pixels per core cycle into
 a 16-word pixel FIFO, from which the display pipe takes a word in each cycle
@@ -529,7 +536,8 @@ keeps its bits; otherwise a blank frame is sent.
 
 With a frame displayed, the pending frame is the one after it, and a fence
 for the frame after the pending one still makes that frame pending once, with
-the old pending frame's bits, ports and grid copy as the older candidate's.
+the old pending frame's bits, ports and grid copy as the older candidate's,
+and a fence for the older candidate then sets its bit there.
 This is needed when the first flip after a reset has taken the older
 candidate, because a die that took the release before the reset can then
 already hold the second frame after the displayed one and post its fences. The decision takes the same
