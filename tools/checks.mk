@@ -155,11 +155,11 @@ CHECKS_MACROS ?= 20
 CHECKS_SUPPLY = $(CHECKS_ROOT)/build/checks_supply
 
 .PHONY: routed-nets supply-check macro-check layout-checks routed-nets-fault supply-check-fault \
-	macro-check-fault layout-faults
+	macro-check-fault clock-layers-fault layout-faults
 
 layout-checks: routed-nets supply-check macro-check
 
-layout-faults: routed-nets-fault supply-check-fault macro-check-fault
+layout-faults: routed-nets-fault supply-check-fault macro-check-fault clock-layers-fault
 
 routed-nets:
 	@test -x "$(CHECKS_ENGINE)" || { echo "checks.mk: laypnr not found"; exit 1; }
@@ -186,7 +186,7 @@ define expect_also
 endef
 
 # A copy of the routed database with the faults of scripts/layout_fault.tcl for one check
-# $(1) routing, supply or macros
+# $(1) routing, supply, macros, clock or clock_layers
 define layout_fault
 	@test -f $(CHECKS_ROUTED) || { echo "FAIL $(1) fault: no routed database $(CHECKS_ROUTED)"; exit 1; }
 	mkdir -p $(CHECKS_FAULTS)
@@ -229,6 +229,15 @@ macro-check-fault:
 	$(call expect_also,macro_check_fault,^FAIL macros: g_port.3..u_die_port.u_receive_ram.u_sram overlaps the blockage .242.892 130.950)
 	$(call expect_also,macro_check_fault,^FAIL macros: g_port.3..u_die_port.u_receive_ram.u_sram overlaps the obstruction .* on M1)
 	rm -f $(CHECKS_FAULTS)/macros.odb
+
+# A non-leaf net of the core clock with 40 um on M4 and 12 um on M5 beyond its pins
+clock-layers-fault:
+	$(call layout_fault,clock_layers)
+	$(call expect,clock_layers_detour,^FAIL clock layers: clknet_[^ ]* (core_clk) has 52.0 um off M6 and M7: M4 40.0 um. M5 12.0 um$$,\
+		env CLOCK_DB=$(CHECKS_FAULTS)/clock_layers.odb \
+		$(CHECKS_ENGINE) -no_init -exit $(CHECKS_ROOT)/scripts/clock_layers.tcl,1)
+	$(call expect_also,clock_layers_detour,^Non-leaf nets with wire off M6 and M7 beyond pin access: 1$$)
+	rm -f $(CHECKS_FAULTS)/clock_layers.odb
 
 # Hand-off views: the abstract's pins against the final DEF, each timing view against the block's
 # own timing from the netlist and parasitics of the views, and the stand-alone SDC files against
