@@ -46,11 +46,10 @@ set micron [$block getDbUnitsPerMicron]
 set ports [env_or CLOCK_PORTS "core_clk pix_clk"]
 set trunk_layers [env_or CLOCK_LAYERS "M6 M7"]
 
-# A non-leaf net must run on the trunk layers apart from vias and pin access. We take the wire on
-# other layers within 1 um of one of the net's pins for pin access, which reached 0.2 um from the
-# pin on the gcd routes. The window is an estimate, so 5% of the rest may lie elsewhere.
-set least_share [env_or CLOCK_SHARE 95]
-set access_window [expr {round([env_or CLOCK_PIN_ACCESS 1.0] * $micron)}]
+# A non-leaf net must run on the trunk layers apart from vias and pin access, so any other wire fails
+# unless it lies within 0.5 um of one of the net's pins. The router's access wire reached 0.42 um
+# from the pin on the routed block (M5) and 0.29 um on the gcd runs.
+set access_window [expr {round([env_or CLOCK_PIN_ACCESS 0.5] * $micron)}]
 
 set gate_patterns [env_or CLOCK_GATES "ICG*"]
 
@@ -125,32 +124,26 @@ foreach port $ports {
     }
 }
 
-# Pins of a net, grown by the pin access window
-proc access_boxes {net} {
-    set boxes {}
-    foreach pin [concat [$net getITerms] [$net getBTerms]] {
-        set box [$pin getBBox]
-        lappend boxes [list [expr {[$box xMin] - $::access_window}] [expr {[$box yMin] - $::access_window}] \
-            [expr {[$box xMax] + $::access_window}] [expr {[$box yMax] + $::access_window}]]
-    }
-    return $boxes
-}
-
-proc inside {shape boxes} {
-    foreach box $boxes {
+# Distance a shape reaches beyond the nearest of the net's pins
+proc reach {shape pins} {
+    set nearest ""
+    foreach box $pins {
         lassign $box x0 y0 x1 y1
-        if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
-            return 1
+        set beyond [tcl::mathfunc::max 0 [expr {$x0 - [$shape xMin]}] [expr {$y0 - [$shape yMin]}] \
+            [expr {[$shape xMax] - $x1}] [expr {[$shape yMax] - $y1}]]
+        if {$nearest eq "" || $beyond < $nearest} {
+            set nearest $beyond
         }
     }
-    return 0
+    return $nearest
 }
 
 # Wire length by layer
 set length [dict create]
 set access [dict create]
 set vias [dict create]
-set non_leaf_nets {}
+set farthest_access 0
+set off_trunk {}
 set unrouted {}
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -162,9 +155,11 @@ dict for {name entry} $nets {
         lappend unrouted $name
         continue
     }
-    set boxes [access_boxes $net]
-    set on_trunk 0.0
-    set routed 0.0
+    set pins [lmap pin [concat [$net getITerms] [$net getBTerms]] {
+        set box [$pin getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set stray [dict create]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $piece]} {
@@ -177,16 +172,21 @@ dict for {name entry} $nets {
             set microns [expr {double([$shape getLength]) / $micron}]
             dict set length $class $layer [expr {[lookup $length $class $layer 0.0] + $microns}]
             if {$layer in $trunk_layers} {
-                set on_trunk [expr {$on_trunk + $microns}]
-            } elseif {[inside $shape $boxes]} {
-                dict set access $class $layer [expr {[lookup $access $class $layer 0.0] + $microns}]
                 continue
             }
-            set routed [expr {$routed + $microns}]
+            set beyond [reach $shape $pins]
+            if {$beyond <= $access_window} {
+                dict set access $class $layer [expr {[lookup $access $class $layer 0.0] + $microns}]
+                if {$class eq "non-leaf" && $beyond > $farthest_access} {
+                    set farthest_access $beyond
+                }
+            } elseif {$class eq "non-leaf"} {
+                dict set stray $layer [expr {[lookup $stray $layer 0.0] + $microns}]
+            }
         }
     }
-    if {$class eq "non-leaf"} {
-        lappend non_leaf_nets [list $name $port $routed $on_trunk]
+    if {[dict size $stray]} {
+        lappend off_trunk [list $name $port $stray]
     }
 }
 
@@ -223,16 +223,24 @@ foreach class {non-leaf leaf} {
     }
 }
 set share [expr {$routed_total > 0 ? 100.0 * $trunk_total / $routed_total : 0.0}]
+set trunk_names [join $trunk_layers " and "]
 
 lappend lines ""
-lappend lines "Non-leaf nets with the least share on [join $trunk_layers { and }], pin access left out:"
-set ranked [lsort -real -increasing -index end [lmap item $non_leaf_nets {
-    lassign $item name port routed on_trunk
-    list $name $port $routed [expr {$routed > 0 ? 100.0 * $on_trunk / $routed : 100.0}]
-}]]
-foreach item [lrange $ranked 0 9] {
-    lassign $item name port routed net_share
-    lappend lines [format "  %-40s %-9s %9.1f um %6.1f%%" $name $port $routed $net_share]
+lappend lines [format "Non-leaf pin access reaches %.3f um from a pin at most" [expr {double($farthest_access) / $micron}]]
+lappend lines [format "Non-leaf wire beyond pin access on %s: %.1f%%" $trunk_names $share]
+lappend lines "Non-leaf nets with wire off $trunk_names beyond pin access: [llength $off_trunk]"
+set strays {}
+foreach item [lsort -index 0 -dictionary $off_trunk] {
+    lassign $item name port stray
+    set total 0.0
+    set parts {}
+    foreach layer [lsort -dictionary [dict keys $stray]] {
+        set total [expr {$total + [dict get $stray $layer]}]
+        lappend parts [format "%s %.1f um" $layer [dict get $stray $layer]]
+    }
+    set text [format "%s (%s) has %.1f um off %s: %s" $name $port $total $trunk_names [join $parts ", "]]
+    lappend lines "  $text"
+    lappend strays $text
 }
 
 set misses {}
@@ -243,10 +251,8 @@ if {$non_leaf_count == 0} {
     lappend misses "no non-leaf clock nets"
 } elseif {$routed_total <= 0} {
     lappend misses "the non-leaf nets have no wires beyond pin access"
-} elseif {$share < $least_share} {
-    lappend misses [format "%.1f%% of the non-leaf wire length beyond pin access is on %s, at least %g%% is required" \
-        $share [join $trunk_layers " and "] $least_share]
 }
+lappend misses {*}$strays
 
 lappend lines ""
 if {[llength $misses]} {
@@ -254,8 +260,8 @@ if {[llength $misses]} {
         lappend lines "FAIL clock layers: $miss"
     }
 } else {
-    lappend lines [format "PASS clock layers: %.1f%% of the non-leaf wire length beyond pin access is on %s (at least %g%%)" \
-        $share [join $trunk_layers " and "] $least_share]
+    lappend lines [format "PASS clock layers: every non-leaf net is on %s apart from vias and pin access within %g um of a pin (%.1f%%)" \
+        $trunk_names [expr {double($access_window) / $micron}] $share]
 }
 set text [join $lines "\n"]
 puts $text

@@ -1,5 +1,5 @@
-# Copy of a routed database with known faults for one layout check: routed nets, supply, macros or
-# clock slews
+# Copy of a routed database with known faults for one layout check: routed nets, supply, macros,
+# clock slews or clock layers
 
 proc fail {message} {
     puts "layout fault: $message"
@@ -203,6 +203,46 @@ switch $::env(FAULT) {
         $weakest swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
         $weakest setDoNotTouch $held
         puts "made [$weakest getName] a BUFx2_ASAP7_75t_R, with [expr {$most - 1}] loads"
+    }
+    clock_layers {
+        # The net into the first leaf buffer of the core clock gets an extra route from the buffer's
+        # input, 40 um on M4 and then 12 um on M5, as a detour below the trunk layers would leave it
+        set leaf ""
+        foreach name [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
+            if {![string match clkbuf_leaf_* $name]} {
+                continue
+            }
+            set input [[inst $name] findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL" && [string match *core_clk* [[$input getNet] getName]]} {
+                set leaf [inst $name]
+                break
+            }
+        }
+        if {$leaf eq ""} {
+            fail "no leaf buffer of the core clock tree"
+        }
+        set net [$input getNet]
+        if {[$net getWire] eq "NULL"} {
+            fail "[$net getName] has no wires"
+        }
+        set box [$input getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set east [expr {$x + [dbu 40.0] < [[$block getCoreArea] xMax] ? 1 : -1}]
+        set north [expr {$y + [dbu 12.0] < [[$block getCoreArea] yMax] ? 1 : -1}]
+        set tech [[ord::get_db] getTech]
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath [$tech findLayer M4] ROUTED
+        $encoder addPoint $x $y
+        $encoder addPoint [expr {$x + $east * [dbu 40.0]}] $y
+        $encoder end
+        $encoder append [$net getWire]
+        $encoder newPath [$tech findLayer M5] ROUTED
+        $encoder addPoint [expr {$x + $east * [dbu 40.0]}] $y
+        $encoder addPoint [expr {$x + $east * [dbu 40.0]}] [expr {$y + $north * [dbu 12.0]}]
+        $encoder end
+        puts "routed [$net getName] 40 um on M4 and 12 um on M5 from [$leaf getName]/A"
     }
     default {
         fail "unknown fault $::env(FAULT)"
