@@ -28,8 +28,9 @@ function:
 
 # Sign-off: the level rebuilt from synthesis to GDS, the project's own checks on the final
 # netlist and layout, then every check of the sign-off command, and last the hand-off views of
-# the same layout, checked against that run's report. A failing own check is printed and listed
-# in signoff/pending; the run goes on, so that one pass shows every open item.
+# the same layout, checked against that run's report. A failing check does not stop the run, so
+# that one pass shows every open item. The failed ones are listed at the end, and any of them
+# fails the run.
 SIGNOFF_CORES ?= 8
 SIGNOFF_REPORT = build/signoff/scanout_assembler/report.json
 .PHONY: signoff layout own-checks own-views clock-picture
@@ -48,24 +49,31 @@ layout:
 	$(MAKE) route
 	$(MAKE) eco
 
+# $(1) group, $(2) its checks, each the quoted arguments of one make run. Every check runs, then
+# the failed ones are listed and fail the group. A check with several parts (layout-checks) runs
+# with -k, so that one failed part does not hide the others.
+define own_group
+	+@set --; total=0; \
+	for check in $(2); do \
+		total=$$((total + 1)); \
+		$(MAKE) -k $$check || set -- "$$@" "$$check"; \
+	done; \
+	for check in "$$@"; do echo "FAIL $(1): $$check"; done; \
+	if [ $$# -gt 0 ]; then echo "FAIL $(1): $$# of $$total failed"; exit 1; fi; \
+	echo "PASS $(1): $$total of $$total passed"
+endef
+
 own-checks:
-	-$(MAKE) check-floorplan-routed
-	-$(MAKE) layout-checks
-	-$(MAKE) slack-check
-	-$(MAKE) scan-shift CHECKS_STAGE=6_final
-	-$(MAKE) reset-check CHECKS_STAGE=6_final
-	-$(MAKE) cell-mix CHECKS_STAGE=6_final
-	-$(MAKE) write-path CHECKS_STAGE=6_final
-	-$(MAKE) clock-layers
-	-$(MAKE) buffer-crossings
-	-$(MAKE) clock-slew
+	$(call own_group,own checks,check-floorplan-routed layout-checks slack-check \
+		"scan-shift CHECKS_STAGE=6_final" "reset-check CHECKS_STAGE=6_final" \
+		"cell-mix CHECKS_STAGE=6_final" "write-path CHECKS_STAGE=6_final" \
+		clock-layers buffer-crossings clock-slew)
 
 # The views' check needs the sign-off run's slacks, and the clock pins' transitions are read again
 # on sign-off's extraction, so both run after that run
 own-views:
-	-$(MAKE) views
-	-$(MAKE) views-check VIEWS_SIGNOFF=$(SIGNOFF_REPORT)
-	-$(MAKE) clock-slew CLOCK_SLEW_SOURCE=signoff
+	$(call own_group,own views,views "views-check VIEWS_SIGNOFF=$(SIGNOFF_REPORT)" \
+		"clock-slew CLOCK_SLEW_SOURCE=signoff")
 
 # Detailed routing's violations, and the same check on a report with two
 ROUTE_DRC = build/pnr/reports/asap7/scanout_assembler/base/5_route_drc.rpt
@@ -118,10 +126,25 @@ CELL_ORIGINS_DEF ?= build/pnr/results/asap7/scanout_assembler/base/6_final.def
 cell-origins:
 	python3 scripts/cell_origins.py $(CELL_ORIGINS_DEF)
 
+# The logs are piped through tee, so the verdicts are read back from them. A log without a PASS
+# line fails the run, and so does a sign-off verdict other than SIGNOFF PASS, since SIGNOFF OPEN
+# exits 0.
 signoff: layout
+	mkdir -p build
 	$(MAKE) own-checks 2>&1 | tee build/own_checks.log
-	signoff run signoff/scanout_assembler.toml -j $(SIGNOFF_CORES) --record; status=$$?; \
-		$(MAKE) own-views 2>&1 | tee build/own_views.log; exit $$status
+	{ signoff run signoff/scanout_assembler.toml -j $(SIGNOFF_CORES) --record; echo $$? > build/signoff_status; } \
+		2>&1 | tee build/signoff_run.log; \
+	status=$$(cat build/signoff_status); \
+	$(MAKE) own-views 2>&1 | tee build/own_views.log; \
+	echo "Sign-off summary:"; \
+	[ $$status -eq 0 ] || echo "FAIL sign-off command: exit $$status"; \
+	grep '^SIGNOFF ' build/signoff_run.log | tail -1; \
+	grep -q '^SIGNOFF PASS' build/signoff_run.log || { echo "FAIL sign-off command: no SIGNOFF PASS"; status=1; }; \
+	for log in build/own_checks.log build/own_views.log; do \
+		grep -E '^(PASS|FAIL) own (checks|views): ' $$log || echo "FAIL $$log: no verdict"; \
+		grep -q '^PASS own ' $$log || status=1; \
+	done; \
+	exit $$status
 
 # Synthesis
 include tools/synth.mk
