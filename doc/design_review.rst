@@ -80,21 +80,24 @@ passes.
        start line); pipeline model
    * - DR-8
      - The lane's cycle budget assumed 30 cycles a tile. It is 48 to 51 (60
-       with five lanes), and a second tile store would break the 2,000-flop
-       bound.
+       with five lanes) in the lane alone and 52 (60) back to back in the
+       block, and a second tile store would break the 2,000-flop bound.
      - medium
      - 2 pixels per lane per cycle is the step and write rate. The plan carries
-       the real cycle table into the fill rate and the frame deadline.
+       the real cycle table into the fill rate and the frame deadline. From
+       one die the port hands out a 5-beat tile only every 12 to 15 cycles,
+       so ``T`` is 56 up to three lanes, 64 with four and 80 with five.
      - RTL assertion that a lane writes 16 pairs with no bubble; ``FIGURE
-       fill_pixels_per_lane_cycle`` of the workload run; the cycle table of
-       the plan
+       fill_pixels_per_lane_cycle`` of the workload run (0.615, 52 cycles a
+       tile); the cycle table and the one-die fill table of the plan
    * - DR-9
      - A map change moves a region to another die for frame N+1. N+1 misses a
        fence, N is repeated, and the live map asks the new die for N's tiles.
      - medium
-     - Displayed and pending copies of the map and the grid. The pending copy
-       goes live only at a flip.
-     - bench run ``repeat``; message model
+     - Displayed copies of the map and the grid, and a copy of both with each
+       candidate frame, recorded from its fences. A candidate's copies go live
+       only at its flip.
+     - bench runs ``repeat`` and ``grid_reset``; message model
    * - DR-10
      - A deadline on the last blank line leaves 5,000 cycles, but two bands
        from one die with 5-beat tiles need about 9,600.
@@ -326,7 +329,7 @@ rows rest on the routed block and its sign-off run.
        see rotation phases at the ports
    * - DR-8
      - closed by the lane's no-bubble assertion, the fill figure of the
-       workload run and the plan's cycle table
+       workload run, the plan's cycle table and its one-die fill table
    * - DR-11
      - closed: the floorplan check passes on the placed design, the die-port
        pins keep their sides, and sign-off's setup and hold on the port paths

@@ -358,10 +358,13 @@ TIMING is refused unless ``h_words`` is a multiple of 4 from 4 to 1920,
 ``(vblank_lines - deadline_line) * line_cycles >= FILL_CYCLES``. ``FILL_CYCLES``
 is the time to fill two bands of 480 tiles from one die with 5-beat tiles,
 from the start of the fill. It is ``2000 + max(9600, 960 * T / LANES)``
-cycles, where 9,600 is the port's time for 4,800 beats at half a beat per
-cycle, ``T`` is a lane's worst time per tile (56 cycles, and 64 with five
-lanes, whose rotation lets a lane start its writes in one slot of five), and
-2,000 cycles cover the die's round trip:
+cycles, where 9,600 is the time of 4,800 beats at half a beat per cycle,
+``T`` is the most a lane takes per tile on average over such a fill (56
+cycles up to three lanes, 64 with four and 80 with five, because one die's
+port hands out a 5-beat tile only every 12 to 15 cycles and a lane whose tile
+comes after its write slot waits for the next, a slot of 4 cycles later with
+four lanes and a rotation of 20 cycles later with five), and 2,000 cycles
+cover the die's round trip:
 
 .. list-table::
    :header-rows: 1
@@ -376,11 +379,11 @@ lanes, whose rotation lets a lane start its writes in one slot of five), and
      - 19,920
      - 86
    * - 4
-     - 15,440
+     - 17,360
      - 86
    * - 5
-     - 14,288
-     - 87
+     - 17,360
+     - 86
 
 ``line_cycles`` is the length of one display line in core cycles (5000 for
 CTA-861 4K120, whose line of 4400 pixels at 1188 MHz lasts 3.704 us).

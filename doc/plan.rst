@@ -202,7 +202,9 @@ gaps between beats (Decoder lane unit test, section Results).
    Horizontal step and write               25, the 16 writes in its last 16 cycles
    Header to ``done``, beats without gaps  48 to 51 (``M = 4``), up to 67 (``M = 5``)
    Header to ``done``, random beat gaps    mean 50.6, max 64 (``M = 4``, measured)
-   Back-to-back 5-beat tiles, per tile     48 (``LANES`` up to 4), 60 (``LANES = 5``),
+   Back-to-back 5-beat tiles, per tile,    48 (``LANES`` up to 4), 60 (``LANES = 5``),
+   lane unit test                          measured
+   Back-to-back tiles, per tile, block     52 (``LANES`` up to 4), 60 (``LANES = 5``),
                                            measured
    ======================================  ==========================================
 
@@ -210,6 +212,15 @@ Back to back, a tile takes 1 + 6 + 16 + 25 = 48 cycles. That is 12 slots, so
 with ``M = 4`` the next burst finds its slot at once. With ``M = 5`` the
 rotation repeats every 20 cycles and 48 rounds up to 60. One-beat tiles take
 as long, because the unpacker always makes its 6 cuts.
+
+In the block the next header comes at the earliest one cycle after ``done``,
+because the dispatcher binds a lane only once it is free. The next burst then
+misses its slot by a cycle and waits for the following one, so a lane takes
+52 cycles a tile with ``M = 4``. With ``M = 5`` the extra cycle still fits in
+the 60. With four dies that answer 2 cycles after a request, so that a tile
+always waits for every lane, we measured 52.0 cycles a tile on average at two
+to four lanes and 60.0 at five, with 5-beat tiles. The workload run, whose
+tiles have 1 to 5 beats, also gives 52.0 (Sustained fill).
 
 .. table:: Lane flops, counted from ``rtl/decoder_lane.sv`` and ``rtl/lane_unpack.sv``
 
@@ -238,15 +249,17 @@ Synthesis of the whole block gives the same 1,952 flops for each lane, and
 Sustained fill
 ~~~~~~~~~~~~~~
 
-A tile is 32 pixels, so a lane sustains 32 / 48 = 0.67 pixels per core cycle
-back to back, and 32 / 60 = 0.53 with five lanes. Scanout drains 0.88 pixels
+A tile is 32 pixels, so a lane sustains 32 / 52 = 0.615 pixels per core
+cycle back to back in the block, and 32 / 60 = 0.53 with five lanes. The lane
+unit test's 48 cycles would give 0.67. Scanout drains 0.88 pixels
 per core cycle during active pixels (1.188 Gpixel/s at 1.35 GHz). A band of
 480 tiles is displayed for 4 lines of 5,000 core cycles, 20,000 cycles in all.
 
 The worst case for a band is one die serving every region with 5-beat tiles.
-Its port then needs 480 x 5 = 2,400 beats at half a beat per cycle, which is
-4,800 cycles, and each lane needs ``T`` cycles per tile (56, or 64 with five
-lanes, derived under Frame deadline).
+Its port then carries 480 x 5 = 2,400 beats, in 4,800 cycles at half a beat
+per cycle and in up to 7,200 as measured below, and each lane needs ``T``
+cycles per tile (56, 64 with four lanes and 80 with five, derived under Frame
+deadline).
 
 .. table:: Fill rate and band fill time in cycles, as a share of the display time
 
@@ -254,28 +267,59 @@ lanes, derived under Frame deadline).
    LANES   Pixels per cycle, lane and  Total over 0.88  Band fill, back to back  Band fill, one die
            total
    ======  ==========================  ===============  =======================  ==================
-   **2**   0.67, 1.33                  1.5              11,520 (58%)             13,440 (67%)
-   3       0.67, 2.00                  2.3              7,680 (38%)              8,960 (45%)
-   4       0.67, 2.67                  3.0              5,760 (29%)              6,720 (34%)
-   5       0.53, 2.67                  3.0              5,760 (29%)              6,144 (31%)
+   **2**   0.615, 1.23                 1.4              12,480 (62%)             13,440 (67%)
+   3       0.615, 1.85                 2.1              8,320 (42%)              8,960 (45%)
+   4       0.615, 2.46                 2.8              6,240 (31%)              7,680 (38%)
+   5       0.53, 2.67                  3.0              5,760 (29%)              7,680 (38%)
    ======  ==========================  ===============  =======================  ==================
 
 A band fill is 480 tiles times the cycles per tile over ``LANES``, for
-example 480 x 48 / 2 = 11,520 back to back and 480 x 56 / 2 = 13,440 in the
+example 480 x 52 / 2 = 12,480 back to back and 480 x 56 / 2 = 13,440 in the
 worst case with the block's two lanes.
 
-In every row the lanes, not the port, set the fill time. Two lanes still
-fill a band in two thirds of its display time in the worst case. A fifth
-lane gains nothing back to back, because its rotation costs every lane 12
-cycles a tile.
+Back to back the lanes set the fill time. Two lanes still fill a band in two
+thirds of its display time in the worst case. With one die, four and five
+lanes wait for its port instead. The port hands out a 5-beat tile every 12 to
+15 cycles, depending on the latency of the die's beat link. The receive
+buffer has one port and gives the returning beats' writes priority over its
+reads, and that latency decides which reads a write displaces. Four lanes
+need a tile every 13 cycles and five every 12. A lane whose tile comes after
+its slot waits for the next one, 4 cycles later with ``M = 4`` and a whole
+rotation of 20 cycles later with ``M = 5``. A fifth lane therefore gains
+nothing in the worst case.
+
+We measured fills of bands 0 and 1 from one die with 5-beat tiles in the
+testbench's ``first_flip`` run, with the die answering 1,950 cycles after
+each request over beat links of 0 to 8 cycles at two lanes, 0 to 24, 32, 40
+and 63 at three, and 0 to 40, 48, 56 and 63 at four and five. The lane
+figures are the cycles between a lane's bursts.
+
+.. table:: One-die fill of bands 0 and 1, 5-beat tiles, 960 tiles
+
+   ======  ==============  ===============  ===========  ====================  ===========
+   LANES   Port, cycles    Lane, cycles a   Slowest      First request to      FILL_CYCLES
+           between tiles   tile, mean       tile         last credit, longest
+   ======  ==============  ===============  ===========  ====================  ===========
+   **2**   26.0            52.0             56           26,943                28,880
+   3       17.3 to 18.0    52.0 to 54.0     56           19,274                19,920
+   4       13.0 to 15.0    52.0 to 59.9     60           16,381                17,360
+   5       12.0 to 15.0    60.0 to 74.8     100          16,375                17,360
+   ======  ==============  ===============  ===========  ====================  ===========
+
+The longest fills at four and five lanes came with a 7-cycle link, where the
+port took 15.0 cycles a tile. A link of 4 cycles gave 13.0 cycles a tile and
+at five lanes 65.0 cycles a tile a lane, 14,479 cycles from the first request
+to the last credit. At five lanes one lane can miss its slot for every fourth
+tile and take 100 cycles for it, but the port then hands those tiles to the
+other lanes, so the fill is no longer.
 
 The workload run of the testbench at ``LANES = 2`` measures both rates. At
 each frame start it times the fill of bands 0 and 1, from the first beat of
 their tiles to the credit of the last beat, and its fill figure is 32 pixels
 a tile over the lane count and those cycles. The run filled 2,880 such tiles
-in 74,927 core cycles over three frame starts. The window also counts the
-cycles in which a lane waits for a tile or its beats, so the figure stays
-below the back-to-back 0.67.
+in 74,876 core cycles over three frame starts, 52.0 cycles a tile a lane.
+Its four dies keep a tile waiting for every lane, so 0.615 is the lane's own
+rate in the block, 32 / 52, and not a loss to waits for tiles or beats.
 
 .. table:: Workload run at LANES = 2
 
@@ -283,7 +327,7 @@ below the back-to-back 0.67.
    Figure                            Measured  Compared with
    ================================  ========  ============================
    ``scanout_gpixels_per_s``         1.188     1.188 over whole active lines
-   ``fill_pixels_per_lane_cycle``    0.615     0.67 back to back
+   ``fill_pixels_per_lane_cycle``    0.615     0.615 back to back
    ================================  ========  ============================
 
 Frame deadline
@@ -297,9 +341,14 @@ must leave time to fill both buffer bands from one die with 5-beat tiles::
 
 Here 960 is the number of tiles in two bands, 9,600 cycles carry their 4,800
 beats at half a beat per cycle, and 2,000 cycles cover the die's round trip.
-``T`` is 56 for up to four lanes (48 back to back, up to 4 more while 5 beats
-arrive at half a beat per cycle, and some margin) and 64 for five lanes (60
-plus the same 4). A CTA-861 4K120 line is 4,400 pixels at 1,188 Mpixel/s,
+``T`` is the most a lane takes per tile on average over such a fill, from
+the one-die measurements under Sustained fill. It is 56 for two and three
+lanes, where the lanes set the pace (52 on average, 56 for the slowest
+tile). With four and five lanes the port sets it. At 15 cycles a tile it
+gives every lane a tile each 60 cycles with four lanes and each 75 with five.
+``T`` is 64 with four lanes, one slot more, and 80 with five, the next whole
+rotation. Both give 17,360 cycles, about 980 more than the longest fill
+measured. A CTA-861 4K120 line is 4,400 pixels at 1,188 Mpixel/s,
 which is 3.704 us or 5,000 core cycles. With 90 blank lines the latest legal
 ``deadline_line`` is ``90 - ceil(FILL_CYCLES / 5000)``.
 
@@ -310,8 +359,8 @@ which is 3.704 us or 5,000 core cycles. With 90 blank lines the latest legal
    =====  ==  ================  ===========  =====  ====================
    **2**  56  26,880            28,880       6      84
    3      56  17,920            19,920       4      86
-   4      56  13,440            15,440       4      86
-   5      64  12,288            14,288       3      87
+   4      64  15,360            17,360       4      86
+   5      80  15,360            17,360       4      86
    =====  ==  ================  ===========  =====  ====================
 
 The configuration registers derive ``T`` (``TILE_CYCLES``) and

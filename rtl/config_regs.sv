@@ -71,11 +71,12 @@ module config_regs #(
     .rst_n_out (unit_rst_n)
   );
 
-  // Two bands of 5-beat tiles from one die, at a lane's worst time per tile
-  // or half a beat per cycle at the port, plus 2,000 cycles of round trip.
-  // Five lanes take 64 cycles a tile, because their writes start in one slot
-  // of five.
-  localparam int TILE_CYCLES = (LANES > 4) ? 64 : 56;
+  // Two bands of 5-beat tiles from one die, at a lane's worst mean time per
+  // tile or half a beat per cycle at the port, plus 2,000 cycles of round trip.
+  // One die's port hands out such a tile only every 12 to 15 cycles, so four
+  // and five lanes wait for it. A late tile then costs four lanes a slot and
+  // five lanes a whole rotation of 20 cycles, hence 64 and 80.
+  localparam int TILE_CYCLES = (LANES > 4) ? 80 : (LANES > 3) ? 64 : 56;
   localparam int LANE_FILL = (960 * TILE_CYCLES + LANES - 1) / LANES;
   localparam int FILL_CYCLES = 2000 + ((LANE_FILL > 9600) ? LANE_FILL : 9600);
   localparam int RESET_LINE_CYCLES = 5000;

@@ -225,7 +225,7 @@ package scanout_tb_pkg;
   // Two bands of 480 five-beat tiles from one die: the port's 9,600 cycles or
   // the lanes' time, whichever is longer, and 2,000 cycles of round trip
   function automatic int fill_cycles(int lanes);
-    int tile_cycles = lanes > 4 ? 64 : 56;
+    int tile_cycles = lanes > 4 ? 80 : lanes > 3 ? 64 : 56;
     int lane_cycles = 960 * tile_cycles / lanes;
     return 2000 + (lane_cycles > 9600 ? lane_cycles : 9600);
   endfunction

@@ -23,7 +23,7 @@ module tb_lane #(
   // FILL_CYCLES of the interface covers 960 tiles shared by LANES lanes, so a
   // lane that takes longer per 5-beat tile than FILL_CYCLES * LANES / 960 cannot
   // meet it even with every die answering at once.
-  localparam int FILL_CYCLES = (LANES == 2) ? 28880 : (LANES == 3) ? 19920 : (LANES == 4) ? 15440 : 12752;
+  localparam int FILL_CYCLES = (LANES == 2) ? 28880 : (LANES == 3) ? 19920 : 17360;
 
   localparam int CLASSES = 8;
   int class_first [CLASSES + 1] = '{0, 128, 192, 256, 384, 512, 768, 924, 1024};
