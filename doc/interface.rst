@@ -6,7 +6,7 @@ dies into one display pipe's stream of 2-pixel words. This document gives what
 is seen at the ports and in the registers, fully enough to build a model of the
 block or a testbench from it. The scanout assembler plan explains how the
 block does it. The RTL that implements this specification is frozen at
-commit ``6186e11``.
+commit ``be69adb``.
 
 A pixel is 30 bits, three 10-bit channels with channel 0 in bits 9:0, channel 1
 in bits 19:10 and channel 2 in bits 29:20. Pixel ``x`` of a line is even or odd

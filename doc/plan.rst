@@ -15,8 +15,9 @@ What is seen at the ports and in the registers is defined in the interface
 specification (Scanout assembler interface). This plan explains how the block
 does it, how big it is, where it sits and how we check it.
 
-The RTL is frozen at commit ``6186e11``, after the changes that the first
-routed timing asked for. A later RTL change needs a reason from a report, a
+The RTL is frozen at commit ``be69adb``, after the changes that the first
+routed timing and the reset, grid and fill defects found at the ports asked
+for. A later RTL change needs a reason from a report, a
 review or a failing test, given in its commit.
 
 Data flow
