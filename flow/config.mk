@@ -87,10 +87,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr full \
 # already at this stage. With the fanout of every tree net held to 16 while the tree is built
 # (flow/cts_macros.tcl) they read 38 to 42 ps. Behind the tree, the drivers of nets still over
 # CTS_NET_SLEW are sized up (flow/cts_slew.tcl). The aim is 50 ps less the largest growth from
-# this stage's estimate to sign-off's extraction, 9.2 ps, measured on release 1.3 (plan, section
-# Clock tree).
+# this stage's estimate to the routed block, at least 12.9 ps on the first build of release 1.5
+# (plan, section Clock tree).
 export CTS_TREE_FANOUT = 16
-export CTS_NET_SLEW = 40
+export CTS_NET_SLEW = 36
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # Hold in ps, against crosstalk and the extraction's spread from the router's estimate

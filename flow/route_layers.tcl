@@ -7,7 +7,8 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # Clock nets above the leaves
 # The router took the layer rule as a preference: with the tree's fanout held to 16, three of
 # the nets into the leaf buffers went 48 to 51 um on M2 to M5, and the non-leaf share on M6 and
-# M7 fell to 95.0%. Every clock net that drives no register or macro pin is held to M6 and M7.
+# M7 fell to 95.0%. Every clock net that drives no register or macro pin is held to M6 and M7,
+# the nets from the clock ports included, which otherwise ran on M3 and M4 to the root buffer.
 set block [ord::get_db_block]
 set trunk_nets {}
 foreach net [$block getNets] {
@@ -23,7 +24,7 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {!$sinks && [llength [$net getITerms]] > 1} {
+    if {!$sinks && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         lappend trunk_nets [$net getName]
     }
 }
