@@ -682,6 +682,12 @@ first estimates, because of the dispatcher's port buffers and the bitmaps
 that fence control sets from each lane. The threshold mix is 81.9% RVT,
 14.3% LVT and 3.9% SLVT cells.
 
+The RTL of ``be69adb`` keeps a grid copy with each candidate frame, which adds
+536 flops to fence control and 133 to the dispatcher and takes 266 from the
+configuration registers. Its synthesis in ``make signoff`` of release 1.5
+gives 79,380 cells and 16,296 registers (71,086.3 um2 with macros), with
+fence control at 9,934 cells and 2,220 flops.
+
 Synthesis's own estimate of the layout meets the clock with 1 ps to spare at
 every ``LANES`` value, because it trades any spare time for area. It is not a
 placed figure, and placement decides. The 82,000 cells of the specification
@@ -969,15 +975,18 @@ doubles the leaf buffers to about 990. Behind the tree, the driver of every
 net whose worst pin is over the aim is sized up within the tree's own
 buffers, round by round.
 
-The aim at this stage follows from the growth to sign-off. On release 1.3 we
-timed every clock pin with the placement estimate after the tree and again
-with sign-off's SS extraction of the routed block. The largest growth was
-9.2 ps (43.3 to 52.4 ps at a leaf buffer's input, on a 142 um net whose
-bounding box is 56 um), and the largest ratio 1.21. Detours of the M6 and M7
-routes and the via stacks down to the pins account for it. The aim is
-therefore 50 - 9.2, rounded down to 40 ps (``CTS_NET_SLEW``). Routing then
-holds every net above the leaves to M6 and M7, since the router took the
-layer rule only as a preference on some of the shorter nets.
+The aim at this stage follows from the growth to the routed block. On
+release 1.3 we timed every clock pin with the placement estimate after the
+tree and again with sign-off's SS extraction of the routed block. The largest
+growth was 9.2 ps (43.3 to 52.4 ps at a leaf buffer's input, on a 142 um net
+whose bounding box is 56 um), and the largest ratio 1.21. Detours of the M6
+and M7 routes and the via stacks down to the pins account for it. The first
+build of release 1.5 then grew more: a trunk net with one load 87 um from its
+driver, under the 40 ps aim of the time at the estimate, was routed 120 um and
+read 52.9 ps at SS on the flow's extraction, a growth of at least 12.9 ps. The aim is therefore 50 - 12.9,
+rounded down to 36 ps (``CTS_NET_SLEW``). Routing then holds every net above
+the leaves to M6 and M7, the nets from the clock ports included, since the
+router took the layer rule only as a preference on some of the shorter nets.
 
 Timing budgets
 --------------
