@@ -10,7 +10,7 @@ from gate_netlist import BUFFER, INVERTER, Netlist, NetlistError
 FAULTS = {
     "cut": "CHAIN: one scan flop of the chain takes its scan input from a new tie-low cell",
     "swap": "CHAIN: two neighbouring scan flops of the chain trade places, same length and polarity",
-    "unreset": "PORT: the register that drives the output takes its own output as data",
+    "unreset": "PORT: the register that drives the output takes its own output as data, with no clear",
     "undrive": "PORT: the cell that drives the output drives a new unused net instead",
     "stage": "MACRO: a new register and inverter on a lane clock between the write crossbar and one wd_in pin",
 }
@@ -112,6 +112,12 @@ def main():
                     raise NetlistError(f"{args.target} is driven by {instance.master} {owner}, not a register")
                 edits.append((*instance.spans["D"], pin_text(netlist, owner, pin)))
                 note = f"{args.target}: register {owner} takes D from its own {pin}"
+                # A register with an asynchronous clear also loses it, to the net that holds its set off
+                if "RESETN" in instance.pins:
+                    if "SETN" not in instance.pins:
+                        raise NetlistError(f"{owner} has RESETN but no SETN to take its tie from")
+                    edits.append((*instance.spans["RESETN"], pin_text(netlist, owner, "SETN")))
+                    note += ", and its RESETN is held off"
             else:
                 owner, pin = path[0]
                 edits.append((*netlist.instances[owner].spans[pin], "undriven_port_net"))
