@@ -2,6 +2,10 @@
 include = ["signoff/scanout_assembler.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The timing audit runs on one thread and took over 60 minutes on release 1.5 with the machine
+# loaded by a CI run as well, so every time-out is six times the base
+patience = 6
+
 # The layout's folder; -D layout=FOLDER judges another run
 [vars]
 layout = "build/pnr"
