@@ -312,8 +312,9 @@ Status
 ------
 
 A row is closed when its test or run exists and passes on the committed
-design. The function rows rest on the twelve testbench runs, which pass on
-the RTL of commit ``6186e11`` (sign-off's bench check, 16 of 16 items), the
+design. The function rows rest on the testbench runs, which pass on the RTL
+of commit ``be69adb`` (sign-off's bench check on release 1.5, 16 of 16 items,
+and ``fill_bound`` at two and five lanes), the
 lane unit test, the protocol models and the RTL assertions. The layout
 rows rest on the routed block and its sign-off run.
 

@@ -12,9 +12,9 @@ Clocks and resets
 ``core_clk`` (1.35 GHz) and ``pix_clk`` (594 MHz) are asynchronous and enter
 on the south edge. In scan shift both come from the tester at 100 MHz.
 
-The core clock's tree reaches the registers 306.5 to 316.7 ps after the pin
-(skew 10.2 ps, SS estimate of the tree builder on release 1.4, 15 ps earlier
-than on release 1.3) and the pixel clock's 68.7 to 69.2 ps. The port budgets
+The core clock's tree reaches the registers 319.7 to 334.4 ps after the pin
+(skew 14.7 ps, SS estimate of the tree builder on release 1.5) and the pixel
+clock's 58.2 to 58.9 ps. The port budgets
 count from the registers' mean clock arrival, so the top balances its die
 adapters and the display pipe against that latency; the timing views carry
 it in their arcs. Every pin of both trees, buffers and macro clock pins
@@ -115,8 +115,8 @@ Scan
 ----
 
 Scan shift uses ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``. Each
-chain stays within one clock domain. Chains 0 to 14 hold 1,051 or 1,052
-flops of the core clock and chain 15 holds the pixel clock's 76, 15,849 scan
+chain stays within one clock domain. Chains 0 to 14 hold 1,077 or 1,078
+flops of the core clock and chain 15 holds the pixel clock's 74, 16,242 scan
 flops in all. The synchronizers, the reset stages and the ten port flags that clear
 asynchronously (request valid and tile credit of each die port, ``disp_valid``
 and ``disp_first``) are left out of the chains.

@@ -410,3 +410,49 @@ beside the flow's own.
      - 129,151 standard cells, 6,628 taps and row ends
      -
      - Clock-net transitions
+   * - trial 1, reset repairs
+     - ``f6d1613``
+     - GDS
+     - +0.45 (flow)
+     -
+     - +5.78 (flow)
+     -
+     -
+     -
+     -
+     - Reset, grid and fill defects, Layouts
+   * - trial 2, grid with the fences
+     - ``a4a9033``
+     - GDS
+     - +3.40 (flow)
+     -
+     - +7.89 (flow)
+     -
+     -
+     -
+     -
+     - Reset, grid and fill defects, Layouts
+   * - release 1.5, first build, clean checkout, ``make signoff``
+     - ``0b0df10``
+     - GDS, own checks (clock layers and clock slew FAIL), sign-off stopped
+     - +3.40 (flow)
+     -
+     - +7.89 (flow)
+     -
+     -
+     -
+     -
+     - Reset, grid and fill defects, Layouts
+   * - release 1.5, clean checkout, ``make signoff``
+     - ``38c1cf3``
+     - GDS, own checks 10 of 10, sign-off: every finished check passes,
+       ``sdc``, ``exceptions``, ``clocks``, ``constrained`` ERROR on the
+       60-minute time-out
+     - +0.75 (flow), +0.96 (sign-off)
+     -
+     - +5.98 (flow), +7.8 (sign-off, FF)
+     -
+     - sign-off ``routing`` passes, no wiring faults
+     - 131,427 standard cells, 6,628 taps and row ends
+     -
+     - Reset, grid and fill defects, Release 1.5

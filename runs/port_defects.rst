@@ -247,3 +247,46 @@ placement:
      - ``a4a9033``
      - +3.40
      - +7.89
+
+Release 1.5
+-----------
+
+``make signoff PNR_CORES=8 SIGNOFF_CORES=8`` ran on a clean checkout of
+``38c1cf3`` with an empty build folder and an empty ``HOME``. Every own check
+passed, and every sign-off check that finished passed, but the timing audit,
+which runs on one thread, had not ended after its 60 minutes while a CI run
+loaded the machine too:
+
+.. code-block:: text
+
+    PASS own checks: 10 of 10 passed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  crossings    8 of 8 items passed, 298 s
+    PASS  equiv        6 of 6 items passed, 495 s
+    PASS  electrical   13 of 13 items passed, 967 s
+    PASS  slack        48 of 48 items passed, 994 s
+    PASS  lvs          7 of 7 items passed, 1280 s
+    PASS  bench        16 of 16 items passed, 1629 s
+    PASS  power        4 of 4 items passed, 3106 s
+    PASS  ir           2 of 2 items passed, 5114 s
+    ERROR sdc          0 of 1 items passed, 5317 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    PASS  routing      6 of 6 items passed, 5432 s
+
+The same error stopped ``exceptions``, ``clocks`` and ``constrained``. We
+stopped the run before its last checks (mutants, gate simulation, DRC),
+raised the configuration's patience to 6 and started the sign-off again on
+the same layout, with nothing else running. Worst slacks of the first run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+   * - func
+     - +0.96 / +99.6 / +150.6
+     - +26.8 / +15.7 / +7.8
+   * - shift
+     - +7,515 / +7,637 / +7,705
+     - +26.8 / +15.7 / +7.8
