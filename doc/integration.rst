@@ -19,7 +19,7 @@ count from the registers' mean clock arrival, so the top balances its die
 adapters and the display pipe against that latency; the timing views carry
 it in their arcs. Every pin of both trees, buffers and macro clock pins
 included, is within the grade's 50 ps at SS, TT and FF on sign-off's
-extraction (45.5 ps at worst on release 1.4).
+extraction (48.50 ps at worst on release 1.5).
 
 ``core_rst_n`` and ``pix_rst_n`` may be asserted asynchronously. Each is
 released inside the block through a two-flop synchronizer, so the top needs no
@@ -59,12 +59,12 @@ points on the M9 straps under those pads, so the top must place its bumps on
 that grid (its origin is given with the block's views). Because the drops of
 the levels add, the top's own drop and the block's must share the 3% budget.
 The block's own static drop, measured by sign-off on the layout of release
-1.4, is 2.36% on VDD at the mouth buffer of line buffer 2 of band 1 (x = 297,
-y = 200 um) and 2.54% on VSS at the west line buffer's mouth buffer
-(x = 26, y = 200 um), both in the rows just above the macro row. The top has
-about 0.46% left there. Release 1.3 read 2.28% and 2.38%, before the mouth
-buffers grew from BUFx8 to BUFx12f and larger for the clock transition
-limit.
+1.5, is 2.40% on VDD at the mouth buffer of the odd line buffer 2 of band 1
+(x = 297, y = 200 um) and 2.56% on VSS at the mouth buffer of the even one
+beside it (x = 294, y = 200 um), both in the rows just above the macro row.
+The top has about 0.44% left there. Release 1.3 read 2.28% and 2.38%, before
+the mouth buffers grew from BUFx8 to BUFx12f and larger for the clock
+transition limit.
 
 Pin plan
 --------

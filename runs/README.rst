@@ -447,12 +447,24 @@ beside the flow's own.
      - ``38c1cf3``
      - GDS, own checks 10 of 10, sign-off: every finished check passes,
        ``sdc``, ``exceptions``, ``clocks``, ``constrained`` ERROR on the
-       60-minute time-out
+       60-minute time-out; stopped
      - +0.75 (flow), +0.96 (sign-off)
      -
      - +5.98 (flow), +7.8 (sign-off, FF)
      -
-     - sign-off ``routing`` passes, no wiring faults
+     - sign-off ``routing`` passes, no wiring faults; DRC not reached
      - 131,427 standard cells, 6,628 taps and row ends
      -
+     - Reset, grid and fill defects, Release 1.5
+   * - release 1.5, ``make -o layout signoff``, patience 6
+     - ``3b45348`` on the layout of ``38c1cf3``, recorded as ``4c7a13a``
+     - sign-off (SIGNOFF PASS, 28 checks), own checks 10 of 10, own views
+       3 of 3
+     - +0.75 (flow), +0.96 (sign-off)
+     -
+     - +5.98 (flow), +7.8 (sign-off, FF)
+     -
+     - 0 DRC violations, 0 router violations, no wiring faults
+     - 131,427 standard cells, 6,628 taps and row ends
+     - 118,804 die
      - Reset, grid and fill defects, Release 1.5
